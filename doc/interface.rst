@@ -1,0 +1,420 @@
+Interface
+=========
+
+``ldpc_core`` has two clocks, an LLR input stream, a hard-decision output
+stream, an AXI4-Lite slave with an interrupt, and scan ports. Every signal is
+active high except the resets.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - south
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - 1
+     - in
+     - ``clk``
+     - south
+     - core reset, synchronous, active low
+   * - ``axi_clk``
+     - 1
+     - in
+     -
+     - south
+     - AXI4-Lite clock, ``clk`` divided by two outside the block
+   * - ``axi_rst_n``
+     - 1
+     - in
+     - ``axi_clk``
+     - south
+     - AXI reset, synchronous, active low
+   * - ``llr_data``
+     - 192
+     - in
+     - ``clk``
+     - west
+     - one window: lane k in bits 6k+5 to 6k, 6-bit two's complement
+   * - ``llr_valid``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - beat valid
+   * - ``llr_last``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - last beat of a block
+   * - ``llr_ready``
+     - 1
+     - out
+     - ``clk``
+     - west
+     - beat accepted when high with ``llr_valid``
+   * - ``hd_data``
+     - 32
+     - out
+     - ``clk``
+     - east
+     - hard decisions of one window (bit k for lane k), or the status word
+   * - ``hd_valid``
+     - 1
+     - out
+     - ``clk``
+     - east
+     - beat valid
+   * - ``hd_last``
+     - 1
+     - out
+     - ``clk``
+     - east
+     - marks the status word, the last beat of a block
+   * - ``hd_ready``
+     - 1
+     - in
+     - ``clk``
+     - east
+     - beat accepted when high with ``hd_valid``
+   * - ``s_axi_awaddr``
+     - 8
+     - in
+     - ``axi_clk``
+     - south
+     - write address (byte address)
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - 1
+     - in, out
+     - ``axi_clk``
+     - south
+     - write address handshake
+   * - ``s_axi_wdata``
+     - 32
+     - in
+     - ``axi_clk``
+     - south
+     - write data
+   * - ``s_axi_wstrb``
+     - 4
+     - in
+     - ``axi_clk``
+     - south
+     - write strobes
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - 1
+     - in, out
+     - ``axi_clk``
+     - south
+     - write data handshake
+   * - ``s_axi_bresp``
+     - 2
+     - out
+     - ``axi_clk``
+     - south
+     - write response: 00 OKAY, 10 SLVERR
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - 1
+     - out, in
+     - ``axi_clk``
+     - south
+     - write response handshake
+   * - ``s_axi_araddr``
+     - 8
+     - in
+     - ``axi_clk``
+     - south
+     - read address (byte address)
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - 1
+     - in, out
+     - ``axi_clk``
+     - south
+     - read address handshake
+   * - ``s_axi_rdata``
+     - 32
+     - out
+     - ``axi_clk``
+     - south
+     - read data
+   * - ``s_axi_rresp``
+     - 2
+     - out
+     - ``axi_clk``
+     - south
+     - read response: 00 OKAY, 10 SLVERR
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - 1
+     - out, in
+     - ``axi_clk``
+     - south
+     - read data handshake
+   * - ``irq``
+     - 1
+     - out
+     - ``axi_clk``
+     - south
+     - interrupt, high while an enabled interrupt bit is set
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - north
+     - scan shift enable; also the clock gates' test enable
+   * - ``scan_in``
+     - 17
+     - in
+     -
+     - north
+     - scan chain inputs; chain 16 is on ``axi_clk``
+   * - ``scan_out``
+     - 17
+     - out
+     -
+     - north
+     - scan chain outputs
+
+``scan_en`` is low in functional operation. The RTL ties ``scan_out`` low; the
+chains are stitched after synthesis.
+
+LLR stream
+----------
+
+A block is 68W beats for base graph 1 or 52W beats for base graph 2, where W is
+the configured Z/32. Beat number cW + w carries window w of column c: lane k of
+the beat is LLR w + Wk of column c. All columns are carried, punctured and
+filler positions included as the rate dematcher sets them. ``llr_last`` marks
+the block's last beat.
+
+``llr_ready`` is high only in these cases, and never while ``rst_n`` is
+asserted:
+
+* The core is idle, CONTROL.enable is set, and no table access is in progress
+  (from its acceptance to the cycle after the table has changed). The next
+  accepted beat is the first of a block, and the configuration is captured from
+  CONFIG as it stood in the cycle before.
+* The core is loading a block. Every beat up to and including the one with
+  ``llr_last`` is accepted, whatever the count.
+
+``llr_ready`` falls in the cycle after the beat with ``llr_last`` is accepted and
+stays low until the block has been output or discarded. A block whose beat
+count at ``llr_last`` differs from the configured count is discarded without
+decoding, IRQ_STATUS.length_error is set, and the core returns to idle; beats
+past the configured count are accepted and dropped. A core reset in the middle
+of a block therefore loses that block, and the remaining beats up to its
+``llr_last`` arrive as a short block, which is discarded in the same way. The
+next block is decoded normally.
+
+Hard-decision stream
+--------------------
+
+After decoding, the core sends Kb x W beats, where Kb is 22 for base graph 1 and
+10 for base graph 2, and then the status word. Beat number cW + w carries the
+hard decisions of window w of column c: bit k is 1 when the decoded LLR w + Wk
+of column c is negative. ``hd_last`` is high with the status word only.
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - iterations performed (1 to 63)
+   * - 7:6
+     - zero
+   * - 8
+     - converged: the last iteration passed every parity check with no hard
+       decision changed
+   * - 31:9
+     - zero
+
+``hd_valid`` is low while ``rst_n`` is asserted. Once raised, a beat stays on
+``hd_data`` until it is accepted. Back-pressure on either stream delays the core
+and changes no result.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Reads of unused addresses return zero with
+OKAY, and writes to them change nothing and return OKAY. A write whose
+``s_axi_wstrb`` is not 1111 changes nothing and returns SLVERR. Fields not listed
+read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - CONTROL
+     - read/write
+     - 0x00000000
+     - bit 0 enable: the core may accept the first beat of a block
+   * - 0x04
+     - CONFIG
+     - read/write
+     - 0x01080B00
+     - bit 0 base graph (0: 1, 1: 2); bits 11:8 W - 1 (values above 11 are
+       stored as 11); bits 21:16 maximum iterations (0 is stored as 1); bits
+       27:24 offset beta
+   * - 0x08
+     - STATUS
+     - read
+     - 0x00000000
+     - bit 0 busy (from the first accepted beat to the accepted status word or
+       the discard); bit 1 core reset asserted
+   * - 0x0C
+     - IRQ_STATUS
+     - read, write 1 to clear
+     - 0x00000000
+     - bit 0 done (status word accepted); bit 1 length_error (block
+       discarded)
+   * - 0x10
+     - IRQ_ENABLE
+     - read/write
+     - 0x00000000
+     - bits 1:0, one for each IRQ_STATUS bit
+   * - 0x14
+     - RESULT
+     - read
+     - 0x00000000
+     - status word of the last block output
+   * - 0x18
+     - ITERATION_CYCLES
+     - read
+     - 0x00000000
+     - bits 15:0: the longest iteration of the last decoded block, in cycles
+   * - 0x1C
+     - LOOP_LATENCY
+     - read
+     - 0x00000000
+     - bits 4:0: the longest loop latency measured in the last decoded block
+   * - 0x20
+     - DECODE_CYCLES
+     - read
+     - 0x00000000
+     - bits 19:0: cycles from the first read to the end of the last decoded
+       block's termination test
+   * - 0x24
+     - SCHED_INDEX
+     - read/write
+     - 0x00000000
+     - bits 8:0: schedule entry for the next access
+   * - 0x28
+     - SCHED_LO
+     - read/write
+     - 0x00000000
+     - write: bits 31:0 of the entry to commit; read: bits 31:0 of the entry at
+       SCHED_INDEX, fetched by this read
+   * - 0x2C
+     - SCHED_HI
+     - read/write
+     - 0x00000000
+     - write: bits 33:32 of the entry in bits 1:0, and commit; read: bits 33:32
+       of the entry fetched by the last SCHED_LO read
+   * - 0x30
+     - COLUMN_INDEX
+     - read/write
+     - 0x00000000
+     - bits 6:0: column for the next column-table access
+   * - 0x34
+     - COLUMN_BANK
+     - read/write
+     -
+     - write: bits 1:0 base bank of the column at COLUMN_INDEX, and commit;
+       read: the base bank of the column at COLUMN_INDEX
+
+An iteration spans the cycles from its first read to the decision of its
+termination test. The loop latency is measured on the first row-window of every
+iteration, from the cycle that issues the read of its last circulant to the
+cycle that issues the write-back of its first. RESULT, ITERATION_CYCLES,
+LOOP_LATENCY, DECODE_CYCLES and STATUS live in the ``clk`` domain: a core reset
+clears them, and an AXI reset does not.
+
+Table access
+------------
+
+A write of SCHED_HI commits the 34-bit entry {SCHED_HI bits 1:0, SCHED_LO}
+at SCHED_INDEX, which then increments (511 wraps to 0). A read of SCHED_LO
+fetches the entry at SCHED_INDEX, returns its low 32 bits and keeps its upper
+bits for SCHED_HI; it does not move the index. A write of COLUMN_BANK commits
+the bank of the column at COLUMN_INDEX, which then increments (67 wraps to 0); a
+read of COLUMN_BANK returns the stored bank without moving the index.
+
+These commits and fetches reach the tables only while the core is idle and out
+of reset. While the core is busy or ``rst_n`` is asserted, each of them is
+answered with SLVERR and changes nothing: no table entry, no index and no
+staged data. Software that prepares the next block early loads its tables
+after the current block's done interrupt.
+
+Where a table access and the first beat of a block can meet, the table access
+wins. ``llr_ready`` is held low from the acceptance of the access's address
+until the cycle after the table has changed, and the access is decided with
+the busy state of the core at that point. A decode therefore always runs on the
+tables as they stood at its first beat.
+
+Writes to CONFIG and CONTROL are allowed at any time. A running block keeps the
+configuration that it captured; CONTROL.enable only holds off the next block.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` and ``axi_rst_n`` together
+     - every register and state returns to its reset value; table contents are
+       unknown until loaded
+   * - ``rst_n`` alone
+     - decode aborted; ``llr_ready`` and ``hd_valid`` low while asserted; RESULT,
+       STATUS and the performance registers cleared; AXI registers, interrupt
+       bits and both tables kept; table accesses answered with SLVERR while
+       asserted
+   * - ``axi_rst_n`` alone
+     - AXI registers return to their reset values and ``irq`` falls; the AXI4-Lite
+       ready and valid outputs are low while asserted and a transaction in
+       progress is dropped; a running decode completes with its captured
+       configuration, and its done event is lost if it falls in the reset
+   * - a handshake at the first ``clk`` edge that samples ``rst_n`` low
+     - the stream outputs are registers, so ``llr_ready`` and ``hd_valid`` fall
+       at that edge; a beat handshaken at that same edge is the last transfer
+       before the reset and is lost with the aborted block (likewise for the
+       AXI4-Lite outputs and ``axi_rst_n``)
+   * - first cycle after ``rst_n`` rises
+     - ``llr_ready`` may rise in that cycle; a beat accepted then is the first of
+       a block
+   * - first cycle after ``axi_rst_n`` rises
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` may rise in that
+       cycle, and an access then is handled normally
+
+AXI4-Lite
+---------
+
+The slave accepts one transaction at a time. A write is accepted when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high; a read is accepted when
+``s_axi_arvalid`` is high and no write is waiting. The response of a register
+access follows within two ``axi_clk`` cycles, and that of a table access within
+six. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until accepted.
+
+Interrupt
+---------
+
+``irq`` is high while (IRQ_STATUS and IRQ_ENABLE) is not zero. It is driven from
+a register in the ``axi_clk`` domain.
