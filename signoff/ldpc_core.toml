@@ -1,0 +1,32 @@
+include = "signoff/ldpc_core.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ldpc_core/1_synth.v"
+odb = "build/ldpc_core/final.odb"
+gds = "build/ldpc_core/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_core_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into chains after synthesis"
