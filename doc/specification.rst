@@ -330,6 +330,22 @@ Iteration wait
    The first read of an iteration is issued only after the previous iteration's
    termination test has been decided.
 
+The Murphi models of :doc:`model_checking` settled four points of these
+rules:
+
+* The read select compares against, and takes data from, the collision
+  registers as they stand in the cycle after the read's issue edge. A register
+  can drain at the next edge, so a pipeline station added ahead of the select
+  must capture the register's data at the same edge as the bank's word.
+* The collision stall and the scoreboard-full hold count the registers and
+  entries occupied before the edge. A write-back first invalidates a register
+  holding its address and then takes the lowest free one.
+* The scoreboard must hold at least the largest row degree, or a row can
+  deadlock against its own write-backs. Its 32 entries hold a row of 19.
+* The iteration wait alone does not order the next iteration's first read
+  after the last write-back (at a loop latency of 9 the last write-back comes
+  one cycle after that read). The in-flight stall orders it.
+
 The mapping script models these rules cycle by cycle and reports, for every
 table, the cycles per iteration, the bubbles, the in-flight stalls and the peak
 collision-register occupancy, which must not exceed four. Base graph 1 at
