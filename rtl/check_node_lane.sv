@@ -67,10 +67,9 @@ module check_node_lane (
   clock_gate u_final_gate  (.clk(clk), .enable(record_final), .test_enable(scan_en), .gated_clk(final_clk));
   clock_gate u_phase2_gate (.clk(clk), .enable(phase2),       .test_enable(scan_en), .gated_clk(phase2_clk));
 
-  // old record and its check message, two cycles ahead of phase 1
+  // old record and its check message, a cycle ahead of phase 1
   logic [31:0] old_record;
   logic        old_parity;
-  logic [4:0]  old_message_early;
   logic [4:0]  old_message;
 
   always_ff @(posedge record_clk) begin
@@ -80,8 +79,7 @@ module check_node_lane (
   assign old_parity = ^old_record[31:13];
 
   always_ff @(posedge clk) begin
-    old_message_early <= message(old_record, old_parity, old_position);
-    old_message <= old_message_early;
+    old_message <= message(old_record, old_parity, old_position);
   end
 
   // old record for phase 2, kept until the record final

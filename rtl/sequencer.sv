@@ -341,9 +341,19 @@ module sequencer (
     end
   end
 
-  assign record_read = issue && candidate_first && !first_iteration;
-  assign record_read_group = read_group;
-  assign record_read_address = read_line;
+  // the record read leaves a cycle after the first circulant's read, from flops,
+  // because the check-message array is at the far edge of the block
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_read <= 1'b0;
+    else
+      record_read <= issue && candidate_first && !first_iteration;
+  end
+
+  always_ff @(posedge clk) begin
+    record_read_group <= read_group;
+    record_read_address <= read_line;
+  end
 
   // lane pipeline, cycles 1 to 5 after the read
   logic       valid1, first1, last1;
@@ -405,8 +415,8 @@ module sequencer (
     position5 <= position4;
   end
 
-  assign record_load = first1;
-  assign old_position = position2;
+  assign record_load = first2;
+  assign old_position = position3;
   assign record_keep = last2;
   assign input_load = valid3;
   assign phase1 = valid4;
