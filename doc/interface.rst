@@ -342,9 +342,12 @@ read as zero.
 An iteration spans the cycles from its first read to the decision of its
 termination test. The loop latency is measured on the first row-window of every
 iteration, from the cycle that issues the read of its last circulant to the
-cycle that issues the write-back of its first. RESULT, ITERATION_CYCLES,
-LOOP_LATENCY, DECODE_CYCLES and STATUS live in the ``clk`` domain: a core reset
-clears them, and an AXI reset does not.
+cycle that issues the write-back of its first. The performance registers clear when a
+decode starts and hold the last decoded block's figures from its end until the
+next decode starts. RESULT, ITERATION_CYCLES, LOOP_LATENCY, DECODE_CYCLES and
+STATUS live in the ``clk`` domain: a core reset clears them, and an AXI reset
+does not. IRQ_STATUS takes a done or length-error event within four
+``axi_clk`` cycles.
 
 Table access
 ------------
@@ -354,7 +357,8 @@ at SCHED_INDEX, which then increments (511 wraps to 0). A read of SCHED_LO
 fetches the entry at SCHED_INDEX, returns its low 32 bits and keeps its upper
 bits for SCHED_HI; it does not move the index. A write of COLUMN_BANK commits
 the bank of the column at COLUMN_INDEX, which then increments (67 wraps to 0); a
-read of COLUMN_BANK returns the stored bank without moving the index.
+read of COLUMN_BANK is an ordinary register read: it returns the stored bank
+without moving the index, with OKAY at any time.
 
 These commits and fetches reach the tables only while the core is idle and out
 of reset. While the core is busy or ``rst_n`` is asserted, each of them is
