@@ -1,0 +1,90 @@
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(FLOW_BUILD)/3_macros.odb
+set block [ord::get_db_block]
+
+# taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# strap positions: M5 on M7 tracks PDN_VDD_TRACK and PDN_VSS_TRACK of every reserved period, and M8
+# centred between M6 straps, because pdngen builds no M5 to M8 stack through an M6 strap; the stacks
+# then touch unreserved M7 tracks only
+set m7_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+set track_x [ord::dbu_to_microns [lindex [$m7_grid getGridX] 0]]
+set track_pitch [ord::dbu_to_microns [expr {[lindex [$m7_grid getGridX] 1] - [lindex [$m7_grid getGridX] 0]}]]
+set vdd_x [expr {$track_x + $::env(PDN_VDD_TRACK) * $track_pitch}]
+set vss_x [expr {$track_x + $::env(PDN_VSS_TRACK) * $track_pitch}]
+set m5_pitch [expr {2 * $::env(M7_RESERVED_PERIOD) * $track_pitch}]
+set m5_width 0.12
+set m6_pitch 4.32
+set m6_width 0.288
+set m8_pitch [expr {2 * $m6_pitch}]
+set m8_width 1.6
+set m9_pitch 10.8
+set m9_width 1.6
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set vdd_y [expr {$core_bottom + $m6_pitch / 2}]
+
+# offset of a strap centred at position from a grid that starts at origin
+proc strap_offset {position origin pitch} {
+  set offset [expr {fmod($position - $origin, $pitch)}]
+  return [expr {$offset < 0 ? $offset + $pitch : $offset}]
+}
+
+# standard-cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$vss_x - $vdd_x - $m5_width}] \
+  -pitch $m5_pitch -offset [strap_offset $vdd_x $core_left $m5_pitch] -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] \
+  -pitch $m6_pitch -offset [strap_offset $vdd_y $core_bottom $m6_pitch] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset [strap_offset [expr {$vdd_y + $m6_pitch / 4}] $core_bottom $m8_pitch] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grids: turned macros have vertical M4 stripes, crossed by M6 with stacked vias; the others
+# have horizontal stripes, crossed by M5
+set halo $::env(MACRO_HALO)
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set turned [expr {[$inst getOrient] in {R90 MYR90}}]
+  # the register file's stripes alternate every 0.768 um, the RAMs' every 0.384 um
+  if {$turned && [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set macro_vss_x [expr {$vdd_x + 0.768}]
+  } else {
+    set macro_vss_x $vss_x
+  }
+  regsub -all {[][\\.*+?(){}|^$]} $name {\\&} pattern
+  define_pdn_grid -name $name -macro -instances [list "^$pattern\$"] -halo [list $halo $halo $halo $halo] \
+    -voltage_domains CORE
+  add_pdn_stripe -grid $name -layer M5 -width $m5_width -spacing [expr {$macro_vss_x - $vdd_x - $m5_width}] \
+    -pitch $m5_pitch -offset [strap_offset $vdd_x $left $m5_pitch] -starts_with POWER
+  add_pdn_stripe -grid $name -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] \
+    -pitch $m6_pitch -offset [strap_offset $vdd_y $bottom $m6_pitch] -starts_with POWER
+  if {$turned} {
+    add_pdn_connect -grid $name -layers {M4 M6}
+  } else {
+    add_pdn_connect -grid $name -layers {M4 M5}
+  }
+  add_pdn_connect -grid $name -layers {M5 M6}
+  add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch 0.078
+}
+
+pdngen
+write_db $::env(FLOW_BUILD)/4_pdn.odb
