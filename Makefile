@@ -29,3 +29,4 @@ model:
 	bash model/murphi/run_models.sh
 
 include flow/flow.mk
+-include flow/route.mk

@@ -34,6 +34,8 @@ run that covers the finding and whether it has been run.
        depth group is not read.
      - bench run ``z352`` over two iterations or more, with the assertion in
        ``check_message_memory`` that no macro is read and written in one cycle.
+       The assertion fired on a copy of the RTL with the write arbitration
+       removed and the record write a cycle late (base graph 2, Z = 64).
    * - R3
      - ``axi_rst_n`` alone behind a closed configuration clock gate keeps the
        old value; after power-up the flops stay X and ``irq`` can be unknown.

@@ -1,0 +1,287 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+from decoder import GRAPHS, LANES, Decoder, read_hex, table_layers
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLES = ROOT / "mapping" / "tables"
+GENERATOR = "model/make_cases.py"
+TABLE_COLUMNS = 68
+AMPLITUDE = 4
+LLR_LIMIT = 31
+IMPULSE_ONE = 13
+IMPULSE_ZERO = -14
+SEED_ATTEMPTS = 2000
+
+
+# encoder
+
+def rotate(bits, shift):
+    """Check row i of a circulant of this shift sees bit (i + shift) mod Z."""
+    return np.roll(bits, -shift)
+
+
+def encode(layers, graph, information):
+    """Codeword of all columns from the parity-check matrix, using the dual-diagonal core."""
+    systematic = GRAPHS[graph]["systematic"]
+    columns = GRAPHS[graph]["columns"]
+    lift = information.shape[1]
+    word = np.zeros((columns, lift), dtype=np.uint8)
+    word[:systematic] = information
+
+    def partial(layer, known):
+        total = np.zeros(lift, dtype=np.uint8)
+        for column, shift in layer:
+            if column in known:
+                total ^= rotate(word[column], shift)
+        return total
+
+    # first parity column from the sum of the core rows, where the other core columns cancel
+    core = layers[:4]
+    core_shifts = {}
+    for layer in core:
+        for column, shift in layer:
+            if column >= systematic:
+                core_shifts.setdefault(column, []).append(shift)
+    odd = [shift for shift in set(core_shifts[systematic]) if core_shifts[systematic].count(shift) % 2]
+    if len(odd) != 1 or any(len(set(shifts)) != 1 or len(shifts) != 2
+                            for column, shifts in core_shifts.items() if column != systematic):
+        raise ValueError("parity core is not dual-diagonal")
+    known = set(range(systematic))
+    total = np.zeros(lift, dtype=np.uint8)
+    for layer in core:
+        total ^= partial(layer, known)
+    word[systematic] = np.roll(total, odd[0])
+    known.add(systematic)
+
+    # remaining core columns, then one extension column a row
+    for number, layer in enumerate(layers):
+        unknown = systematic + number + 1 if number < 3 else systematic + number
+        if number == 3:
+            continue
+        shifts = dict(layer)
+        if shifts.get(unknown) != 0:
+            raise ValueError(f"row {number} does not close on column {unknown} with shift 0")
+        word[unknown] = partial(layer, known)
+        known.add(unknown)
+
+    if syndrome(layers, word).any():
+        raise ValueError("encoded word fails the parity check")
+    return word
+
+
+def syndrome(layers, word):
+    lift = word.shape[1]
+    result = np.zeros((len(layers), lift), dtype=np.uint8)
+    for number, layer in enumerate(layers):
+        for column, shift in layer:
+            result[number] ^= rotate(word[column], shift)
+    return result
+
+
+# channel
+
+def channel_llrs(word, sigma, random, impulses=0, first_extension=None):
+    """BPSK over AWGN, scaled by AMPLITUDE a unit of amplitude, rounded and saturated to 6 bits."""
+    received = 1.0 - 2.0 * word + sigma * random.standard_normal(word.shape)
+    llr = np.clip(np.rint(AMPLITUDE * received), -LLR_LIMIT, LLR_LIMIT).astype(np.int16)
+
+    # wrong-sign extension-column values that one saturated check message only just outweighs
+    if impulses:
+        columns = random.randint(first_extension, word.shape[0], impulses)
+        bits = random.randint(0, word.shape[1], impulses)
+        llr[columns, bits] = np.where(word[columns, bits] == 1, IMPULSE_ONE, IMPULSE_ZERO)
+
+    llr[:2] = 0
+    return llr
+
+
+# cases
+
+@dataclass
+class Case:
+    name: str
+    graph: int
+    lift: int
+    blocks: int
+    max_iterations: int
+    offset: int
+    sigma: float
+    seed: int
+    wanted: str
+    impulses: int = 0
+
+
+CASES = [
+    Case("workload", 1, 384, 3, 8, 1, 0.70, 1000, "slow"),
+    Case("bg2", 2, 192, 2, 8, 1, 0.80, 2000, "converged"),
+    Case("z32", 1, 32, 2, 8, 2, 0.70, 3000, "converged"),
+    Case("z352", 1, 352, 1, 8, 1, 0.60, 4000, "two"),
+    Case("layers", 1, 64, 1, 8, 1, 0.60, 5000, "two"),
+    Case("lateflip", 2, 64, 1, 8, 1, 0.65, 6000, "lateflip", impulses=96),
+    Case("maxiter", 2, 64, 1, 3, 1, 1.00, 7000, "maxiter"),
+    Case("small", 2, 64, 3, 8, 1, 0.30, 8000, "quick"),
+]
+
+
+PROPERTIES = {
+    "slow": "converges after at least 3 iterations",
+    "converged": "converges",
+    "two": "converges after at least 2 iterations",
+    "lateflip": "converges after an iteration that held every parity check and changed a hard decision",
+    "maxiter": "does not converge within the maximum iteration count",
+    "quick": "converges within 2 iterations",
+}
+
+
+def wanted(case, result):
+    if case.wanted == "slow":
+        return result.converged and result.iterations >= 3
+    if case.wanted == "converged":
+        return result.converged
+    if case.wanted == "two":
+        return result.converged and result.iterations >= 2
+    if case.wanted == "lateflip":
+        return result.converged and late_flips(result)
+    if case.wanted == "maxiter":
+        return not result.converged and result.iterations == case.max_iterations
+    if case.wanted == "quick":
+        return result.converged and result.iterations <= 2
+    raise ValueError(case.wanted)
+
+
+def late_flips(result):
+    return [number for number, (held, changed) in enumerate(result.history, start=1) if held and changed]
+
+
+def generate_block(case, layers, decoder, seed):
+    random = np.random.RandomState(seed)
+    systematic = GRAPHS[case.graph]["systematic"]
+    information = random.randint(0, 2, size=(systematic, case.lift)).astype(np.uint8)
+    word = encode(layers, case.graph, information)
+    llr = channel_llrs(word, case.sigma, random, case.impulses, systematic + 4)
+    return word, llr, decoder.decode(llr)
+
+
+def llr_beats(llr, width):
+    beats = []
+    for column in llr:
+        for window in range(width):
+            value = 0
+            for lane in range(LANES):
+                value |= (int(column[window + width * lane]) & 0x3F) << (6 * lane)
+            beats.append(value)
+    return beats
+
+
+def hd_beats(hard, systematic, width):
+    beats = []
+    for column in hard[:systematic]:
+        for window in range(width):
+            beats.append(sum(int(column[window + width * lane]) << lane for lane in range(LANES)))
+    return beats
+
+
+def write_hex(path, values, digits):
+    lines = [f"// generated by {GENERATOR}"] + [f"{value:0{digits}x}" for value in values]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def make_case(case, directory):
+    width = case.lift // LANES
+    table = TABLES / f"bg{case.graph}_z{case.lift}.hex"
+    entries = read_hex(table)
+    banks = read_hex(TABLES / f"bg{case.graph}_z{case.lift}_columns.hex")
+    if len(banks) != TABLE_COLUMNS:
+        raise ValueError(f"{table.name}: column table has {len(banks)} lines")
+    layers = table_layers(entries, case.lift)
+    decoder = Decoder(layers, case.lift, case.offset, case.max_iterations)
+    systematic = GRAPHS[case.graph]["systematic"]
+    columns = GRAPHS[case.graph]["columns"]
+
+    blocks = []
+    seed = case.seed
+    while len(blocks) < case.blocks:
+        if seed - case.seed >= SEED_ATTEMPTS:
+            raise RuntimeError(f"{case.name}: no block found in {SEED_ATTEMPTS} seeds")
+        word, llr, result = generate_block(case, layers, decoder, seed)
+        if wanted(case, result):
+            blocks.append((seed, word, llr, result))
+        seed += 1
+
+    directory.mkdir(parents=True, exist_ok=True)
+    meta = [case.graph - 1, width - 1, case.max_iterations, case.offset, len(entries), case.blocks,
+            columns * width, systematic * width + 1]
+    write_hex(directory / "meta.hex", meta, 1)
+    write_hex(directory / "schedule.hex", entries, 9)
+    write_hex(directory / "columns.hex", banks, 1)
+    write_hex(directory / "llr.hex", [beat for *_, llr, _ in blocks for beat in llr_beats(llr, width)], 48)
+    write_hex(directory / "hd.hex", [beat for *_, result in blocks
+                                     for beat in hd_beats(result.hard, systematic, width) + [result.status]], 8)
+
+    summary = [
+        f"case {case.name}: base graph {case.graph}, Z = {case.lift}, W = {width}, "
+        f"maximum iterations {case.max_iterations}, offset {case.offset}",
+        f"schedule: {table.relative_to(ROOT)}, {len(entries)} entries",
+        f"channel: BPSK over AWGN with noise sigma {case.sigma} (amplitude 1), LLR = round({AMPLITUDE} x received),",
+        f"saturated to +-{LLR_LIMIT}; columns 0 and 1 (the punctured 2Z systematic bits) are sent as 0",
+    ]
+    if case.impulses:
+        summary += [
+            f"impulses: {case.impulses} random positions in the extension columns ({systematic + 4} and up) are "
+            f"received as {IMPULSE_ONE:+} for a 1",
+            f"and {IMPULSE_ZERO:+} for a 0, values that one saturated check message ({15 - case.offset}) only just "
+            "overcomes (a P of zero",
+            "counts as positive)",
+        ]
+    summary += [
+        f"blocks: {case.blocks}, from the first seeds at or after {case.seed} (numpy RandomState) whose decode",
+        f"{PROPERTIES[case.wanted]}",
+        "",
+        "info errors: systematic hard decisions against the information bits; word errors: every column",
+        "against the codeword; channel errors: LLR signs against the codeword in the columns sent; the last",
+        "column gives for each iteration whether every parity check held and whether a hard decision changed",
+        "",
+        f"{'block':>5} {'seed':>6} {'iterations':>10} {'converged':>9} {'status':>8} "
+        f"{'info errors':>11} {'word errors':>11} {'channel errors':>14}  parity held, decision changed",
+    ]
+    for number, (seed, word, llr, result) in enumerate(blocks):
+        info_errors = int((result.hard[:systematic] != word[:systematic]).sum())
+        word_errors = int((result.hard != word).sum())
+        channel_errors = int(((llr[2:] < 0) != (word[2:] == 1)).sum())
+        flags = " ".join(f"{int(held)}{int(changed)}" for held, changed in result.history)
+        summary.append(f"{number:>5} {seed:>6} {result.iterations:>10} {int(result.converged):>9} "
+                       f"{result.status:>08x} {info_errors:>11} {word_errors:>11} {channel_errors:>14}  {flags}")
+        late = late_flips(result)
+        if late:
+            summary.append(f"      iteration{'s' if len(late) > 1 else ''} {', '.join(map(str, late))} held "
+                           "every parity check and changed a hard decision")
+    (directory / "summary.txt").write_text("\n".join(summary) + "\n")
+    return blocks
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Bench cases from the reference decoder.")
+    parser.add_argument("--output", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+
+    selected = [case for case in CASES if not arguments.names or case.name in arguments.names]
+    if arguments.names and len(selected) != len(arguments.names):
+        print("error: unknown case name", file=sys.stderr)
+        return 1
+    for case in selected:
+        blocks = make_case(case, arguments.output / case.name)
+        print(f"{case.name}: " + ", ".join(f"seed {seed} {result.iterations} iterations"
+                                           f"{'' if result.converged else ' not converged'}"
+                                           for seed, *_, result in blocks), flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
