@@ -15,7 +15,7 @@ mutants:
 	signoff run signoff/ldpc_core.toml --only mutants --out build/signoff/mutants
 
 pytest:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # generated tables and bench cases, committed with their generators
 tables:

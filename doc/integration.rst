@@ -15,6 +15,16 @@ of the 25 ps setup and 8 ps hold uncertainty. Integration must keep the pin
 skew within that allowance at every corner; the block cannot repair a crossing
 once hardened.
 
+LLR scaling
+-----------
+
+Check messages reach at most 15 minus the offset, so the channel LLRs must be
+scaled to leave them a say: a parity bit of degree one received wrong with a
+magnitude of 15 or more can never be corrected. The bench cases use
+LLR = round(4 x received amplitude), saturated to +-31, for BPSK of unit
+amplitude. The rate dematcher sends punctured positions as zero and filler
+positions at the largest positive value.
+
 Resets
 ------
 

@@ -124,15 +124,16 @@ check of that check row on the hard decisions as read. In phase 2 each lane
 compares the sign of P_new_i with the sign of P_i. Phase 2 sees Q_i and R_new_i
 but not P_i, so the phase-2 stage keeps the row's old record as well and
 rebuilds the old sign as the sign of Q_i + R_old_i, computed with 9 bits. This
-is exact: where Q_i was saturated, |P_i| is at least 112 and the sign cannot
+is exact: where Q_i was saturated, |P_i| is at least 113 and the sign cannot
 differ.
 
 A decode ends after an iteration in which every parity check held and no hard
 decision changed, or after the configured maximum number of iterations. The
 first read of the next iteration is not issued until the termination test of the
 current one has been decided, so the decode always ends with the P values that
-passed the test. The wait is about d + 7 cycles, where d is the degree of the
-last layer.
+passed the test. The test is decided d + 6 cycles after the iteration's last
+read, where d is the degree of the last layer, and the next iteration's first
+read can issue d + 7 cycles after it.
 
 Units
 -----
@@ -338,8 +339,10 @@ rules:
   can drain at the next edge, so a pipeline station added ahead of the select
   must capture the register's data at the same edge as the bank's word.
 * The collision stall and the scoreboard-full hold count the registers and
-  entries occupied before the edge. A write-back first invalidates a register
-  holding its address and then takes the lowest free one.
+  entries occupied at the start of the cycle; a register that drains or is
+  invalidated in a cycle is not free for that cycle's write-back. A write-back
+  first invalidates a register holding its address and then takes the lowest
+  free one.
 * The scoreboard must hold at least the largest row degree, or a row can
   deadlock against its own write-backs. Its 32 entries hold a row of 19.
 * The iteration wait alone does not order the next iteration's first read

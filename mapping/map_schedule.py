@@ -43,14 +43,14 @@ def load_base_graph(graph):
         if row is None:
             raise ValueError(f"bg{graph}.csv line {number}: entry before the first row index")
         rows.setdefault(row, []).append((int(fields[1]), [int(value) for value in fields[2:10]]))
-    return [rows[index] for index in sorted(rows)] if sorted(rows) == list(range(len(rows))) else None
+    if sorted(rows) != list(range(len(rows))):
+        raise ValueError(f"bg{graph}.csv: row indices are not contiguous")
+    return [rows[index] for index in sorted(rows)]
 
 
 def check_base_graph(graph, rows):
     expected = GRAPHS[graph]
     errors = []
-    if rows is None:
-        return [f"base graph {graph}: row indices are not contiguous"]
     entries = sum(len(row) for row in rows)
     columns = {column for row in rows for column, _ in row}
     if len(rows) != expected["rows"]:
@@ -142,8 +142,9 @@ class Pipeline:
         self.pending = {}
         self.inflight = {}
         self.registers = [None] * REGISTERS
+        self.latest = {}
+        self.stored = {}
         self.collisions = 0
-        self.drains = 0
         self.peak_registers = 0
         self.peak_inflight = 0
 
@@ -153,6 +154,8 @@ class Pipeline:
         other.pending = dict(self.pending)
         other.inflight = dict(self.inflight)
         other.registers = list(self.registers)
+        other.latest = dict(self.latest)
+        other.stored = dict(self.stored)
         other.trace = None
         return other
 
@@ -196,30 +199,42 @@ class Pipeline:
         # invalidated in this cycle is not offered to this cycle's write-back
         occupied = [register is not None for register in self.registers]
         busy = set()
+
+        # read select, with a version count per window to catch a stale read
         if read is not None:
-            busy.add(self.bank(read))
+            tag = (self.bank(read), self.address(read))
+            busy.add(tag[0])
+            source = next((register[2] for register in self.registers
+                           if register is not None and register[:2] == tag), self.stored.get(tag, 0))
+            if source != self.latest.get(read, 0):
+                raise RuntimeError(f"cycle {self.cycle}: stale read of window {read}")
+
         locked = set()
         if writeback is not None:
             tag = (self.bank(writeback), self.address(writeback))
+            version = self.latest.get(writeback, 0) + 1
+            self.latest[writeback] = version
             for number, register in enumerate(self.registers):
-                if register == tag:
+                if register is not None and register[:2] == tag:
                     self.registers[number] = None
                     locked.add(number)
             if read is not None and tag[0] == self.bank(read):
                 number = occupied.index(False)
-                self.registers[number] = tag
+                self.registers[number] = tag + (version,)
                 locked.add(number)
                 self.collisions += 1
             else:
                 busy.add(tag[0])
+                self.stored[tag] = version
 
+        # drain, lowest-numbered register first
         for bank in range(BANKS):
             if bank in busy:
                 continue
             for number, register in enumerate(self.registers):
                 if occupied[number] and number not in locked and register is not None and register[0] == bank:
+                    self.stored[register[:2]] = register[2]
                     self.registers[number] = None
-                    self.drains += 1
                     break
         self.peak_registers = max(self.peak_registers, sum(register is not None for register in self.registers))
 

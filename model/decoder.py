@@ -6,7 +6,7 @@ import numpy as np
 LANES = 32
 P_LIMIT = 127
 MAGNITUDE_LIMIT = 15
-GRAPHS = {1: {"rows": 46, "columns": 68, "systematic": 22}, 2: {"rows": 42, "columns": 52, "systematic": 10}}
+GRAPHS = {1: {"columns": 68, "systematic": 22}, 2: {"columns": 52, "systematic": 10}}
 
 
 def read_hex(path):

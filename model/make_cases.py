@@ -59,11 +59,11 @@ def encode(layers, graph, information):
     word[systematic] = np.roll(total, odd[0])
     known.add(systematic)
 
-    # remaining core columns, then one extension column a row
+    # core columns from rows 0 to 2 (row 3 follows from the sum), then one extension column a row
     for number, layer in enumerate(layers):
-        unknown = systematic + number + 1 if number < 3 else systematic + number
         if number == 3:
             continue
+        unknown = systematic + number + (1 if number < 3 else 0)
         shifts = dict(layer)
         if shifts.get(unknown) != 0:
             raise ValueError(f"row {number} does not close on column {unknown} with shift 0")
@@ -124,7 +124,7 @@ CASES = [
     Case("z352", 1, 352, 1, 8, 1, 0.60, 4000, "two"),
     Case("layers", 1, 64, 1, 8, 1, 0.60, 5000, "two"),
     Case("lateflip", 2, 64, 1, 8, 1, 0.65, 6000, "lateflip", impulses=96),
-    Case("maxiter", 2, 64, 1, 3, 1, 1.00, 7000, "maxiter"),
+    Case("maxiter", 2, 64, 1, 3, 1, 1.20, 7000, "maxiter"),
     Case("small", 2, 64, 3, 8, 1, 0.30, 8000, "quick"),
 ]
 
@@ -134,12 +134,12 @@ PROPERTIES = {
     "converged": "converges",
     "two": "converges after at least 2 iterations",
     "lateflip": "converges after an iteration that held every parity check and changed a hard decision",
-    "maxiter": "does not converge within the maximum iteration count",
+    "maxiter": "does not converge within the maximum iteration count and leaves bit errors",
     "quick": "converges within 2 iterations",
 }
 
 
-def wanted(case, result):
+def wanted(case, result, word):
     if case.wanted == "slow":
         return result.converged and result.iterations >= 3
     if case.wanted == "converged":
@@ -149,7 +149,7 @@ def wanted(case, result):
     if case.wanted == "lateflip":
         return result.converged and late_flips(result)
     if case.wanted == "maxiter":
-        return not result.converged and result.iterations == case.max_iterations
+        return not result.converged and (result.hard != word).any()
     if case.wanted == "quick":
         return result.converged and result.iterations <= 2
     raise ValueError(case.wanted)
@@ -210,7 +210,7 @@ def make_case(case, directory):
         if seed - case.seed >= SEED_ATTEMPTS:
             raise RuntimeError(f"{case.name}: no block found in {SEED_ATTEMPTS} seeds")
         word, llr, result = generate_block(case, layers, decoder, seed)
-        if wanted(case, result):
+        if wanted(case, result, word):
             blocks.append((seed, word, llr, result))
         seed += 1
 
