@@ -339,8 +339,8 @@ read as zero.
      - write: bits 1:0 base bank of the column at COLUMN_INDEX, and commit;
        read: the base bank of the column at COLUMN_INDEX
 
-An iteration spans the cycles from its first read to the decision of its
-termination test. The loop latency is measured on the first row-window of every
+An iteration spans the cycles from the one in which its first read issues to
+the one in which its termination test is decided, both counted. The loop latency is measured on the first row-window of every
 iteration, from the cycle that issues the read of its last circulant to the
 cycle that issues the write-back of its first. The performance registers clear when a
 decode starts and hold the last decoded block's figures from its end until the

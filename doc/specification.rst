@@ -568,4 +568,6 @@ self-checking top-level testbench is written from this specification and
 :doc:`interface`, and its sustained workload (base graph 1, Z = 384,
 back-to-back blocks) prints ``FIGURE iteration_cycles N`` and
 ``FIGURE loop_latency_cycles N`` from the performance registers and fails above
-4,500 or 15.
+4,500 or 15. Every decoded block's performance registers are also compared
+exactly with the figures that the reference model derives from the mapping
+script's cycle model, and the loop latency with the design's 9 cycles.

@@ -44,7 +44,7 @@ class Result:
 
 
 class Decoder:
-    def __init__(self, layers, lift, offset=1, max_iterations=8):
+    def __init__(self, layers, lift, offset=1, max_iterations=8, m2_old_sign_lanes=()):
         self.lift = lift
         self.offset = offset
         self.max_iterations = max_iterations
@@ -55,6 +55,9 @@ class Decoder:
             shifts = np.array([shift for _, shift in layer])
             self.layers.append((columns[:, None], (rows[None, :] + shifts[:, None]) % lift))
         self.columns = 1 + max(int(columns.max()) for columns, _ in self.layers)
+
+        # a faulty phase 2 for the case search: the old sign rebuilt with m2 at every position
+        self.m2_old_sign_rows = np.isin(rows // (lift // LANES), list(m2_old_sign_lanes))
 
     def decode(self, channel):
         """channel: (columns, Z) array of 6-bit LLRs; returns the final P signs and the status."""
@@ -88,7 +91,11 @@ class Decoder:
 
                 # phase 2
                 new = np.clip(q + messages(record, slots), -P_LIMIT, P_LIMIT)
-                changed |= bool(((new < 0) != (old < 0)).any())
+                old_negative = old < 0
+                if records[number] is not None and self.m2_old_sign_rows.any():
+                    rebuilt = q + messages(records[number], slots, self.m2_old_sign_rows) < 0
+                    old_negative = np.where(self.m2_old_sign_rows[None, :], rebuilt, old_negative)
+                changed |= bool(((new < 0) != old_negative).any())
                 posterior[columns, positions] = new
                 records[number] = record
 
@@ -99,9 +106,9 @@ class Decoder:
         return Result(hard, iteration, parity_held and not changed, history)
 
 
-def messages(record, slots):
+def messages(record, slots, m2_rows=False):
     """Check messages of every circulant of a layer from its row record."""
     m1, m2, index, signs = record
     parity = np.bitwise_xor.reduce(signs, axis=0)
-    magnitude = np.where(slots == index[None, :], m2, m1)
+    magnitude = np.where((slots == index[None, :]) | m2_rows, m2, m1)
     return np.where(signs ^ parity[None, :], -magnitude, magnitude).astype(np.int16)

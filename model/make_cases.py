@@ -9,6 +9,10 @@ import numpy as np
 from decoder import GRAPHS, LANES, Decoder, read_hex, table_layers
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "mapping"))
+
+import map_schedule  # noqa: E402
+
 TABLES = ROOT / "mapping" / "tables"
 GENERATOR = "model/make_cases.py"
 TABLE_COLUMNS = 68
@@ -17,6 +21,7 @@ LLR_LIMIT = 31
 IMPULSE_ONE = 13
 IMPULSE_ZERO = -14
 SEED_ATTEMPTS = 2000
+FAULTY_LANE = 22
 
 
 # encoder
@@ -113,8 +118,13 @@ class Case:
     offset: int
     sigma: float
     seed: int
-    wanted: str
+    wanted: str | tuple
     impulses: int = 0
+
+    @property
+    def properties(self):
+        """What each block's decode must show, one entry a block."""
+        return [self.wanted] * self.blocks if isinstance(self.wanted, str) else list(self.wanted)
 
 
 CASES = [
@@ -123,7 +133,7 @@ CASES = [
     Case("z32", 1, 32, 2, 8, 2, 0.70, 3000, "converged"),
     Case("z352", 1, 352, 1, 8, 1, 0.60, 4000, "two"),
     Case("layers", 1, 64, 1, 8, 1, 0.60, 5000, "two"),
-    Case("lateflip", 2, 64, 1, 8, 1, 0.65, 6000, "lateflip", impulses=96),
+    Case("lateflip", 2, 64, 2, 8, 1, 0.65, 6000, ("lateflip", "old_sign"), impulses=96),
     Case("maxiter", 2, 64, 1, 3, 1, 1.20, 7000, "maxiter"),
     Case("small", 2, 64, 3, 8, 1, 0.30, 8000, "quick"),
 ]
@@ -136,23 +146,29 @@ PROPERTIES = {
     "lateflip": "converges after an iteration that held every parity check and changed a hard decision",
     "maxiter": "does not converge within the maximum iteration count and leaves bit errors",
     "quick": "converges within 2 iterations",
+    "old_sign": f"ends otherwise (iterations, status or hard decisions) when the phase-2 rebuild of the old sign "
+                f"in lane {FAULTY_LANE} takes m2 at every position",
 }
 
 
-def wanted(case, result, word):
-    if case.wanted == "slow":
+def wanted(name, result, word, faulty):
+    """faulty() decodes the same block with the phase-2 old sign of FAULTY_LANE rebuilt from m2 alone."""
+    if name == "slow":
         return result.converged and result.iterations >= 3
-    if case.wanted == "converged":
+    if name == "converged":
         return result.converged
-    if case.wanted == "two":
+    if name == "two":
         return result.converged and result.iterations >= 2
-    if case.wanted == "lateflip":
+    if name == "lateflip":
         return result.converged and late_flips(result)
-    if case.wanted == "maxiter":
+    if name == "maxiter":
         return not result.converged and (result.hard != word).any()
-    if case.wanted == "quick":
+    if name == "quick":
         return result.converged and result.iterations <= 2
-    raise ValueError(case.wanted)
+    if name == "old_sign":
+        other = faulty()
+        return other.status != result.status or not np.array_equal(other.hard, result.hard)
+    raise ValueError(name)
 
 
 def late_flips(result):
@@ -166,6 +182,34 @@ def generate_block(case, layers, decoder, seed):
     word = encode(layers, case.graph, information)
     llr = channel_llrs(word, case.sigma, random, case.impulses, systematic + 4)
     return word, llr, decoder.decode(llr)
+
+
+# performance registers
+
+def block_timing(entries, banks, lift, iterations):
+    """ITERATION_CYCLES, LOOP_LATENCY and DECODE_CYCLES of a decode, from the mapping script's pipeline.
+
+    An iteration spans the cycles from its first issued read to the decision of its termination test,
+    both counted, and the decode from the first read of the block to the last decision.
+    """
+    width = lift // LANES
+    plan = map_schedule.table_plan(entries)
+    trace = []
+    pipe = map_schedule.Pipeline(width, banks, trace)
+    last = None
+    previous_degree = 0
+    spans = []
+    for _ in range(iterations):
+        begin = len(trace)
+        for number, (start, order) in enumerate(plan):
+            degree = len(order)
+            earliest = map_schedule.layer_earliest(last, previous_degree, degree, number == 0)
+            last = pipe.run_layer(start, order, earliest, map_schedule.new_counts())
+            previous_degree = degree
+        first = next(cycle for cycle, read, _ in trace[begin:] if read is not None)
+        spans.append((first, last + previous_degree + map_schedule.TERMINATION_WAIT - 1))
+    iteration_cycles = max(decided - first + 1 for first, decided in spans)
+    return iteration_cycles, map_schedule.LOOP_LATENCY, spans[-1][1] - spans[0][0] + 1
 
 
 def llr_beats(llr, width):
@@ -201,18 +245,24 @@ def make_case(case, directory):
         raise ValueError(f"{table.name}: column table has {len(banks)} lines")
     layers = table_layers(entries, case.lift)
     decoder = Decoder(layers, case.lift, case.offset, case.max_iterations)
+    faulty_decoder = Decoder(layers, case.lift, case.offset, case.max_iterations, m2_old_sign_lanes=[FAULTY_LANE])
     systematic = GRAPHS[case.graph]["systematic"]
     columns = GRAPHS[case.graph]["columns"]
 
-    blocks = []
+    # each block from the first seed that shows its property, no seed used twice
+    properties = case.properties
+    blocks = [None] * case.blocks
     seed = case.seed
-    while len(blocks) < case.blocks:
+    while None in blocks:
         if seed - case.seed >= SEED_ATTEMPTS:
             raise RuntimeError(f"{case.name}: no block found in {SEED_ATTEMPTS} seeds")
         word, llr, result = generate_block(case, layers, decoder, seed)
-        if wanted(case, result, word):
-            blocks.append((seed, word, llr, result))
+        for number, name in enumerate(properties):
+            if blocks[number] is None and wanted(name, result, word, lambda: faulty_decoder.decode(llr)):
+                blocks[number] = (seed, word, llr, result)
+                break
         seed += 1
+    timing = [block_timing(entries, banks, case.lift, result.iterations) for *_, result in blocks]
 
     directory.mkdir(parents=True, exist_ok=True)
     meta = [case.graph - 1, width - 1, case.max_iterations, case.offset, len(entries), case.blocks,
@@ -223,6 +273,7 @@ def make_case(case, directory):
     write_hex(directory / "llr.hex", [beat for *_, llr, _ in blocks for beat in llr_beats(llr, width)], 48)
     write_hex(directory / "hd.hex", [beat for *_, result in blocks
                                      for beat in hd_beats(result.hard, systematic, width) + [result.status]], 8)
+    write_hex(directory / "perf.hex", [value for figures in timing for value in figures], 5)
 
     summary = [
         f"case {case.name}: base graph {case.graph}, Z = {case.lift}, W = {width}, "
@@ -239,28 +290,45 @@ def make_case(case, directory):
             "overcomes (a P of zero",
             "counts as positive)",
         ]
+    if len(set(properties)) == 1:
+        summary += [
+            f"blocks: {case.blocks}, from the first seeds at or after {case.seed} (numpy RandomState) whose decode",
+            f"{PROPERTIES[properties[0]]}",
+        ]
+    else:
+        summary.append(f"blocks: {case.blocks}, each from the first seed at or after {case.seed} (numpy RandomState), "
+                       "not used by an earlier block, whose decode")
+        summary += [f"  block {number}: {PROPERTIES[name]}" for number, name in enumerate(properties)]
     summary += [
-        f"blocks: {case.blocks}, from the first seeds at or after {case.seed} (numpy RandomState) whose decode",
-        f"{PROPERTIES[case.wanted]}",
         "",
         "info errors: systematic hard decisions against the information bits; word errors: every column",
         "against the codeword; channel errors: LLR signs against the codeword in the columns sent; the last",
-        "column gives for each iteration whether every parity check held and whether a hard decision changed",
+        "column gives for each iteration whether every parity check held and whether a hard decision changed;",
+        "ITERATION_CYCLES, LOOP_LATENCY and DECODE_CYCLES (perf.hex) follow from the mapping script's pipeline",
+        "model for the block's iteration count",
         "",
         f"{'block':>5} {'seed':>6} {'iterations':>10} {'converged':>9} {'status':>8} "
-        f"{'info errors':>11} {'word errors':>11} {'channel errors':>14}  parity held, decision changed",
+        f"{'info errors':>11} {'word errors':>11} {'channel errors':>14} {'iteration':>9} {'loop':>4} {'decode':>6}  "
+        "parity held, decision changed",
     ]
     for number, (seed, word, llr, result) in enumerate(blocks):
         info_errors = int((result.hard[:systematic] != word[:systematic]).sum())
         word_errors = int((result.hard != word).sum())
         channel_errors = int(((llr[2:] < 0) != (word[2:] == 1)).sum())
         flags = " ".join(f"{int(held)}{int(changed)}" for held, changed in result.history)
+        iteration_cycles, loop_latency, decode_cycles = timing[number]
         summary.append(f"{number:>5} {seed:>6} {result.iterations:>10} {int(result.converged):>9} "
-                       f"{result.status:>08x} {info_errors:>11} {word_errors:>11} {channel_errors:>14}  {flags}")
+                       f"{result.status:>08x} {info_errors:>11} {word_errors:>11} {channel_errors:>14} "
+                       f"{iteration_cycles:>9} {loop_latency:>4} {decode_cycles:>6}  {flags}")
         late = late_flips(result)
         if late:
             summary.append(f"      iteration{'s' if len(late) > 1 else ''} {', '.join(map(str, late))} held "
                            "every parity check and changed a hard decision")
+        if properties[number] == "old_sign":
+            other = faulty_decoder.decode(llr)
+            flags = " ".join(f"{int(held)}{int(changed)}" for held, changed in other.history)
+            summary.append(f"      with the faulty rebuild in lane {FAULTY_LANE}: {other.iterations} iterations, status "
+                           f"{other.status:08x}, {int((other.hard != result.hard).sum())} hard decisions differ, {flags}")
     (directory / "summary.txt").write_text("\n".join(summary) + "\n")
     return blocks
 

@@ -25,6 +25,7 @@ module ldpc_core_tb;
   localparam int MAX_IN_BEATS = 816;
   localparam int MAX_OUT_BEATS = 265;
   localparam int DEFAULT_BEATS = 68 * 12;
+  localparam int LOOP_LATENCY_CYCLES = 9;
 
   // ports
   logic clk = 0;
@@ -202,6 +203,7 @@ module ldpc_core_tb;
   logic [7:0] column_mem [0:68];
   logic [199:0] llr_mem [0:MAX_BLOCKS*MAX_IN_BEATS];
   logic [39:0] hd_mem [0:MAX_BLOCKS*MAX_OUT_BEATS];
+  logic [39:0] perf_mem [0:MAX_BLOCKS*3];
 
   string case_name = "";
   int case_graph = 0;
@@ -215,6 +217,11 @@ module ldpc_core_tb;
 
   function automatic logic [31:0] case_status(input int block);
     return hd_mem[block * out_beats + out_beats - 1][31:0];
+  endfunction
+
+  // ITERATION_CYCLES, LOOP_LATENCY and DECODE_CYCLES of a block
+  function automatic logic [31:0] case_performance(input int block, input int register);
+    return perf_mem[3 * block + register][31:0];
   endfunction
 
   task automatic load_case(input string name);
@@ -275,6 +282,20 @@ module ldpc_core_tb;
       status = case_status(b);
       if (status[31:9] != 0 || status[7:6] != 0 || status[5:0] == 0 || int'(status[5:0]) > case_max_iterations)
         fail($sformatf("case %s: block %0d status word %08h is malformed", name, b, status));
+    end
+
+    count = case_blocks * 3;
+    for (int i = 0; i <= MAX_BLOCKS * 3; i++) perf_mem[i] = {8'hA5, 32'h0};
+    $readmemh({folder, "/perf.hex"}, perf_mem);
+    for (int i = 0; i < count; i++)
+      if (perf_mem[i][39:32] != 0) fail($sformatf("case %s: perf.hex has %0d values, %0d expected", name, i, count));
+    if (perf_mem[count][39:32] == 0) fail($sformatf("case %s: perf.hex has more than %0d values", name, count));
+    for (int b = 0; b < case_blocks; b++) begin
+      if (case_performance(b, 0) == 0 || case_performance(b, 0) > 32'hFFFF ||
+          case_performance(b, 1) != LOOP_LATENCY_CYCLES || case_performance(b, 2) > 32'hFFFFF ||
+          case_performance(b, 2) < case_performance(b, 0))
+        fail($sformatf("case %s: block %0d performance figures %0d, %0d, %0d are malformed", name, b,
+                       case_performance(b, 0), case_performance(b, 1), case_performance(b, 2)));
     end
     $display("case %s: base graph %0d, Z %0d, %0d blocks, max iterations %0d, beta %0d", name, case_graph + 1,
              32 * (case_lift + 1), case_blocks, case_max_iterations, case_beta);
@@ -387,6 +408,8 @@ module ldpc_core_tb;
         fail($sformatf("hd_last is %0d on beat %0d of block %0d (%0d beats)", hd_last, hd_index, block, out_beats));
       if (hd_ready) begin
         expected = hd_mem[block * out_beats + hd_index][31:0];
+        if (hd_data !== expected && hd_index == out_beats - 1)
+          fail($sformatf("block %0d status word: got %08h, expected %08h", block, hd_data, expected));
         if (hd_data !== expected)
           fail($sformatf("block %0d hd beat %0d (column %0d window %0d): got %08h, expected %08h", block, hd_index,
                          hd_index / (case_lift + 1), hd_index % (case_lift + 1), hd_data, expected));
@@ -885,13 +908,14 @@ module ldpc_core_tb;
       fail("performance register with bits set outside its field");
     if (iteration_cycles < reads)
       fail($sformatf("ITERATION_CYCLES %0d below the %0d reads of an iteration", iteration_cycles, reads));
-    if (loop_latency == 0) fail("LOOP_LATENCY reads zero after a decode");
-    if (decode_cycles < iteration_cycles || decode_cycles < (iterations - 1) * reads + iteration_cycles)
-      fail($sformatf("DECODE_CYCLES %0d too small for %0d iterations of at least %0d cycles, the longest %0d",
-                     decode_cycles, iterations, reads, iteration_cycles));
-    if (decode_cycles > iterations * (iteration_cycles + 8))
-      fail($sformatf("DECODE_CYCLES %0d above %0d iterations of at most %0d cycles", decode_cycles, iterations,
-                     iteration_cycles));
+    if (loop_latency != LOOP_LATENCY_CYCLES)
+      fail($sformatf("LOOP_LATENCY %0d, the design takes %0d cycles", loop_latency, LOOP_LATENCY_CYCLES));
+
+    // exact figures from the pipeline model, for the block's own iteration count
+    if (iteration_cycles != case_performance(done_block, 0) || decode_cycles != case_performance(done_block, 2))
+      fail($sformatf("block %0d, %0d iterations: ITERATION_CYCLES %0d and DECODE_CYCLES %0d, expected %0d and %0d",
+                     done_block, iterations, iteration_cycles, decode_cycles, case_performance(done_block, 0),
+                     case_performance(done_block, 2)));
     if (decode_cycles >= decode_gap)
       fail($sformatf("DECODE_CYCLES %0d not below the %0d cycles between the last beat in and the first beat out",
                      decode_cycles, decode_gap));
@@ -977,8 +1001,8 @@ module ldpc_core_tb;
     $display("FIGURE loop_latency_cycles %0d", max_loop_latency);
     if (max_iteration_cycles == 0 || max_iteration_cycles > 4500)
       fail($sformatf("iteration_cycles %0d outside 1 to 4,500", max_iteration_cycles));
-    if (max_loop_latency == 0 || max_loop_latency > 15)
-      fail($sformatf("loop_latency_cycles %0d outside 1 to 15", max_loop_latency));
+    if (max_loop_latency != LOOP_LATENCY_CYCLES)
+      fail($sformatf("loop_latency_cycles %0d, the design takes %0d", max_loop_latency, LOOP_LATENCY_CYCLES));
   endtask
 
   task automatic test_case(input string name);
@@ -989,7 +1013,7 @@ module ldpc_core_tb;
       "z352": require_case(case_lift == 10 && case_status(0)[5:0] >= 2, "Z = 352, at least 2 iterations");
       "layers": require_case(case_graph == 0 && case_lift == 1 && case_status(0)[5:0] >= 2,
                              "base graph 1, Z = 64, at least 2 iterations");
-      "lateflip": require_case(case_status(0)[5:0] >= 2, "at least 2 iterations");
+      "lateflip": require_case(case_status(0)[5:0] >= 2 && case_blocks == 2, "two blocks, at least 2 iterations");
       "maxiter":
         for (int b = 0; b < case_blocks; b++)
           require_case(case_max_iterations == 3 && case_status(b)[8:0] == 9'h003, "3 iterations without convergence");

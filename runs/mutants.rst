@@ -1,0 +1,34 @@
+Mutants on the RTL
+==================
+
+``signoff run signoff/ldpc_core.toml --only mutants`` (four cores, about 250 s)
+draws 30 mutants over all modules and 20 more in control logic.
+
+The first run caught 27 of 30 and 19 of 20, with four survivors. The bench was
+then strengthened: the reference model derives each block's performance
+registers from the mapping script's cycle model and the bench compares them
+exactly, the loop latency must read exactly 9, and ``lateflip`` gained a block
+on which rebuilding phase 2's old sign from the wrong minimum changes the
+iteration count (status 0x105 instead of 0x104, found by a model variant of
+that fault). The second run caught 28 of 30 and 19 of 20.
+
+.. list-table:: Survivors of the second run
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``sequencer.sv``: bit 3 of the loop-latency count inverted at every step
+     - the count runs 1, 10, 3, 12, 5, 14, 7, 0, 9 and is captured after eight
+       steps, at 9, as without the fault; a copy with LOOP_LATENCY reading 1
+       fails every run
+   * - ``sequencer.sv``: ``iteration_running`` stuck at 1
+     - the count restarts at every iteration's first read and is read only at a
+       decision, which always follows such a read
+   * - ``posterior_memory.sv``: the stream read of bank 3 enabled with every
+       stream read
+     - stream reads happen only in the output state, after the flush, when no
+       write can meet the extra read and its data is never selected
+
+Each reason was checked on a mutated copy of the RTL, which passed all ten
+runs. The tool could not prove these equivalences in its time limit, so they
+stay listed as survivors.
