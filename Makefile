@@ -30,3 +30,14 @@ model:
 
 include flow/flow.mk
 -include flow/route.mk
+
+# the whole sign-off: every stage to GDS, the sign-off command, then the project's own scripts
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb flow/write_netlist.tcl
+	openroad -no_init -no_splash -exit flow/write_netlist.tcl > $(LOG_DIR)/final_netlist.log 2>&1
+
+signoff: gds $(FLOW_BUILD)/final.v
+	status=0; \
+	signoff run signoff/ldpc_core.toml --out build/signoff/ldpc_core || status=1; \
+	bash tests/xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \
+	bash tests/scan/run.sh $(FLOW_BUILD)/final.v || status=1; \
+	exit $$status
