@@ -218,9 +218,9 @@ Streams and banks
      output logic [7:0]   bank_write_address,
      output logic [255:0] bank_write_data,      // lane k in bits 8k+7 to 8k
      input  logic         core_idle,
-     output logic         block_start,          // the first beat is accepted in this cycle
-     output logic         block_loaded,         // the block's last bank write is issued in this cycle
-     output logic         block_discard         // llr_last with the wrong count
+     output logic         block_start,          // a cycle after the first beat is accepted
+     output logic         block_loaded,         // with the block's last bank write
+     output logic         block_discard         // a cycle after llr_last with the wrong count
    );
 
    module hd_output (
@@ -242,10 +242,12 @@ Streams and banks
      output logic [7:0]  bank_read_address,
      input  logic [31:0] bank_read_sign,     // bit k: sign of lane k
      input  logic        bank_read_valid,    // exactly three cycles after bank_read
-     output logic        output_done         // the status word is accepted in this cycle
+     output logic        output_done         // a cycle after the status word is accepted
    );
 
 ``posterior_memory`` serves ``bank_write`` and ``bank_read`` only outside the
-decode and flush states, when no decode read or write-back is issued. The bank
+decode and flush states, when no decode read or write-back is issued. A stream
+write passes the write register, so it reaches its bank a cycle after
+``bank_write``. The block control signals are registers, high for one cycle. The bank
 write port's signals are registers in ``llr_input``, and ``hd_data``,
 ``hd_valid`` and ``hd_last`` are registers in ``hd_output``.
