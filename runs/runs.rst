@@ -36,3 +36,30 @@ the standard-cell area without taps and endcaps.
      - not run
      - 49,484
      - first_placement.rst
+   * - first clock tree
+     - clock tree, repaired
+     - -100.7
+     - -11,616
+     - -99.4 (FF)
+     - not run
+     - not run
+     - 66,920
+     - cts_first_tree.rst
+   * - lane gates shared by lane group
+     - clock tree, repaired
+     - -107.3
+     - -13,990
+     - -59.5 (FF)
+     - not run
+     - not run
+     - 68,533
+     - cts_first_tree.rst
+   * - first global route
+     - global route, setup repaired
+     - -261.8
+     - -20,119
+     - -127.9 (FF, before repair)
+     - 0
+     - not run
+     - 67,234
+     - global_route_first.rst

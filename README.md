@@ -10,8 +10,10 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![placed ldpc_core](runs/ldpc_core_placed.png)
 
-The block is not signed off. It has been taken through detailed placement;
-clock tree, routing and sign-off are the open work.
+The block is not signed off. It has been taken through detailed placement at
+889 ps within 23 ps of the period. The clock tree and global routing run, but
+the tree's register spread still costs too many hold buffers. Routing to GDS and
+the whole sign-off are the open work.
 
 ## Targets and results
 
@@ -24,7 +26,11 @@ clock tree, routing and sign-off are the open work.
 | utilization | 48% at the start | 48.0% at the floorplan (405.8 x 270.5 um core) | runs/first_placement.rst |
 | SLVT share | at most 35% of cells | 1.7% after detailed placement | runs/first_placement.rst |
 | collision registers | at most 4 occupied | peak 4 over every table | mapping/report.txt |
-| hold at FF, static IR drop, DRC, LVS, reserved M7 tracks | sign-off | not run yet | |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | runs/mutants.rst |
+| clock tree | macro lead at least 55 ps at FF | 67.7 ps lead; register spread 130.7 ps at FF, 14,341 hold buffers | runs/cts_first_tree.rst |
+| global route | no overflow, bank channel included | 0 overflow; setup -261.8 ps at SS after repair on its parasitics | runs/global_route_first.rst |
+| reserved M7 tracks | no shape of the block | 0 of 15,478 M7 shapes on them at placement | flow/checks/check_floorplan.tcl in CI |
+| hold at FF, static IR drop, DRC, LVS | sign-off | not run yet | |
 
 ## Running it
 
@@ -42,6 +48,8 @@ It runs the installed sign-off command on the RTL and the testbench:
 | `make model` | the Murphi models of the posterior memory's ordering (outside CI) |
 | `make place` | synthesis, floorplan, macros, power grid, placement under build/ldpc_core/ |
 | `make ci-flow` | the flow through placement with its gates and `signoff run --early` |
+| `make cts`, `make global_route`, `make detail_route`, `make gds` | the later stages, each with its checkpoint |
+| `make signoff` | every stage to GDS, the whole sign-off, then the four-state and scan-shift simulations on the final netlist (hours; outside CI) |
 
 Tools that the project needs: the `signoff` command installed on the machine,
 Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, rumur
