@@ -37,9 +37,27 @@ Timing
    [INFO RSZ-0046] Found 3129 endpoints with hold violations.
 
 Setup repair stopped at -262 ps with 1,493 failing endpoints. The hold repair
-that followed had not finished after 40 minutes when the session ended, so no
-detailed route was started. Detailed routing waits for timing that is nearly
-met.
+that followed (3,129 endpoints at -149 ps, most of them scan-chain links into SI
+pins) had not finished after 40 minutes and was stopped, so no detailed route
+was started. Detailed routing waits for timing that is nearly met.
+
+Pin access on the turned macros
+-------------------------------
+
+``pin_access``, which detailed routing runs first, stops on the turned
+256x256 macros::
+
+   [ERROR DRT-0073] No access point for u_check_message_memory.g_depth[0].g_group[0].u_record.u_macro/rd_out[0]
+
+It fails already on the macro-placement checkpoint, before the power grid or
+any cell exists. One macro alone in an empty die gives the same error in R90,
+MXR90 and R270, and passes in R0 and MX. Neither moving the macro along x,
+clearing everything near the pin, nor any ``pin_access`` option changes it.
+The lowest-numbered connected pin of each turned macro gets no access point.
+The global route above therefore ran without pin access. Before detailed
+routing, the floorplan must give the turned macros reachable pins, either by a
+project-owned LEF view of the macro declared under ``[[macro]]`` or by another
+orientation reviewed against R5.
 
 Diagnosis
 ---------

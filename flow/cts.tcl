@@ -1,0 +1,310 @@
+# slow and fast corners, macros with their typical view in both
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib [concat $::env(LIBERTY_LVT) $::env(LIBERTY_SLVT) $::env(LIBERTY_MACROS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIBERTY_FAST_LVT) $::env(LIBERTY_FAST_SLVT) $::env(LIBERTY_MACROS)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_BUILD)/6_detail_place.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_routing_layers -signal $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) \
+  -clock $::env(CTS_ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX)
+set_dont_use $::env(RESIZER_DONT_USE)
+read_sdc constraints/$::env(DESIGN)_func.sdc
+set block [ord::get_db_block]
+set report $::env(REPORT_DIR)/7_cts_clock.txt
+set stream [open $report w]
+
+# mean register latency and macro lead at each corner, in ps
+proc register_latency {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set figures {}
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $corner]
+    }
+    set mean [expr {1e12 * [dict get $means $corner]}]
+    set first [expr {1e12 * [tcl::mathfunc::min {*}$times]}]
+    set last [expr {1e12 * [tcl::mathfunc::max {*}$times]}]
+    dict set figures $corner [list $mean $first $last [llength $times]]
+  }
+  return $figures
+}
+
+proc macro_latency {} {
+  set figures {}
+  foreach corner {slow fast} {
+    set times {}
+    foreach pin [get_pins {*.u_macro/clk *.u_macro/wclk *.u_macro/rclk}] {
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      lappend times [expr {1e12 * [dict get $arrival clk $corner]}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set figures $corner [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  return $figures
+}
+
+proc report_tree {stream title} {
+  set clk [register_latency clk]
+  set axi [register_latency axi_clk]
+  set macros [macro_latency]
+  puts $stream $title
+  puts $stream [format "  %-6s %-28s %8s %8s %8s %8s %6s" corner branch mean first last spread sinks]
+  foreach corner {slow fast} {
+    foreach {branch figures} [list "clk registers" $clk "axi_clk registers" $axi "clk macro pins" $macros] {
+      lassign [dict get $figures $corner] mean first last count
+      puts $stream [format "  %-6s %-28s %8.1f %8.1f %8.1f %8.1f %6d" $corner $branch $mean $first $last \
+        [expr {$last - $first}] $count]
+    }
+    set lead [expr {[lindex [dict get $clk $corner] 0] - [lindex [dict get $macros $corner] 0]}]
+    set balance [expr {[lindex [dict get $axi $corner] 0] - [lindex [dict get $clk $corner] 0]}]
+    puts $stream [format "  %-6s macro lead %.1f ps, axi_clk minus clk %.1f ps" $corner $lead $balance]
+  }
+  flush $stream
+}
+
+# sram clock pins come off the register tree; they get an early branch of their own once it is built
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "macro clock pins: [llength $macro_clock_pins]"
+
+# register trees
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+  -repair_clock_nets -apply_ndr none
+
+# buffers placed by hand; detailed placement legalizes them later
+proc add_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# repeaters at most max_span apart along an L from (x0, y0) to (x1, y1), vertical leg first
+proc branch {name input x0 y0 x1 y1} {
+  set vertical [expr {abs($y1 - $y0)}]
+  set length [expr {$vertical + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil($length / $::env(MACRO_TREE_SPAN))))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    if {$along <= $vertical} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $vertical)}]
+      set y $y1
+    }
+    set net [add_buffer ${name}_$index $::env(CTS_ROOT_BUFFER) $net $x $y]
+  }
+  return $net
+}
+
+# a chain of buffers in front of some loads of a net
+proc delay_chain {name net loads count} {
+  set box [[lindex $loads 0] getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  set output $net
+  for {set index 0} {$index < $count} {incr index} {
+    set output [add_buffer ${name}_$index $::env(CTS_DELAY_BUFFER) $output $x $y]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# each macro clock pin has a driver of its own beside it, since the pins' load is large
+proc leaf {iterm net} {
+  set name [string map {. _ \\ "" [ "" ] ""} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  set box [$iterm getBBox]
+  set output [add_buffer ${name}_leaf $::env(CTS_LEAF_BUFFER) $net [ord::dbu_to_microns [$box xMin]] \
+    [ord::dbu_to_microns [$box yMin]]]
+  $iterm connect $output
+}
+
+proc pin_arrival {iterm corner} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [dict get $arrival [lindex [dict keys $arrival] 0] $corner]}]
+}
+
+# macro branch from the clk port: a trunk up the bank channel, a hub for the banks and schedule
+# macros, and one hub in each array column that also serves its register file
+set macro_pins {}
+foreach iterm $macro_clock_pins {
+  set box [$iterm getBBox]
+  dict set macro_pins $iterm [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+set port_box [[$block findBTerm clk] getBBox]
+set root_x [ord::dbu_to_microns [$port_box xMin]]
+set root_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set banks {}
+set schedule {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[string match *posterior_memory* [$inst getName]]} {
+    lappend banks [$inst getBBox]
+  }
+}
+set channel_x [ord::dbu_to_microns [expr {([lindex [lsort -integer [lmap box $banks {$box xMax}]] 0] + \
+  [lindex [lsort -integer [lmap box $banks {$box xMin}]] end]) / 2}]]
+set channel_y [ord::dbu_to_microns [expr {([lindex [lsort -integer [lmap box $banks {$box yMax}]] 0] + \
+  [lindex [lsort -integer [lmap box $banks {$box yMin}]] end]) / 2}]]
+set array_pins {}
+set south_pins {}
+dict for {iterm xy} $macro_pins {
+  set inst [$iterm getInst]
+  if {[regexp {g_group\\?\[(\d)\\?\]} [$inst getName] -> group]} {
+    dict lappend array_pins $group $iterm
+  } else {
+    lappend south_pins $iterm
+  }
+}
+set root [add_buffer clk_macro_root $::env(CTS_ROOT_BUFFER) [[$block findBTerm clk] getNet] $root_x $root_y]
+set trunk [branch clk_macro_trunk $root $root_x $root_y $channel_x $channel_y]
+set south_x [expr {[tcl::mathop::+ {*}[lmap iterm $south_pins {lindex [dict get $macro_pins $iterm] 0}]] / [llength $south_pins]}]
+set south [branch clk_macro_south $trunk $channel_x $channel_y $south_x $channel_y]
+foreach iterm $south_pins {
+  leaf $iterm $south
+}
+set hub_y [expr {[tcl::mathfunc::min {*}[lmap iterm [concat {*}[dict values $array_pins]] {lindex [dict get $macro_pins $iterm] 1}]] - 8.0}]
+set spine [branch clk_macro_spine $trunk $channel_x $channel_y $channel_x $hub_y]
+dict for {group pins} $array_pins {
+  set column_x [tcl::mathfunc::min {*}[lmap iterm $pins {lindex [dict get $macro_pins $iterm] 0}]]
+  set hub_x [expr {max($column_x - 6.0, [ord::dbu_to_microns [[$block getCoreArea] xMin]] + 1.0)}]
+  set hub [branch clk_macro_column$group $spine $channel_x $hub_y $hub_x [expr {$hub_y + 40.0}]]
+  foreach iterm $pins {
+    leaf $iterm $hub
+  }
+}
+global_connect
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tree $stream "tree as built"
+
+# axi_clk: a buffer chain at its root brings its registers to the mean of clk at the fast corner
+set axi_port [$block findBTerm axi_clk]
+set axi_net [$axi_port getNet]
+for {set round 0} {$round < 4} {incr round} {
+  set offset [expr {[lindex [dict get [register_latency clk] fast] 0] - [lindex [dict get [register_latency axi_clk] fast] 0]}]
+  set count [expr {int(round($offset / $::env(CTS_DELAY_STEP)))}]
+  puts [format "axi_clk round %d: %.1f ps behind clk, %d buffers" $round $offset $count]
+  if {$count <= 0} break
+  delay_chain axi_clk_delay$round $axi_net [$axi_net getITerms] $count
+  estimate_parasitics -placement
+}
+
+# macro pins: each is padded to the same lead on the register mean at the fast corner
+for {set round 0} {$round < 3} {incr round} {
+  set target [expr {[lindex [dict get [register_latency clk] fast] 0] - $::env(MACRO_CLOCK_LEAD)}]
+  set pads {}
+  dict for {iterm xy} $macro_pins {
+    set early [expr {$target - [pin_arrival $iterm fast]}]
+    set count [expr {int(floor($early / $::env(CTS_DELAY_STEP)))}]
+    if {$count > 0} {
+      dict set pads $iterm $count
+    }
+  }
+  dict for {iterm count} $pads {
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set input [[$driver getInst] findITerm A]
+      }
+    }
+    set name [string map {. _ \\ "" [ "" ] ""} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    delay_chain ${name}_delay$round [$input getNet] [list $input] $count
+  }
+  puts "macro round $round: [dict size $pads] pins padded towards [format %.1f $target] ps"
+  if {[dict size $pads] == 0} break
+  estimate_parasitics -placement
+}
+
+# lvt clock buffers, also where earlier repair put an slvt one on a clock net
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|INV)\w+_ASAP7_75t_SL$} [$master getName]]} continue
+  set input [sta::find_pin "[$inst getName]/A"]
+  if {$input ne "" && [sta::is_clock $input]} {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_tree $stream "balanced tree"
+
+# port budgets count from the mean arrival of the built tree
+read_sdc constraints/$::env(DESIGN)_func.sdc
+estimate_parasitics -placement
+set timing $::env(REPORT_DIR)/7_cts.txt
+set figures [open $timing w]
+
+proc report_timing_figures {stream title} {
+  puts $stream $title
+  foreach corner {slow fast} {
+    puts $stream [format "  %-5s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  flush $stream
+}
+report_timing_figures $figures "before repair"
+
+# setup, then hold with a margin; hold binds at the fast corner
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_timing_figures $figures "after repair"
+
+set cells 0
+set slvt 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts $figures [format "cells %d, area %.0f um2, slvt %.1f%%" $cells $area [expr {100.0 * $slvt / $cells}]]
+close $figures
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 >> $timing
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+report_tree $stream "after repair"
+puts $stream "hold buffers $hold_buffers"
+close $stream
+puts [exec cat $report]
+puts [exec head -8 $timing]
+
+global_connect
+write_db $::env(FLOW_BUILD)/7_cts.odb

@@ -1,0 +1,87 @@
+# fast corner liberty, unzipped into the build tree by the same rules as the slow one
+FAST_LIB_GROUPS := $(subst _SS_,_FF_,$(LIB_GROUPS))
+export LIBERTY_FAST_LVT := $(foreach g,$(FAST_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,LVT,$(g)).lib)
+export LIBERTY_FAST_SLVT := $(foreach g,$(FAST_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,SLVT,$(g)).lib)
+FAST_KIT_LIBERTY := $(wildcard $(foreach g,$(FAST_LIB_GROUPS),$(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(g)).lib*)))
+
+# clock tree
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER := M5
+export CTS_ROUTING_LAYER_MIN := M4
+export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+export CTS_DELAY_STEP := 11
+export CTS_LEAF_BUFFER := BUFx12_ASAP7_75t_L
+export MACRO_TREE_SPAN := 60
+export MACRO_CLOCK_LEAD := 80
+export HOLD_SLACK_MARGIN := 15
+
+# global and detailed routing
+export GRT_LAYER_ADJUSTMENT := 0.25
+export DETAIL_ROUTE_ITERATIONS := 64
+
+# fill and stream; the fakeram macros ship no layout, so their cells stay empty in the GDS
+export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY := fake.*
+
+ROUTE_LIBS := $(FLOW_LIBS) $(LIBERTY_FAST_LVT) $(LIBERTY_FAST_SLVT)
+ROUTE_COMMON := $(FLOW_SDC) $(KIT_LIBERTY) $(FAST_KIT_LIBERTY) $(LIBERTY_MACROS) $(PLATFORM_DIR)/setRC.tcl
+
+.PHONY: cts global_route detail_route finish gds
+
+cts: $(FLOW_BUILD)/7_cts.odb
+global_route: $(FLOW_BUILD)/8_global_route.odb
+detail_route: $(FLOW_BUILD)/9_detail_route.odb
+finish: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+
+# clock tree and timing repair
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_ROUTING_LAYER_MIN CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_LEAF_BUFFER \
+  MACRO_TREE_SPAN MACRO_CLOCK_LEAD HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE ROUTING_LAYER_MIN ROUTING_LAYER_MAX
+$(HASH_DIR)/7_cts.sha: $(FLOW_BUILD)/6_detail_place.odb $(ROUTE_LIBS) FORCE
+	$(call stage_hash,$< $(FLOW_DIR)/cts.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(CTS_SETTINGS)))
+$(FLOW_BUILD)/7_cts.odb: $(HASH_DIR)/7_cts.sha
+	$(call openroad_stage,$(FLOW_DIR)/cts.tcl,7_cts)
+
+# global routing, repair on its parasitics
+GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE \
+  ROUTING_LAYER_MIN ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN CTS_WIRE_LAYER
+$(HASH_DIR)/8_global_route.sha: $(FLOW_BUILD)/7_cts.odb FORCE
+	$(call stage_hash,$< $(FLOW_DIR)/global_route.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_ROUTE_SETTINGS)))
+$(FLOW_BUILD)/8_global_route.odb: $(HASH_DIR)/8_global_route.sha
+	$(call openroad_stage,$(FLOW_DIR)/global_route.tcl,8_global_route)
+	@grep -A 14 'Final congestion report' $(LOG_DIR)/8_global_route.log | tail -n 15 >> $(REPORT_DIR)/8_global_route.txt
+
+# detailed routing
+DETAIL_ROUTE_SETTINGS := DETAIL_ROUTE_ITERATIONS ROUTING_LAYER_MIN ROUTING_LAYER_MAX
+$(HASH_DIR)/9_detail_route.sha: $(FLOW_BUILD)/8_global_route.odb FORCE
+	$(call stage_hash,$< $(FLOW_DIR)/detail_route.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(DETAIL_ROUTE_SETTINGS)))
+$(FLOW_BUILD)/9_detail_route.odb: $(HASH_DIR)/9_detail_route.sha
+	$(call openroad_stage,$(FLOW_DIR)/detail_route.tcl,9_detail_route)
+
+# fill, final database and DEF, figures on extracted parasitics and the picture; the gui runs offscreen
+FINISH_SETTINGS := FILL_CELLS
+$(HASH_DIR)/final.sha: $(FLOW_BUILD)/9_detail_route.odb FORCE
+	$(call stage_hash,$< $(FLOW_DIR)/finish.tcl $(ROUTE_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(FINISH_SETTINGS)))
+$(FLOW_BUILD)/final.odb: $(HASH_DIR)/final.sha
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@start=$$(date +%s); \
+	QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_THREADS) -no_init -no_splash -gui -exit $(FLOW_DIR)/finish.tcl \
+	  > $(LOG_DIR)/final.log 2>&1; \
+	status=$$?; echo "final $$(( $$(date +%s) - start )) s" > $(LOG_DIR)/final.time; \
+	tail -n 5 $(LOG_DIR)/final.log; cat $(LOG_DIR)/final.time; test $$status -eq 0 -a -s $(FLOW_BUILD)/final.png
+
+# stream: the platform's layer map from its KLayout technology, whose LEF paths count from the DEF's folder
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt $(GDS_FILES)
+	@start=$$(date +%s); \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@.new -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/final_gds.log 2>&1; \
+	status=$$?; echo "final_gds $$(( $$(date +%s) - start )) s" > $(LOG_DIR)/final_gds.time; \
+	grep -E 'ERROR|WARNING' $(LOG_DIR)/final_gds.log | sort | uniq -c | head; cat $(LOG_DIR)/final_gds.time; \
+	test $$status -eq 0 && mv $@.new $@
