@@ -14,7 +14,10 @@ macro clock pins on a separate branch ahead of the registers, balanced
    fast   macro lead 67.7 ps, axi_clk minus clk 4.5 ps
    hold buffers 14341
 
-The macro lead meets the 55 ps at FF that design-review finding R12 asks for.
+The mean macro lead meets the 55 ps at FF that design-review finding R12 asks
+for, and 21 of the 26 pins lead by 70 to 88 ps. The five pins of column 0 (three
+check-message macros and both clocks of register file 0) lead by only 16 to
+24 ps, because their branch is about 200 um long, so R12 is not met there.
 However, the register spread of 131 ps at FF cost 14,341 hold buffers and took
 the cells from 49,484 to 66,920. Counted by endpoint, 8,986 of those buffers
 end at lane registers, 4,197 at other registers and 654 at macro inputs.

@@ -27,7 +27,7 @@ the whole sign-off are the open work.
 | SLVT share | at most 35% of cells | 1.7% after detailed placement | runs/first_placement.rst |
 | collision registers | at most 4 occupied | peak 4 over every table | mapping/report.txt |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | runs/mutants.rst |
-| clock tree | macro lead at least 55 ps at FF | 67.7 ps lead; register spread 130.7 ps at FF, 14,341 hold buffers | runs/cts_first_tree.rst |
+| clock tree | macro lead at least 55 ps at FF | 67.7 ps mean lead, but 16 to 24 ps on the five column-0 pins; register spread 130.7 ps at FF, 14,341 hold buffers | runs/cts_first_tree.rst |
 | global route | no overflow, bank channel included | 0 overflow; setup -261.8 ps at SS after repair on its parasitics | runs/global_route_first.rst |
 | reserved M7 tracks | no shape of the block | 0 of 15,478 M7 shapes on them at placement | flow/checks/check_floorplan.tcl in CI |
 | hold at FF, static IR drop, DRC, LVS | sign-off | not run yet | |
