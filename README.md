@@ -12,8 +12,10 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 The block is not signed off. It has been taken through detailed placement at
 889 ps within 23 ps of the period. The clock tree and global routing run, but
-the tree's register spread still costs too many hold buffers. Routing to GDS and
-the whole sign-off are the open work.
+the tree's register spread still costs too many hold buffers, and detailed
+routing waits for pin access on the turned SRAM macros
+(runs/global_route_first.rst). Routing to GDS and the whole sign-off are the
+open work.
 
 ## Targets and results
 
@@ -23,7 +25,7 @@ the whole sign-off are the open work.
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload` |
 | loop latency | at most 15 cycles | 9 cycles (bench `workload`, LOOP_LATENCY) | bench run `workload` |
 | size | about 48,000 placed cells | 43,237 cells at synthesis, 49,484 after detailed placement | runs/trial_synthesis.rst |
-| utilization | 48% at the start | 48.0% at the floorplan (405.8 x 270.5 um core) | runs/first_placement.rst |
+| utilization | 48% at the start | 48.0% at the floorplan (405.6 x 270.3 um core) | runs/first_placement.rst |
 | SLVT share | at most 35% of cells | 1.7% after detailed placement | runs/first_placement.rst |
 | collision registers | at most 4 occupied | peak 4 over every table | mapping/report.txt |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | runs/mutants.rst |
