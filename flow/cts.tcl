@@ -204,6 +204,66 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree $stream "tree as built"
 
+# leaf nets padded towards one arrival at the fast corner: the tree builder balances gated and free
+# branches only coarsely (about 95 ps of register spread at FF as built), and the spread costs hold buffers
+source $::env(FLOW_DIR)/scan.tcl
+proc leaf_arrivals {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[clock_port [$iterm getNet]] ne "clk"} continue
+    dict lappend leaves [$iterm getNet] [pin_arrival $iterm fast]
+  }
+  set means {}
+  dict for {net times} $leaves {
+    dict set means $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+register_latency clk
+set means [leaf_arrivals]
+set sorted [lsort -real [dict values $means]]
+set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+set padded 0
+set added 0
+dict for {net mean} $means {
+  set count [expr {min(int(floor(($target - $mean) / $::env(CTS_DELAY_STEP))), $::env(CTS_LEAF_PAD_MAX))}]
+  if {$count <= 0} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  delay_chain leaf_pad${padded} [$input getNet] [list $input] $count
+  incr padded
+  incr added $count
+}
+puts [format "leaf nets: %d, padded %d with %d buffers towards %.1f ps (first %.1f, last %.1f)" \
+  [dict size $means] $padded $added $target [lindex $sorted 0] [lindex $sorted end]]
+estimate_parasitics -placement
+report_tree $stream "leaves padded"
+
+# register tree behind a delay chain where the latest macro pin would lead by less than the target; the
+# farthest array column is about 200 um from the clk port, and padding can only delay the others
+set latest [tcl::mathfunc::max {*}[lmap iterm [dict keys $macro_pins] {pin_arrival $iterm fast}]]
+set lead [expr {[lindex [dict get [register_latency clk] fast] 0] - $latest}]
+set count [expr {int(ceil(($::env(MACRO_CLOCK_LEAD) - $lead) / $::env(CTS_DELAY_STEP)))}]
+puts [format "latest macro pin leads by %.1f ps, %d buffers ahead of the register tree" $lead $count]
+if {$count > 0} {
+  set clk_net [[$block findBTerm clk] getNet]
+  set loads {}
+  foreach iterm [$clk_net getITerms] {
+    if {[[$iterm getInst] getName] ne "clk_macro_root"} {
+      lappend loads $iterm
+    }
+  }
+  delay_chain clk_register_delay $clk_net $loads $count
+  estimate_parasitics -placement
+}
+
 # axi_clk: a buffer chain at its root brings its registers to the mean of clk at the fast corner
 set axi_port [$block findBTerm axi_clk]
 set axi_net [$axi_port getNet]
@@ -254,6 +314,80 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 report_tree $stream "balanced tree"
+
+# scan chains again, leaf by leaf: flops on one leaf net launch and capture shift data on the same clock
+# buffer, so that only the links between leaves can need hold buffers
+set leaves [dict create clk {} axi_clk {}]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  set port [clock_port $leaf]
+  if {![dict exists $leaves $port]} {
+    error "[$inst getName] is clocked from '$port'"
+  }
+  lassign [$inst getLocation] x y
+  set flops [expr {[dict exists $leaves $port $leaf] ? [dict get $leaves $port $leaf] : {}}]
+  lappend flops [list $x $y $inst]
+  dict set leaves $port $leaf $flops
+  [$inst findITerm SI] disconnect
+  incr scan_flops
+}
+
+# leaves as single members at their centroid
+proc leaf_members {leaves} {
+  set members {}
+  dict for {leaf flops} $leaves {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 0}]] / double([llength $flops])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / double([llength $flops])}]
+    lappend members [list $x $y [lmap flop [lsort -integer -index 1 $flops] {lindex $flop 2}]]
+  }
+  return $members
+}
+
+# clk leaves in vertical strips of about equal flop count, each strip down and up
+set chains {}
+set members [lsort -real -index 0 [leaf_members [dict get $leaves clk]]]
+set strips [expr {$::env(SCAN_CHAINS) - 1}]
+set total [tcl::mathop::+ {*}[lmap member $members {llength [lindex $member 2]}]]
+set strip {}
+set filled 0
+foreach member $members {
+  lappend strip $member
+  incr filled [llength [lindex $member 2]]
+  if {$filled >= $total * ([llength $chains] + 1) / $strips && [llength $chains] < $strips - 1} {
+    lappend chains $strip
+    set strip {}
+  }
+}
+lappend chains $strip
+lappend chains [leaf_members [dict get $leaves axi_clk]]
+stitch_chains [lmap chain $chains {concat {*}[lmap member [down_and_up $chain] {lindex $member 2}]}]
+
+# buffers left driving nothing, once shift links moved
+for {set round 0} {$round < 4} {incr round} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL"} continue
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "unloaded buffers removed: $removed"
+  if {$removed == 0} break
+}
+puts "scan flops restitched: $scan_flops"
+detailed_placement
+estimate_parasitics -placement
 
 # port budgets count from the mean arrival of the built tree
 read_sdc constraints/$::env(DESIGN)_func.sdc

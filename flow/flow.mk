@@ -15,7 +15,9 @@ export RTL_FILES
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACROS := fakeram7_256x256 fakeram7_256x34 fakeregfile_64x64
-export MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+TURNED_MACROS := fakeram7_256x256 fakeregfile_64x64
+VIEW_DIR := $(FLOW_BUILD)/views
+export MACRO_LEFS := $(foreach m,$(MACROS),$(if $(filter $(m),$(TURNED_MACROS)),$(VIEW_DIR),$(PLATFORM_DIR)/lef)/$(m).lef)
 export LIBERTY_MACROS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # slow corner liberty, unzipped into the build tree
@@ -63,6 +65,11 @@ FLOW_LIBS := $(LIBERTY_LVT) $(LIBERTY_SLVT)
 FLOW_SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 FLOW_COMMON := $(FLOW_DIR)/libraries.tcl $(FLOW_SDC) $(KIT_LIBERTY) $(LIBERTY_MACROS) $(PLATFORM_DIR)/setRC.tcl
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# views of the turned macros, with pins that the router can reach
+$(VIEW_DIR)/%.lef: $(PLATFORM_DIR)/lef/%.lef $(FLOW_DIR)/views/macro_lef.py
+	@mkdir -p $(VIEW_DIR)
+	python3 $(FLOW_DIR)/views/macro_lef.py $< $@
 STAGE_SETTINGS = $(foreach v,$(1),$(v)=$($(v)))
 
 # one hash file per stage: its mtime moves only when the inputs' content does
@@ -123,7 +130,7 @@ $(REPORT_DIR)/synth_units.txt: $(HASH_DIR)/1_synth.sha
 # floorplan, macros, power grid, placement
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN M7_RESERVED_FIRST M7_RESERVED_LAST \
   M7_RESERVED_PERIOD
-$(HASH_DIR)/2_floorplan.sha: $(FLOW_BUILD)/1_synth.v $(FLOW_LIBS) FORCE
+$(HASH_DIR)/2_floorplan.sha: $(FLOW_BUILD)/1_synth.v $(FLOW_LIBS) $(MACRO_LEFS) FORCE
 	$(call stage_hash,$< $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) $(KIT_VIEWS),$(call STAGE_SETTINGS,$(FLOORPLAN_SETTINGS)))
 $(FLOW_BUILD)/2_floorplan.odb: $(HASH_DIR)/2_floorplan.sha
 	$(call openroad_stage,$(FLOW_DIR)/floorplan.tcl,2_floorplan)
@@ -143,7 +150,7 @@ $(FLOW_BUILD)/4_pdn.odb: $(HASH_DIR)/4_pdn.sha
 
 GLOBAL_PLACE_SETTINGS := PLACE_DENSITY SCAN_CHAINS RESIZER_DONT_USE ROUTING_LAYER_MIN ROUTING_LAYER_MAX
 $(HASH_DIR)/5_global_place.sha: $(FLOW_BUILD)/4_pdn.odb FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/global_place.tcl $(FLOW_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_PLACE_SETTINGS)))
+	$(call stage_hash,$< $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_PLACE_SETTINGS)))
 $(FLOW_BUILD)/5_global_place.odb: $(HASH_DIR)/5_global_place.sha
 	$(call openroad_stage,$(FLOW_DIR)/global_place.tcl,5_global_place)
 

@@ -36,44 +36,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 # scan chains by location: clk flops in vertical strips of equal count, axi_clk flops in one chain;
 # each chain runs down the left half of its flops and up the right half, so that both ends lie
 # towards the scan pins on the north edge
-proc clock_port {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set iterm [$driver findITerm $input]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-    set net [$iterm getNet]
-  }
-  return ""
-}
-
-proc down_and_up {members} {
-  set middle [lindex [lsort -integer -index 0 $members] [expr {[llength $members] / 2}] 0]
-  set down {}
-  set up {}
-  foreach member $members {
-    if {[lindex $member 0] < $middle} {
-      lappend down $member
-    } else {
-      lappend up $member
-    }
-  }
-  return [concat [lsort -integer -decreasing -index 1 $down] [lsort -integer -index 1 $up]]
-}
-
+source $::env(FLOW_DIR)/scan.tcl
 set by_clock [dict create clk {} axi_clk {}]
 foreach flop $scan_flops {
   set port [clock_port [[$flop findITerm CLK] getNet]]
@@ -94,24 +57,7 @@ for {set strip 0} {$strip < $strips} {incr strip} {
 }
 lappend chains [down_and_up [dict get $by_clock axi_clk]]
 
-set index 0
-foreach chain $chains {
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$index"]
-    [$block findBTerm "scan_in\[$index\]"] connect $previous
-  }
-  foreach member $chain {
-    set flop [lindex $member 2]
-    [$flop findITerm SI] connect $previous
-    set previous [[$flop findITerm QN] getNet]
-  }
-  set output [$block findBTerm "scan_out\[$index\]"]
-  $output disconnect
-  $output connect $previous
-  puts "scan chain $index: [llength $chain] flops"
-  incr index
-}
+stitch_chains [lmap chain $chains {lmap member $chain {lindex $member 2}}]
 
 # electrical repair
 estimate_parasitics -placement

@@ -81,6 +81,9 @@ proc report_bank_channel {stream pattern} {
   flush $stream
 }
 
+# pin access first, so that an unreachable macro or cell pin stops the run here
+pin_access
+
 # first routing
 set_global_routing_layer_adjustment $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) $::env(GRT_LAYER_ADJUSTMENT)
 file delete {*}[glob -nocomplain $::env(REPORT_DIR)/8_congestion*.rpt]

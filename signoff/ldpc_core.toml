@@ -17,12 +17,16 @@ sdc = ["constraints/ldpc_core_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
+# run-time view with pins that reach the router once turned (flow/views/macro_lef.py)
+lef = "build/ldpc_core/views/fakeram7_256x256.lef"
 
 [[macro]]
 name = "fakeram7_256x34"
 
 [[macro]]
 name = "fakeregfile_64x64"
+# run-time view with pins that reach the router once turned (flow/views/macro_lef.py)
+lef = "build/ldpc_core/views/fakeregfile_64x64.lef"
 model = ["tb/models/fakeregfile_64x64.v"]
 
 [[inserted]]

@@ -1,0 +1,61 @@
+# clock port behind a net, through buffers and clock gates
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$driver findITerm $input]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+    set net [$iterm getNet]
+  }
+  return ""
+}
+
+# members {x y item}: down the left half, then up the right half, so that both ends lie north
+proc down_and_up {members} {
+  set middle [lindex [lsort -real -index 0 $members] [expr {[llength $members] / 2}] 0]
+  set down {}
+  set up {}
+  foreach member $members {
+    if {[lindex $member 0] < $middle} {
+      lappend down $member
+    } else {
+      lappend up $member
+    }
+  }
+  return [concat [lsort -real -decreasing -index 1 $down] [lsort -real -index 1 $up]]
+}
+
+# chains: lists of scan flops, stitched from scan_in[i] to scan_out[i] in order
+proc stitch_chains {chains} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach chain $chains {
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$index"]
+      [$block findBTerm "scan_in\[$index\]"] connect $previous
+    }
+    foreach flop $chain {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    set output [$block findBTerm "scan_out\[$index\]"]
+    $output disconnect
+    $output connect $previous
+    puts "scan chain $index: [llength $chain] flops"
+    incr index
+  }
+}
