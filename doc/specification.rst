@@ -281,6 +281,12 @@ The column table holds b_c for each of the 68 columns, so that the streams can
 find the home bank of a column without searching the schedule. Both tables are
 loaded over AXI4-Lite and kept through either reset.
 
+The sequencer reads the schedule from a block's first beat on, ahead of its
+window reads, and predicts where each row ends from the degree in the layer's
+first entry. It keeps up with one read a cycle when every layer has a degree of
+at least 3, as in both base graphs. The one prediction that fails, the table's
+end when W = 1, is corrected within the iteration wait.
+
 Schedule and banks
 ------------------
 
@@ -383,10 +389,11 @@ the design takes 9.
      - transport to the lane row, lane input register
      - lane row
    * - 4
-     - phase 1: Q, minimum search; Q written to the intermediate buffer
+     - phase 1: Q, minimum search, Q register
      - lane row
    * - 5
-     - record final; intermediate-buffer read of the first circulant issued
+     - record final; Q written to the intermediate buffer; intermediate-buffer
+       read of the first circulant issued
      - lane row
    * - 6
      - phase 2: R_new, P_new, lane output register
@@ -485,7 +492,8 @@ power-up.
 
 A clock gate in front of flip-flops with a synchronous reset has the asserted
 reset ORed into its enable, because a closed gate would otherwise keep the old
-value (or X after power-up) through the reset.
+value (or X after power-up) through the reset. The enable is a register, so
+such flip-flops take the reset an edge late and hold it an edge longer.
 
 The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop
 (SDFH, with an inverting output), stitched by location into 16 chains on

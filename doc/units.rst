@@ -27,8 +27,9 @@ Configuration and status
 ------------------------
 
 ``axi_lite_slave`` drives the live configuration (``cfg_*``). ``llr_input``
-captures it in the cycle before a block's first beat is accepted and drives the
-block's copy (``block_*``) until the next first beat.
+takes it at every edge at which a first beat can be accepted, so the block's
+copy (``block_*``) holds the configuration of the block's first beat from that
+beat until the core is idle again.
 
 .. list-table::
    :header-rows: 1
@@ -104,10 +105,11 @@ nor in reset, else SLVERR) at an ``axi_clk`` edge E, two ``axi_clk`` cycles afte
 it accepted the access, and for an OKAY access raises ``sched_commit``,
 ``sched_fetch`` or ``column_commit`` for exactly one ``axi_clk`` cycle from E.
 ``table_hold`` is high from the acceptance until that pulse has fallen.
-``schedule_store`` acts at the first ``clk`` edge that sees the pulse high (a
-rising-edge detector with a flop that needs no reset). A fetch's data is valid
-on ``sched_fetch_data`` from the second ``clk`` edge after that, and
-``axi_lite_slave`` takes it at the second ``axi_clk`` edge after E. The
+``schedule_store`` registers the access at the first ``clk`` edge that sees the
+pulse high (a rising-edge detector with a flop that needs no reset), and the
+macros perform it at the next edge. A fetch's data is valid on
+``sched_fetch_data`` from the second ``clk`` edge after the pulse is first seen,
+and ``axi_lite_slave`` takes it at the second ``axi_clk`` edge after E. The
 index registers live in ``axi_lite_slave`` and increment there after an OKAY
 commit.
 
@@ -175,7 +177,7 @@ commit.
      output logic [1:0]  column_read_bank,   // column table at column_index
      input  logic        entry_read,         // sequencer port
      input  logic [8:0]  entry_address,
-     output logic [33:0] entry_data,         // the cycle after entry_read
+     output logic [33:0] entry_data,         // two cycles after entry_read
      input  logic [6:0]  input_column,
      output logic [1:0]  input_column_bank,
      input  logic [6:0]  output_column,
@@ -184,9 +186,9 @@ commit.
 
 The sequencer reads the table only while the core is busy, and table accesses
 reach it only while the core is idle, so the two never meet at the macros.
-``entry_data`` is the macro output: it holds the entry read at the last edge at
-which ``entry_read`` was high, so a stalled sequencer keeps ``entry_read`` high
-with the same address.
+Every access is registered and reaches the macros at the next edge.
+``entry_data`` is the macro output and holds the entry of the last read, which
+the sequencer requested two cycles before the entry appears.
 
 Streams and banks
 -----------------
@@ -213,6 +215,7 @@ Streams and banks
      output logic [3:0]   block_offset,
      output logic [6:0]   input_column,
      input  logic [1:0]   input_column_bank,
+     output logic         bank_write_next,      // bank_write at the next edge
      output logic         bank_write,
      output logic [1:0]   bank_write_bank,
      output logic [7:0]   bank_write_address,
@@ -237,17 +240,21 @@ Streams and banks
      input  logic [31:0] status_word,        // stable from output_start to output_done
      output logic [6:0]  output_column,
      input  logic [1:0]  output_column_bank,
+     output logic        bank_read_next,     // the read port at the next edge
+     output logic [1:0]  bank_read_bank_next,
+     output logic [7:0]  bank_read_address_next,
      output logic        bank_read,
      output logic [1:0]  bank_read_bank,
-     output logic [7:0]  bank_read_address,
      input  logic [31:0] bank_read_sign,     // bit k: sign of lane k
      input  logic        bank_read_valid,    // exactly three cycles after bank_read
      output logic        output_done         // a cycle after the status word is accepted
    );
 
 ``posterior_memory`` serves ``bank_write`` and ``bank_read`` only outside the
-decode and flush states, when no decode read or write-back is issued. A stream
-write passes the write register, so it reaches its bank a cycle after
-``bank_write``. The block control signals are registers, high for one cycle. The bank
-write port's signals are registers in ``llr_input``, and ``hd_data``,
-``hd_valid`` and ``hd_last`` are registers in ``hd_output``.
+decode and flush states, when no decode read or write-back is issued. It
+registers its bank pins a cycle ahead, from ``bank_write_next`` and the
+``bank_read_*_next`` signals, which hold the values that the ports take at the
+next edge. A stream write passes the write register, so it reaches its bank a
+cycle after ``bank_write``. The block control signals are registers, high for
+one cycle. The bank write port's signals are registers in ``llr_input``, and
+``hd_data``, ``hd_valid`` and ``hd_last`` are registers in ``hd_output``.

@@ -89,6 +89,7 @@ define openroad_stage
 endef
 
 .PHONY: synth synth_units floorplan macros pdn global_place place place_image check_floorplan check_constraints \
+  check_macro_inputs \
   early ci-flow flow_clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v synth_units
@@ -174,11 +175,15 @@ check_constraints: $(FLOW_BUILD)/5_global_place.odb $(FLOW_LIBS)
 	CHECK_MODE=func openroad -no_init -no_splash -exit $(FLOW_DIR)/checks/check_constraints.tcl
 	CHECK_MODE=shift openroad -no_init -no_splash -exit $(FLOW_DIR)/checks/check_constraints.tcl
 
+# every macro input and clock-gate enable straight from a flip-flop, on the synthesized netlist
+check_macro_inputs: $(FLOW_BUILD)/1_synth.v $(FLOW_LIBS) $(MACRO_LEFS)
+	openroad -no_init -no_splash -exit $(FLOW_DIR)/checks/check_macro_inputs.tcl
+
 # sign-off's constraint and tap checks on the placed database
 early: $(FLOW_BUILD)/6_detail_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
-ci-flow: check_constraints check_floorplan early
+ci-flow: check_macro_inputs check_constraints check_floorplan early
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)

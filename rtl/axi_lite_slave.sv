@@ -95,7 +95,10 @@ module axi_lite_slave (
   logic [1:0]  irq_enable_next;
   logic [31:0] read_value;
   logic        rdata_load;
-  logic        config_clk;
+  logic        low_load;
+  logic        index_load;
+  logic        column_load;
+  logic        register_reset;
   logic        low_clk;
   logic        index_clk;
   logic        column_clk;
@@ -245,20 +248,16 @@ module axi_lite_slave (
     end
 
   // configuration
-  clock_gate u_config_gate (
-    .clk         (axi_clk),
-    .enable      ((register_write && s_axi_awaddr == Config) || !axi_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
-
-  always_ff @(posedge config_clk)
+  // It loads through enable multiplexers rather than a clock gate, to take its
+  // defaults at the first edge of axi_rst_n, when llr_input can still capture
+  // it for a block. A registered gate enable would open an edge later.
+  always_ff @(posedge axi_clk)
     if (!axi_rst_n) begin
       cfg_base_graph     <= 1'b0;
       cfg_lift           <= 4'd11;
       cfg_max_iterations <= 6'd8;
       cfg_offset         <= 4'd1;
-    end else begin
+    end else if (register_write && s_axi_awaddr == Config) begin
       cfg_base_graph     <= s_axi_wdata[0];
       cfg_lift           <= s_axi_wdata[11:8] > 4'd11 ? 4'd11 : s_axi_wdata[11:8];
       cfg_max_iterations <= s_axi_wdata[21:16] == 6'd0 ? 6'd1 : s_axi_wdata[21:16];
@@ -266,25 +265,43 @@ module axi_lite_slave (
     end
 
   // table registers
+  // The gate enables are registers set at the edge that enters Handshake or
+  // Pulse. These registers therefore take the reset an edge late, through
+  // register_reset.
+  always_ff @(posedge axi_clk)
+    if (!axi_rst_n) begin
+      register_reset <= 1'b1;
+      low_load       <= 1'b1;
+      index_load     <= 1'b1;
+      column_load    <= 1'b1;
+    end else begin
+      register_reset <= 1'b0;
+      low_load       <= state == Idle && write_request && full_strobe && s_axi_awaddr == SchedLow;
+      index_load     <= (state == Idle && write_request && full_strobe && s_axi_awaddr == SchedIndex) ||
+                        (state == Decide && table_allowed && sched_access);
+      column_load    <= (state == Idle && write_request && full_strobe && s_axi_awaddr == ColumnIndex) ||
+                        (state == Decide && table_allowed && column_access);
+    end
+
   clock_gate u_low_gate (
     .clk         (axi_clk),
-    .enable      ((register_write && s_axi_awaddr == SchedLow) || !axi_rst_n),
+    .enable      (low_load),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
 
   always_ff @(posedge low_clk)
-    sched_low <= axi_rst_n ? s_axi_wdata : 32'd0;
+    sched_low <= register_reset ? 32'd0 : s_axi_wdata;
 
   clock_gate u_index_gate (
     .clk         (axi_clk),
-    .enable      ((register_write && s_axi_awaddr == SchedIndex) || index_step || !axi_rst_n),
+    .enable      (index_load),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
 
   always_ff @(posedge index_clk)
-    if (!axi_rst_n)
+    if (register_reset)
       sched_index <= 9'd0;
     else if (index_step)
       sched_index <= sched_index + 9'd1;
@@ -293,13 +310,13 @@ module axi_lite_slave (
 
   clock_gate u_column_gate (
     .clk         (axi_clk),
-    .enable      ((register_write && s_axi_awaddr == ColumnIndex) || column_step || !axi_rst_n),
+    .enable      (column_load),
     .test_enable (scan_en),
     .gated_clk   (column_clk)
   );
 
   always_ff @(posedge column_clk)
-    if (!axi_rst_n)
+    if (register_reset)
       column_index <= 7'd0;
     else if (column_step)
       column_index <= column_index == 7'd67 ? 7'd0 : column_index + 7'd1;
@@ -326,8 +343,14 @@ module axi_lite_slave (
       default:         read_value = 32'd0;
     endcase
 
-  assign rdata_load = register_read || state == Capture ||
-                      (state == Decide && fetch_access && !table_allowed);
+  // the gate opens for a register read, the capture of a fetch and the
+  // decision on a fetch, which clears the data only when it is refused
+  always_ff @(posedge axi_clk)
+    if (!axi_rst_n)
+      rdata_load <= 1'b0;
+    else
+      rdata_load <= (state == Idle && !write_request && s_axi_arvalid && s_axi_araddr != SchedLow) ||
+                    (state == Pulse && !write_access) || (state == Settle && fetch_access);
 
   clock_gate u_rdata_gate (
     .clk         (axi_clk),
@@ -341,7 +364,7 @@ module axi_lite_slave (
       s_axi_rdata <= sched_fetch_data[31:0];
     else if (state == Handshake)
       s_axi_rdata <= read_value;
-    else
+    else if (!table_allowed)
       s_axi_rdata <= 32'd0;
 
 endmodule

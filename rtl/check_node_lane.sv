@@ -109,7 +109,6 @@ module check_node_lane (
   end
 
   assign difference = add_message(posterior, {~old_message[4], old_message[3:0]});
-  assign q_out = saturate(difference);
   assign q_sign = difference[8];
   assign difference_abs = q_sign ? -difference : difference;
   assign magnitude = (difference_abs > 9'd15) ? 4'd15 : difference_abs[3:0];
@@ -117,6 +116,7 @@ module check_node_lane (
   assign lower2 = magnitude < min2;
 
   always_ff @(posedge phase1_clk) begin
+    q_out <= saturate(difference);
     if (phase1_first) begin
       min1 <= magnitude;
       min2 <= 4'd15;

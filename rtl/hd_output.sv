@@ -12,9 +12,11 @@ module hd_output (
   input  logic [31:0] status_word,
   output logic [6:0]  output_column,
   input  logic [1:0]  output_column_bank,
+  output logic        bank_read_next,
+  output logic [1:0]  bank_read_bank_next,
+  output logic [7:0]  bank_read_address_next,
   output logic        bank_read,
   output logic [1:0]  bank_read_bank,
-  output logic [7:0]  bank_read_address,
   input  logic [31:0] bank_read_sign,
   input  logic        bank_read_valid,
   output logic        output_done
@@ -29,12 +31,14 @@ module hd_output (
   logic [3:0]  window;
   logic        column_end;
   logic        address_step;
+  logic [7:0]  bank_read_address;
   logic [2:0]  outstanding;
   logic        take;
   logic        issue;
   logic        issue_read;
   logic        issue_status;
   logic [3:0]  status_delay;
+  logic [1:0]  read_delay;
   logic        arrive;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
@@ -47,6 +51,17 @@ module hd_output (
   logic        push;
   logic        load_last;
   logic [31:0] load_data;
+  logic        active_next;
+  logic        reads_issued_next;
+  logic        status_issued_next;
+  logic [2:0]  outstanding_next;
+  logic        issue_read_next;
+  logic        arrive_next;
+  logic [2:0]  write_pointer_next;
+  logic [2:0]  read_pointer_next;
+  logic        address_load;
+  logic        data_load;
+  logic [3:0]  entry_load;
   logic        address_clk;
   logic        data_clk;
   logic [3:0]  entry_clk;
@@ -63,6 +78,30 @@ module hd_output (
   assign column_end    = window == block_lift;
   assign output_column = active ? {2'b0, column} : 7'd0;
 
+  always_comb begin
+    active_next        = active;
+    reads_issued_next  = reads_issued;
+    status_issued_next = status_issued;
+    if (output_start) begin
+      active_next        = 1'b1;
+      reads_issued_next  = 1'b0;
+      status_issued_next = 1'b0;
+    end else begin
+      if (take & hd_last) active_next = 1'b0;
+      if (issue_read & column_end & (column == (block_base_graph ? 5'd9 : 5'd21)))
+        reads_issued_next = 1'b1;
+      if (issue_status) status_issued_next = 1'b1;
+    end
+  end
+
+  assign outstanding_next = outstanding + {2'd0, issue} - {2'd0, take};
+  assign issue_read_next  = active_next & ~status_issued_next & ~reads_issued_next &
+                            (outstanding_next != 3'(Credits));
+
+  assign bank_read_next         = issue_read;
+  assign bank_read_bank_next    = output_column_bank + window[1:0];
+  assign bank_read_address_next = bank_read_address + {7'd0, address_step};
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       active        <= 1'b0;
@@ -71,40 +110,39 @@ module hd_output (
       outstanding   <= 3'd0;
       bank_read     <= 1'b0;
       status_delay  <= 4'd0;
+      read_delay    <= 2'd0;
       output_done   <= 1'b0;
+      address_load  <= 1'b0;
     end else begin
-      if (output_start) begin
-        active        <= 1'b1;
-        reads_issued  <= 1'b0;
-        status_issued <= 1'b0;
-      end else begin
-        if (take & hd_last) active <= 1'b0;
-        if (issue_read & column_end & (column == (block_base_graph ? 5'd9 : 5'd21)))
-          reads_issued <= 1'b1;
-        if (issue_status) status_issued <= 1'b1;
-      end
-      outstanding  <= outstanding + {2'd0, issue} - {2'd0, take};
-      bank_read    <= issue_read;
-      status_delay <= {status_delay[2:0], issue_status};
-      output_done  <= take & hd_last;
+      active        <= active_next;
+      reads_issued  <= reads_issued_next;
+      status_issued <= status_issued_next;
+      outstanding   <= outstanding_next;
+      bank_read     <= bank_read_next;
+      status_delay  <= {status_delay[2:0], issue_status};
+      read_delay    <= {read_delay[0], bank_read};
+      output_done   <= take & hd_last;
+      address_load  <= issue_read_next | ~active_next;
     end
 
+  // read position, back at the start in every cycle without a block so that
+  // its gate enable is a register
   clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (issue_read | output_start),
+    .enable      (address_load),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
   always_ff @(posedge address_clk)
-    if (output_start) begin
+    if (!active) begin
       column            <= 5'd0;
       window            <= 4'd0;
       address_step      <= 1'b0;
       bank_read_address <= 8'd0;
     end else begin
-      bank_read_bank    <= output_column_bank + window[1:0];
-      bank_read_address <= bank_read_address + {7'd0, address_step};
+      bank_read_bank    <= bank_read_bank_next;
+      bank_read_address <= bank_read_address_next;
       address_step      <= (window[1:0] == 2'd3) | column_end;
       if (column_end) begin
         column <= column + 5'd1;
@@ -115,26 +153,38 @@ module hd_output (
     end
 
   // queue behind the output register
+  // Every arrival is written at the write pointer, which moves only when the
+  // arrival is queued, to keep hd_ready off the entry gates. The slot written
+  // is free or read out at the same edge.
   assign arrive         = bank_read_valid | status_delay[3];
+  assign arrive_next    = read_delay[1] | status_delay[2];
   assign fifo_empty     = write_pointer == read_pointer;
   assign output_free    = ~hd_valid | hd_ready;
   assign load_from_fifo = output_free & ~fifo_empty;
   assign load_arrival   = output_free & fifo_empty & arrive;
   assign push           = arrive & ~load_arrival;
 
+  assign write_pointer_next = write_pointer + {2'd0, push};
+  assign read_pointer_next  = read_pointer + {2'd0, load_from_fifo};
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
+      entry_load    <= 4'd0;
+      data_load     <= 1'b0;
     end else begin
-      if (push) write_pointer <= write_pointer + 3'd1;
-      if (load_from_fifo) read_pointer <= read_pointer + 3'd1;
+      write_pointer <= write_pointer_next;
+      read_pointer  <= read_pointer_next;
+      for (int entry = 0; entry < 4; entry++)
+        entry_load[entry] <= arrive_next & (write_pointer_next[1:0] == 2'(entry));
+      data_load     <= arrive_next | (write_pointer_next != read_pointer_next);
     end
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_entry
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer[1:0] == 2'(entry))),
+      .enable      (entry_load[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry])
     );
@@ -164,14 +214,16 @@ module hd_output (
       hd_last  <= (load_from_fifo | load_arrival) & load_last;
     end
 
+  // the gate opens whenever there is a beat to load, and hd_ready decides
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load_from_fifo | load_arrival),
+    .enable      (data_load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk)
-    hd_data <= load_last ? status_word : load_data;
+    if (output_free)
+      hd_data <= load_last ? status_word : load_data;
 
 endmodule

@@ -79,13 +79,16 @@ module ldpc_core (
   logic [1:0]   input_column_bank;
   logic [6:0]   output_column;
   logic [1:0]   output_column_bank;
+  logic         bank_write_next;
   logic         bank_write;
   logic [1:0]   bank_write_bank;
   logic [7:0]   bank_write_address;
   logic [255:0] bank_write_data;
+  logic         bank_read_next;
+  logic [1:0]   bank_read_bank_next;
+  logic [7:0]   bank_read_address_next;
   logic         bank_read;
   logic [1:0]   bank_read_bank;
-  logic [7:0]   bank_read_address;
   logic [31:0]  bank_read_sign;
   logic         bank_read_valid;
   logic         block_start;
@@ -96,11 +99,13 @@ module ldpc_core (
   logic         output_done;
 
   // posterior reads and write-backs
-  logic         read_request;
+  logic         read_request_next;
+  logic [1:0]   read_bank_next;
+  logic [7:0]   read_address_next;
   logic [1:0]   read_bank;
   logic [7:0]   read_address;
   logic [4:0]   read_rotation;
-  logic         read_hold;
+  logic         read_issue;
   logic         posterior_empty;
   logic [255:0] read_data;
   logic [4:0]   forward_rotation;
@@ -130,6 +135,7 @@ module ldpc_core (
   logic [4:0]    phase1_position;
   logic [255:0]  q_write;
   logic          record_final;
+  logic          buffer_write;
   logic          buffer_read;
   logic [255:0]  q_read;
   logic          phase2;
@@ -224,6 +230,7 @@ module ldpc_core (
     .block_offset         (block_offset),
     .input_column         (input_column),
     .input_column_bank    (input_column_bank),
+    .bank_write_next      (bank_write_next),
     .bank_write           (bank_write),
     .bank_write_bank      (bank_write_bank),
     .bank_write_address   (bank_write_address),
@@ -235,25 +242,27 @@ module ldpc_core (
   );
 
   hd_output u_hd_output (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .hd_data            (hd_data),
-    .hd_valid           (hd_valid),
-    .hd_last            (hd_last),
-    .hd_ready           (hd_ready),
-    .block_base_graph   (block_base_graph),
-    .block_lift         (block_lift),
-    .output_start       (output_start),
-    .status_word        (status_word),
-    .output_column      (output_column),
-    .output_column_bank (output_column_bank),
-    .bank_read          (bank_read),
-    .bank_read_bank     (bank_read_bank),
-    .bank_read_address  (bank_read_address),
-    .bank_read_sign     (bank_read_sign),
-    .bank_read_valid    (bank_read_valid),
-    .output_done        (output_done)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (scan_en),
+    .hd_data                (hd_data),
+    .hd_valid               (hd_valid),
+    .hd_last                (hd_last),
+    .hd_ready               (hd_ready),
+    .block_base_graph       (block_base_graph),
+    .block_lift             (block_lift),
+    .output_start           (output_start),
+    .status_word            (status_word),
+    .output_column          (output_column),
+    .output_column_bank     (output_column_bank),
+    .bank_read_next         (bank_read_next),
+    .bank_read_bank_next    (bank_read_bank_next),
+    .bank_read_address_next (bank_read_address_next),
+    .bank_read              (bank_read),
+    .bank_read_bank         (bank_read_bank),
+    .bank_read_sign         (bank_read_sign),
+    .bank_read_valid        (bank_read_valid),
+    .output_done            (output_done)
   );
 
   sequencer u_sequencer (
@@ -279,11 +288,13 @@ module ldpc_core (
     .entry_read            (entry_read),
     .entry_address         (entry_address),
     .entry_data            (entry_data),
-    .read_request          (read_request),
+    .read_request_next     (read_request_next),
+    .read_bank_next        (read_bank_next),
+    .read_address_next     (read_address_next),
     .read_bank             (read_bank),
     .read_address          (read_address),
     .read_rotation         (read_rotation),
-    .read_hold             (read_hold),
+    .read_issue            (read_issue),
     .posterior_empty       (posterior_empty),
     .record_read           (record_read),
     .record_read_group     (record_read_group),
@@ -299,6 +310,7 @@ module ldpc_core (
     .phase1_first          (phase1_first),
     .phase1_position       (phase1_position),
     .record_final          (record_final),
+    .buffer_write          (buffer_write),
     .buffer_read           (buffer_read),
     .phase2                (phase2),
     .phase2_position       (phase2_position),
@@ -308,33 +320,38 @@ module ldpc_core (
   );
 
   posterior_memory u_posterior_memory (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .read_request       (read_request),
-    .read_bank          (read_bank),
-    .read_address       (read_address),
-    .read_rotation      (read_rotation),
-    .read_hold          (read_hold),
-    .read_data          (read_data),
-    .forward_rotation   (forward_rotation),
-    .forward_rotated    (forward_rotated),
-    .rotated_data       (rotated_data),
-    .gather_load        (gather_load),
-    .gather_in          (gather_in),
-    .gather_data        (gather_data),
-    .inverse_rotation   (inverse_rotation),
-    .inverse_rotated    (inverse_rotated),
-    .empty              (posterior_empty),
-    .bank_write         (bank_write),
-    .bank_write_bank    (bank_write_bank),
-    .bank_write_address (bank_write_address),
-    .bank_write_data    (bank_write_data),
-    .bank_read          (bank_read),
-    .bank_read_bank     (bank_read_bank),
-    .bank_read_address  (bank_read_address),
-    .bank_read_sign     (bank_read_sign),
-    .bank_read_valid    (bank_read_valid)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (scan_en),
+    .read_request_next      (read_request_next),
+    .read_bank_next         (read_bank_next),
+    .read_address_next      (read_address_next),
+    .read_bank              (read_bank),
+    .read_address           (read_address),
+    .read_rotation          (read_rotation),
+    .read_issue             (read_issue),
+    .read_data              (read_data),
+    .forward_rotation       (forward_rotation),
+    .forward_rotated        (forward_rotated),
+    .rotated_data           (rotated_data),
+    .gather_load            (gather_load),
+    .gather_in              (gather_in),
+    .gather_data            (gather_data),
+    .inverse_rotation       (inverse_rotation),
+    .inverse_rotated        (inverse_rotated),
+    .empty                  (posterior_empty),
+    .bank_write_next        (bank_write_next),
+    .bank_write             (bank_write),
+    .bank_write_bank        (bank_write_bank),
+    .bank_write_address     (bank_write_address),
+    .bank_write_data        (bank_write_data),
+    .bank_read_next         (bank_read_next),
+    .bank_read_bank_next    (bank_read_bank_next),
+    .bank_read_address_next (bank_read_address_next),
+    .bank_read              (bank_read),
+    .bank_read_bank         (bank_read_bank),
+    .bank_read_sign         (bank_read_sign),
+    .bank_read_valid        (bank_read_valid)
   );
 
   barrel_shifter #(.INVERSE(1'b0)) u_forward_rotator (
@@ -365,7 +382,7 @@ module ldpc_core (
   intermediate_buffer u_intermediate_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
-    .write      (phase1),
+    .write      (buffer_write),
     .write_data (q_write),
     .read       (buffer_read),
     .read_data  (q_read)

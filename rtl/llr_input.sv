@@ -18,6 +18,7 @@ module llr_input (
   output logic [3:0]   block_offset,
   output logic [6:0]   input_column,
   input  logic [1:0]   input_column_bank,
+  output logic         bank_write_next,
   output logic         bank_write,
   output logic [1:0]   bank_write_bank,
   output logic [7:0]   bank_write_address,
@@ -47,6 +48,9 @@ module llr_input (
   logic [191:0] beat_data;
   logic         beat_clk;
   logic         config_clk;
+  logic         ready_next;
+  logic         loading_next;
+  logic         config_open;
 
   assign accept     = llr_valid & llr_ready;
   assign first_beat = accept & ~loading;
@@ -68,6 +72,10 @@ module llr_input (
   assign input_column = beat_column;
 
   // stream control
+  assign ready_next      = ~(accept & llr_last) & (loading | accept | (core_idle & cfg_enable & ~table_hold));
+  assign loading_next    = accept ? ~llr_last : loading;
+  assign bank_write_next = accept & ~past_count;
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       llr_ready     <= 1'b0;
@@ -77,41 +85,46 @@ module llr_input (
       block_start   <= 1'b0;
       block_loaded  <= 1'b0;
       block_discard <= 1'b0;
+      config_open   <= 1'b0;
     end else begin
-      llr_ready     <= ~(accept & llr_last) &
-                       (loading | accept | (core_idle & cfg_enable & ~table_hold));
-      bank_write    <= accept & ~past_count;
+      llr_ready     <= ready_next;
+      loading       <= loading_next;
+      bank_write    <= bank_write_next;
       block_start   <= first_beat;
       block_loaded  <= accept & llr_last & count_right;
       block_discard <= accept & llr_last & ~count_right;
-      if (accept) begin
-        loading  <= ~llr_last;
+      config_open   <= ready_next & ~loading_next;
+      if (accept)
         complete <= count_reached | past_count;
-      end
     end
 
   // beat registers and home address
+  // The gate opens whenever llr_ready is high, to keep llr_valid off its
+  // enable. A beat taken without an accept is never used, and the position
+  // moves only with an accepted beat.
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (llr_ready),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data       <= llr_data;
-    bank_write_bank <= input_column_bank + beat_window[1:0];
-    address_step    <= (beat_window[1:0] == 2'd3) | column_end;
-    if (!loading)
-      bank_write_address <= 8'd0;
-    else
-      bank_write_address <= bank_write_address + {7'd0, address_step};
-    if (column_end) begin
-      column <= beat_column + 7'd1;
-      window <= 4'd0;
-    end else begin
-      column <= beat_column;
-      window <= beat_window + 4'd1;
+    beat_data <= llr_data;
+    if (accept) begin
+      bank_write_bank <= input_column_bank + beat_window[1:0];
+      address_step    <= (beat_window[1:0] == 2'd3) | column_end;
+      if (!loading)
+        bank_write_address <= 8'd0;
+      else
+        bank_write_address <= bank_write_address + {7'd0, address_step};
+      if (column_end) begin
+        column <= beat_column + 7'd1;
+        window <= 4'd0;
+      end else begin
+        column <= beat_column;
+        window <= beat_window + 4'd1;
+      end
     end
   end
 
@@ -119,10 +132,10 @@ module llr_input (
     assign bank_write_data[8*lane +: 8] = {{2{beat_data[6*lane+5]}}, beat_data[6*lane +: 6]};
   end
 
-  // block configuration
+  // block configuration, taken in every cycle that can accept a first beat
   clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (first_beat),
+    .enable      (config_open),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );

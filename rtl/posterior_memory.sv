@@ -2,11 +2,13 @@ module posterior_memory (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         read_request,
+  input  logic         read_request_next,
+  input  logic [1:0]   read_bank_next,
+  input  logic [7:0]   read_address_next,
   input  logic [1:0]   read_bank,
   input  logic [7:0]   read_address,
   input  logic [4:0]   read_rotation,
-  output logic         read_hold,
+  output logic         read_issue,
   output logic [255:0] read_data,
   output logic [4:0]   forward_rotation,
   input  logic [255:0] forward_rotated,
@@ -17,13 +19,16 @@ module posterior_memory (
   output logic [4:0]   inverse_rotation,
   input  logic [255:0] inverse_rotated,
   output logic         empty,
+  input  logic         bank_write_next,
   input  logic         bank_write,
   input  logic [1:0]   bank_write_bank,
   input  logic [7:0]   bank_write_address,
   input  logic [255:0] bank_write_data,
+  input  logic         bank_read_next,
+  input  logic [1:0]   bank_read_bank_next,
+  input  logic [7:0]   bank_read_address_next,
   input  logic         bank_read,
   input  logic [1:0]   bank_read_bank,
-  input  logic [7:0]   bank_read_address,
   output logic [31:0]  bank_read_sign,
   output logic         bank_read_valid
 );
@@ -40,29 +45,51 @@ module posterior_memory (
   } tag_t;
 
   tag_t read_tag;
-  logic read_issue;
+  tag_t next_tag;
 
   assign read_tag = {read_bank, read_address};
+  assign next_tag = {read_bank_next, read_address_next};
+
+  // The bank pins, the issue and the clock-gate enables are registers decided
+  // a cycle ahead from the next state. The banks are clocked ahead of the
+  // registers, and a path into a bank pin would lose that lead.
+  logic [BANKS-1:0]     drain_here;
+  logic [REGISTERS-1:0] place;
+  logic [ENTRIES-1:0]   entry_load;
+  logic                 write_load;
 
   // scoreboard of windows in flight, in read order
   logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_valid_next;
   tag_t               entry_tag [ENTRIES];
   logic [4:0]         entry_rotation [ENTRIES];
   logic [4:0]         tail;
+  logic [4:0]         tail_next;
   logic [4:0]         rotate_pointer;
   logic [4:0]         head;
   logic [ENTRIES-1:0] entry_match;
-  logic               in_flight;
-  logic               scoreboard_full;
+  logic               in_flight_next;
+  logic               full_next;
+  logic               write_pop;
+
+  assign tail_next = tail + 5'(read_issue);
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (write_pop)
+      entry_valid_next[head] = 1'b0;
+    if (read_issue)
+      entry_valid_next[tail] = 1'b1;
+  end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic entry_clk;
 
-    assign entry_match[entry] = entry_valid[entry] && entry_tag[entry] == read_tag;
+    assign entry_match[entry] = entry_valid_next[entry] && entry_tag[entry] == next_tag;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (read_issue && tail == 5'(entry)),
+      .enable      (entry_load[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -79,85 +106,122 @@ module posterior_memory (
     assign entry_rotation[entry] = stored_rotation;
   end
 
-  assign in_flight = |entry_match;
-  assign scoreboard_full = &entry_valid;
+  // the window issued now is still being written into its entry
+  assign in_flight_next = (|(entry_match & ~(ENTRIES'(read_issue) << tail))) || (read_issue && read_tag == next_tag);
+  assign full_next = &entry_valid_next;
 
   // write register
   logic            write_valid;
-  logic            write_pop;
+  logic            write_valid_next;
   tag_t            write_tag;
+  tag_t            write_tag_next;
   logic [BITS-1:0] write_data;
+  logic [BITS-1:0] write_data_next;
+  logic            gather_valid;
+  tag_t            gather_tag;
+
+  assign write_valid_next = write_load;
+  assign write_tag_next = gather_valid ? gather_tag : {bank_write_bank, bank_write_address};
+  assign write_data_next = gather_valid ? inverse_rotated : bank_write_data;
 
   // collision registers
   logic [REGISTERS-1:0] occupied;
+  logic [REGISTERS-1:0] occupied_next;
   tag_t                 held_tag [REGISTERS];
   logic [1:0]           held_bank [REGISTERS];
-  logic [7:0]           held_address [REGISTERS];
+  logic [1:0]           held_bank_next [REGISTERS];
+  logic [7:0]           held_address_next [REGISTERS];
   logic [BITS-1:0]      held_data [REGISTERS];
-  logic                 collision_stall;
+  logic                 collision_stall_next;
+  logic                 issue_next;
 
-  assign collision_stall = write_valid && write_tag.bank == read_bank && &occupied;
-  assign read_hold = in_flight || scoreboard_full || collision_stall;
-  assign read_issue = read_request && !read_hold;
+  assign collision_stall_next = write_valid_next && write_tag_next.bank == read_bank_next && &occupied_next;
+  assign issue_next = read_request_next && !in_flight_next && !full_next && !collision_stall_next;
+
+  for (genvar register = 0; register < REGISTERS; register++) begin : g_held_next
+    assign held_bank_next[register] = place[register] ? write_tag.bank : held_bank[register];
+    assign held_address_next[register] = place[register] ? write_tag.address : held_tag[register].address;
+  end
 
   // bank ports
-  logic [BANKS-1:0] read_here;
-  logic [BANKS-1:0] writeback_here;
-  logic [BANKS-1:0] drain_here;
-  logic [BANKS-1:0] bank_enable;
-  logic [BANKS-1:0] bank_write_enable;
-  logic [7:0]       bank_address [BANKS];
-  logic [BITS-1:0]  bank_write_word [BANKS];
-  logic [BITS-1:0]  bank_read_word [BANKS];
+  logic [BANKS-1:0]     read_here;
+  logic [BANKS-1:0]     read_here_next;
+  logic [BANKS-1:0]     drain_here_next;
+  logic [BANKS-1:0]     bank_enable;
+  logic [BANKS-1:0]     bank_write_enable;
+  logic [7:0]           bank_address [BANKS];
+  logic [BITS-1:0]      bank_write_word [BANKS];
+  logic [BITS-1:0]      bank_read_word [BANKS];
   logic [REGISTERS-1:0] drain_select [BANKS];
   logic [REGISTERS-1:0] drain;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic                 decode_read;
-    logic                 stream_read;
     logic [REGISTERS-1:0] waiting;
-    logic [REGISTERS-1:0] select;
+    logic [REGISTERS-1:0] waiting_next;
+    logic [REGISTERS-1:0] select_next;
+    logic                 decode_read_next;
+    logic                 stream_read_next;
+    logic                 writeback_next;
     logic [7:0]           drain_address;
     logic [BITS-1:0]      drain_data;
+    logic [7:0]           address_next;
 
-    assign decode_read = read_issue && read_bank == 2'(bank);
-    assign stream_read = bank_read && bank_read_bank == 2'(bank);
-    assign read_here[bank] = decode_read || stream_read;
-    assign writeback_here[bank] = write_valid && write_tag.bank == 2'(bank);
-
-    for (genvar register = 0; register < REGISTERS; register++) begin : g_waiting
-      assign waiting[register] = occupied[register] && held_bank[register] == 2'(bank);
-    end
+    assign read_here[bank] = (read_issue && read_bank == 2'(bank)) || (bank_read && bank_read_bank == 2'(bank));
 
     // lowest-numbered register first
-    assign select = waiting & (~waiting + 1'b1);
-    assign drain_select[bank] = select;
+    for (genvar register = 0; register < REGISTERS; register++) begin : g_waiting
+      assign waiting[register] = occupied[register] && held_bank[register] == 2'(bank);
+      assign waiting_next[register] = occupied_next[register] && held_bank_next[register] == 2'(bank);
+    end
 
+    assign drain_select[bank] = waiting & (~waiting + 1'b1);
+    assign select_next = waiting_next & (~waiting_next + 1'b1);
+
+    // a register placed in this cycle drains with the write register's data
     always_comb begin
       drain_address = '0;
       drain_data = '0;
       for (int register = 0; register < REGISTERS; register++) begin
-        drain_address |= {8{select[register]}} & held_address[register];
-        drain_data |= {BITS{select[register]}} & held_data[register];
+        drain_address |= {8{select_next[register]}} & held_address_next[register];
+        drain_data |= {BITS{select_next[register]}} & held_data[register];
+      end
+      if (|(select_next & place))
+        drain_data = write_data;
+    end
+
+    assign decode_read_next = issue_next && read_bank_next == 2'(bank);
+    assign stream_read_next = bank_read_next && bank_read_bank_next == 2'(bank);
+    assign writeback_next = write_valid_next && write_tag_next.bank == 2'(bank);
+    assign read_here_next[bank] = decode_read_next || stream_read_next;
+    assign drain_here_next[bank] = !read_here_next[bank] && !writeback_next && |waiting_next;
+
+    always_comb begin
+      if (decode_read_next)
+        address_next = read_address_next;
+      else if (stream_read_next)
+        address_next = bank_read_address_next;
+      else if (writeback_next)
+        address_next = write_tag_next.address;
+      else
+        address_next = drain_address;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drain_here[bank] <= 1'b0;
+        bank_enable[bank] <= 1'b0;
+        bank_write_enable[bank] <= 1'b0;
+      end else begin
+        drain_here[bank] <= drain_here_next[bank];
+        bank_enable[bank] <= read_here_next[bank] || writeback_next || drain_here_next[bank];
+        bank_write_enable[bank] <= !read_here_next[bank] && (writeback_next || drain_here_next[bank]);
       end
     end
 
-    assign drain_here[bank] = !read_here[bank] && !writeback_here[bank] && |waiting;
-    assign bank_enable[bank] = read_here[bank] || writeback_here[bank] || drain_here[bank];
-    assign bank_write_enable[bank] = !read_here[bank] && (writeback_here[bank] || drain_here[bank]);
-
-    always_comb begin
-      if (decode_read)
-        bank_address[bank] = read_address;
-      else if (stream_read)
-        bank_address[bank] = bank_read_address;
-      else if (writeback_here[bank])
-        bank_address[bank] = write_tag.address;
-      else
-        bank_address[bank] = drain_address;
+    always_ff @(posedge clk) begin
+      bank_address[bank] <= address_next;
+      bank_write_word[bank] <= writeback_next ? write_data_next : drain_data;
     end
-
-    assign bank_write_word[bank] = writeback_here[bank] ? write_data : drain_data;
 
     sram_256x256 u_bank (
       .clk          (clk),
@@ -171,13 +235,16 @@ module posterior_memory (
 
   // collision register placement, invalidation and drain
   logic [REGISTERS-1:0] free;
-  logic [REGISTERS-1:0] place;
+  logic [REGISTERS-1:0] free_next;
   logic [REGISTERS-1:0] invalidate;
   logic                 collide;
+  logic                 collide_next;
 
   assign collide = write_valid && read_here[write_tag.bank];
   assign free = ~occupied;
-  assign place = {REGISTERS{collide}} & free & (~free + 1'b1);
+  assign occupied_next = place | (occupied & ~invalidate & ~drain);
+  assign collide_next = write_valid_next && read_here_next[write_tag_next.bank];
+  assign free_next = ~occupied_next;
 
   for (genvar register = 0; register < REGISTERS; register++) begin : g_register
     logic held_clk;
@@ -202,7 +269,6 @@ module posterior_memory (
 
     assign held_tag[register] = stored_tag;
     assign held_bank[register] = stored_tag.bank;
-    assign held_address[register] = stored_tag.address;
     assign held_data[register] = stored_data;
   end
 
@@ -210,7 +276,22 @@ module posterior_memory (
     if (!rst_n)
       occupied <= '0;
     else
-      occupied <= place | (occupied & ~invalidate & ~drain);
+      occupied <= occupied_next;
+  end
+
+  // decisions for the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_issue <= 1'b0;
+      place <= '0;
+      entry_load <= '0;
+      write_load <= 1'b0;
+    end else begin
+      read_issue <= issue_next;
+      place <= {REGISTERS{collide_next}} & free_next & (~free_next + 1'b1);
+      entry_load <= ENTRIES'(issue_next) << tail_next;
+      write_load <= gather_load || bank_write_next;
+    end
   end
 
   // read select and read register
@@ -292,8 +373,6 @@ module posterior_memory (
 
   // gather register and the tag of the window written back next
   logic       gather_clk;
-  logic       gather_valid;
-  tag_t       gather_tag;
   logic [4:0] gather_rotation;
 
   clock_gate u_gather_gate (.clk(clk), .enable(gather_load), .test_enable(scan_en), .gated_clk(gather_clk));
@@ -307,21 +386,13 @@ module posterior_memory (
   assign inverse_rotation = gather_rotation;
 
   // write register: write-backs, and stream beats during the load
-  logic write_load;
   logic write_clk;
-
-  assign write_load = gather_valid || bank_write;
 
   clock_gate u_write_gate (.clk(clk), .enable(write_load), .test_enable(scan_en), .gated_clk(write_clk));
 
   always_ff @(posedge write_clk) begin
-    if (gather_valid) begin
-      write_tag <= gather_tag;
-      write_data <= inverse_rotated;
-    end else begin
-      write_tag <= {bank_write_bank, bank_write_address};
-      write_data <= bank_write_data;
-    end
+    write_tag <= write_tag_next;
+    write_data <= write_data_next;
   end
 
   // pointers and valid bits
@@ -335,18 +406,14 @@ module posterior_memory (
       write_valid <= 1'b0;
       write_pop <= 1'b0;
     end else begin
-      if (write_pop) begin
-        entry_valid[head] <= 1'b0;
+      entry_valid <= entry_valid_next;
+      tail <= tail_next;
+      if (write_pop)
         head <= head + 1'b1;
-      end
-      if (read_issue) begin
-        entry_valid[tail] <= 1'b1;
-        tail <= tail + 1'b1;
-      end
       if (gather_load)
         rotate_pointer <= rotate_pointer + 1'b1;
       gather_valid <= gather_load;
-      write_valid <= write_load;
+      write_valid <= write_valid_next;
       write_pop <= gather_valid;
     end
   end
@@ -356,6 +423,7 @@ module posterior_memory (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!collide || |free);
+      assert (place == ({REGISTERS{collide}} & free & (~free + 1'b1)));
       assert (!gather_load || entry_valid[rotate_pointer]);
       assert (!(read_issue && bank_read));
     end

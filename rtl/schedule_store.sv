@@ -26,6 +26,10 @@ module schedule_store (
   logic         table_access;
   logic         macro_access;
   logic [8:0]   macro_address;
+  logic         lower_enable;
+  logic         upper_enable;
+  logic         write_enable;
+  logic [7:0]   address;
   logic         upper_selected;
   logic [33:0]  lower_data;
   logic [33:0]  upper_data;
@@ -44,32 +48,40 @@ module schedule_store (
   assign column_edge = column_commit & ~column_seen;
 
   // schedule macros
-  // a fetch reads its entry at three edges in a row, so that the macro output
+  // Accesses are registered ahead of the macros and act at the next edge. A
+  // fetch reads its entry at three edges in a row, so that the macro output
   // still holds it when axi_clk takes it two axi_clk edges after the decision.
   assign table_access  = commit_edge | sched_fetch | fetch_seen;
   assign macro_access  = table_access | entry_read;
   assign macro_address = table_access ? sched_index : entry_address;
 
+  always_ff @(posedge clk) begin
+    lower_enable <= macro_access & ~macro_address[8];
+    upper_enable <= macro_access & macro_address[8];
+    write_enable <= commit_edge;
+    address      <= macro_address[7:0];
+  end
+
   sram_256x34 u_lower (
     .clk          (clk),
-    .chip_enable  (macro_access & ~macro_address[8]),
-    .write_enable (commit_edge),
-    .address      (macro_address[7:0]),
+    .chip_enable  (lower_enable),
+    .write_enable (write_enable),
+    .address      (address),
     .write_data   (sched_write_data),
     .read_data    (lower_data)
   );
 
   sram_256x34 u_upper (
     .clk          (clk),
-    .chip_enable  (macro_access & macro_address[8]),
-    .write_enable (commit_edge),
-    .address      (macro_address[7:0]),
+    .chip_enable  (upper_enable),
+    .write_enable (write_enable),
+    .address      (address),
     .write_data   (sched_write_data),
     .read_data    (upper_data)
   );
 
   always_ff @(posedge clk)
-    if (macro_access) upper_selected <= macro_address[8];
+    if (lower_enable | upper_enable) upper_selected <= upper_enable;
 
   assign entry_data       = upper_selected ? upper_data : lower_data;
   assign sched_fetch_data = entry_data;

@@ -21,11 +21,13 @@ module sequencer (
   output logic        entry_read,
   output logic [8:0]  entry_address,
   input  logic [33:0] entry_data,
-  output logic        read_request,
+  output logic        read_request_next,
+  output logic [1:0]  read_bank_next,
+  output logic [7:0]  read_address_next,
   output logic [1:0]  read_bank,
   output logic [7:0]  read_address,
   output logic [4:0]  read_rotation,
-  input  logic        read_hold,
+  input  logic        read_issue,
   input  logic        posterior_empty,
   output logic        record_read,
   output logic [1:0]  record_read_group,
@@ -41,6 +43,7 @@ module sequencer (
   output logic        phase1_first,
   output logic [4:0]  phase1_position,
   output logic        record_final,
+  output logic        buffer_write,
   output logic        buffer_read,
   output logic        phase2,
   output logic [4:0]  phase2_position,
@@ -128,17 +131,38 @@ module sequencer (
   assign last_window = block_lift;
   assign lines = 2'(block_lift[3:2]) + 2'd1;
 
-  // schedule walk: current is the entry on entry_data, candidate the read waiting to issue
-  logic       walking;
-  logic       current_valid;
-  logic [8:0] current_address;
-  logic       current_head;
-  logic [3:0] current_window;
-  logic [4:0] current_position;
-  logic [3:0] current_row;
-  logic       current_first_layer;
-  logic [8:0] layer_first;
+  // table walk
+  // The table is read ahead from the block's first beat, and each address is
+  // predicted from the layer's degree because an entry arrives two cycles after
+  // its address. An arrival other than the entry expected is dropped and the
+  // walk restarts there, which happens at the table's end when W is 1 and then
+  // costs nothing, because the next iteration's first read waits for the test.
+  typedef struct packed {
+    logic [1:0] bank;
+    logic [7:0] address;
+    logic [4:0] rotation;
+    logic [4:0] position;
+    logic       first;
+    logic       last;
+    logic       layer_last;
+    logic       iteration_first;
+    logic       iteration_last;
+    logic       first_row;
+    logic [4:0] bubbles;
+  } read_t;
 
+  localparam int QUEUE = 3;
+
+  logic  walk_start;
+  logic  walk_stop;
+  logic  walking;
+  logic  candidate_valid;
+  read_t candidate;
+
+  assign walk_start = state == IDLE && state_next == LOAD;
+  assign walk_stop = (decide && stop) || (state == LOAD && block_discard);
+
+  // arriving entry
   logic [6:0] entry_column;
   logic [4:0] entry_q;
   logic [3:0] entry_r;
@@ -159,7 +183,34 @@ module sequencer (
   assign entry_start = entry_data[24:21];
   assign entry_degree = entry_data[29:25];
 
-  // next entry to fetch
+  // reads in flight in the table's macros
+  logic       fetch;
+  logic       fetch1_valid;
+  logic [8:0] fetch1_address;
+  logic       arrival_valid;
+  logic [8:0] arrival_address;
+
+  // entry expected next, and what is known of its layer
+  logic [8:0] expected_address;
+  logic       expected_head;
+  logic [3:0] expected_window;
+  logic [4:0] expected_position;
+  logic [3:0] expected_row;
+  logic       expected_first_layer;
+  logic [8:0] layer_first;
+  logic       known_valid;
+  logic [8:0] known_first;
+  logic [4:0] known_degree;
+  logic       end_known;
+  logic       known_end;
+
+  logic accept;
+  logic mismatch;
+
+  assign accept = arrival_valid && arrival_address == expected_address;
+  assign mismatch = arrival_valid && arrival_address != expected_address;
+
+  // the expected entry after the arriving one
   logic [3:0] row_window;
   logic       layer_done;
   logic [8:0] next_address;
@@ -169,27 +220,21 @@ module sequencer (
   logic [3:0] next_row;
   logic       next_first_layer;
 
-  assign row_window = current_head ? entry_start : current_window;
-  assign layer_done = entry_last && current_row == last_window;
+  assign row_window = expected_head ? entry_start : expected_window;
+  assign layer_done = entry_last && expected_row == last_window;
 
   always_comb begin
-    next_address = current_address + 1'b1;
+    next_address = expected_address + 1'b1;
     next_head = 1'b0;
     next_window = row_window;
-    next_position = current_position + 1'b1;
-    next_row = current_row;
-    next_first_layer = current_first_layer;
-    if (!current_valid) begin
-      next_address = '0;
-      next_head = 1'b1;
-      next_position = '0;
-      next_row = '0;
-      next_first_layer = 1'b1;
-    end else if (entry_last && !layer_done) begin
+    next_position = expected_position + 1'b1;
+    next_row = expected_row;
+    next_first_layer = expected_first_layer;
+    if (entry_last && !layer_done) begin
       next_address = layer_first;
       next_window = (row_window == last_window) ? 4'd0 : row_window + 1'b1;
       next_position = '0;
-      next_row = current_row + 1'b1;
+      next_row = expected_row + 1'b1;
     end else if (layer_done) begin
       next_head = 1'b1;
       next_position = '0;
@@ -200,123 +245,232 @@ module sequencer (
     end
   end
 
-  // candidate read
-  logic       candidate_valid;
-  logic [1:0] candidate_bank;
-  logic [7:0] candidate_address;
-  logic [4:0] candidate_rotation;
-  logic       candidate_first;
-  logic       candidate_last;
-  logic [4:0] candidate_position;
-  logic       candidate_layer_last;
-  logic       candidate_iteration_first;
-  logic       candidate_iteration_last;
-  logic       candidate_first_row;
-  logic [4:0] candidate_bubbles;
-  logic [4:0] previous_degree;
-  logic [4:0] gap;
-  logic       iteration_go;
-  logic       bubble_done;
-  logic       issue;
-  logic       advance;
-
-  assign bubble_done = gap >= candidate_bubbles;
-  assign read_request = candidate_valid && bubble_done && (iteration_go || !candidate_iteration_first);
-  assign issue = read_request && !read_hold;
-  assign advance = !candidate_valid || issue;
-
-  assign entry_read = walking;
-  assign entry_address = (current_valid && !advance) ? current_address : next_address;
-
-  // window, rotation, bank and address of the entry's read
+  // window, rotation, bank and address of the arriving entry's read
   logic [4:0] window_sum;
   logic       window_wraps;
   logic [3:0] window;
   logic [8:0] column_base;
+  logic [4:0] previous_degree;
+  read_t      arriving;
 
   assign window_sum = 5'(row_window) + 5'(entry_r);
   assign window_wraps = window_sum > 5'(last_window);
   assign window = window_wraps ? 4'(window_sum - 5'(last_window) - 5'd1) : window_sum[3:0];
   assign column_base = (lines[1] ? {1'b0, entry_column, 1'b0} : 9'd0) + (lines[0] ? 9'(entry_column) : 9'd0);
 
+  always_comb begin
+    arriving.bank = entry_bank + window[1:0];
+    arriving.address = 8'(column_base + 9'(window[3:2]));
+    arriving.rotation = entry_q + 5'(window_wraps);
+    arriving.position = expected_position;
+    arriving.first = entry_first;
+    arriving.last = entry_last;
+    arriving.layer_last = layer_done;
+    arriving.iteration_first = expected_head && expected_first_layer;
+    arriving.iteration_last = layer_done && entry_end;
+    arriving.first_row = expected_first_layer && expected_row == 4'd0;
+    arriving.bubbles = '0;
+    if (expected_head && !expected_first_layer && previous_degree > entry_degree)
+      arriving.bubbles = previous_degree - entry_degree;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walking <= 1'b0;
-      current_valid <= 1'b0;
-      candidate_valid <= 1'b0;
-      candidate_first <= 1'b0;
-      candidate_last <= 1'b0;
-      candidate_layer_last <= 1'b0;
-      candidate_iteration_first <= 1'b0;
-      candidate_iteration_last <= 1'b0;
-      candidate_first_row <= 1'b0;
-      candidate_bubbles <= '0;
-      current_address <= '0;
-      current_head <= 1'b0;
-      current_window <= '0;
-      current_position <= '0;
-      current_row <= '0;
-      current_first_layer <= 1'b0;
-      layer_first <= '0;
+      known_valid <= 1'b0;
       previous_degree <= '0;
-    end else if (decide && stop) begin
-      walking <= 1'b0;
-      current_valid <= 1'b0;
-      candidate_valid <= 1'b0;
-    end else begin
-      if (decode_start)
-        walking <= 1'b1;
-      if (walking && (!current_valid || advance)) begin
-        current_valid <= 1'b1;
-        current_address <= next_address;
-        current_head <= next_head;
-        current_window <= next_window;
-        current_position <= next_position;
-        current_row <= next_row;
-        current_first_layer <= next_first_layer;
-        if (next_head)
-          layer_first <= next_address;
+    end else if (walk_start) begin
+      expected_address <= '0;
+      expected_head <= 1'b1;
+      expected_position <= '0;
+      expected_row <= '0;
+      expected_first_layer <= 1'b1;
+      layer_first <= '0;
+      known_valid <= 1'b0;
+    end else if (accept) begin
+      expected_address <= next_address;
+      expected_head <= next_head;
+      expected_window <= next_window;
+      expected_position <= next_position;
+      expected_row <= next_row;
+      expected_first_layer <= next_first_layer;
+      if (next_head)
+        layer_first <= next_address;
+      if (expected_head) begin
+        previous_degree <= entry_degree;
+        known_valid <= 1'b1;
+        known_first <= expected_address;
+        known_degree <= entry_degree;
+        end_known <= 1'b0;
       end
-      if (advance) begin
-        candidate_valid <= current_valid;
-        candidate_first <= entry_first;
-        candidate_last <= entry_last;
-        candidate_layer_last <= layer_done;
-        candidate_iteration_first <= current_head && current_first_layer;
-        candidate_iteration_last <= layer_done && entry_end;
-        candidate_first_row <= current_first_layer && current_row == 4'd0;
-        candidate_bubbles <= '0;
-        if (current_valid && current_head) begin
-          previous_degree <= entry_degree;
-          if (!current_first_layer && previous_degree > entry_degree)
-            candidate_bubbles <= previous_degree - entry_degree;
+      if (entry_last) begin
+        end_known <= 1'b1;
+        known_end <= entry_end;
+      end
+    end
+  end
+
+  // next address to fetch
+  // A row is taken to go on until its layer's degree is known, and a layer not
+  // to end the table until its last entry has arrived.
+  logic [8:0] walk_address;
+  logic [4:0] walk_position;
+  logic [3:0] walk_row;
+  logic [8:0] walk_first;
+  logic       degree_known;
+  logic [4:0] degree;
+  logic       walk_row_end;
+  logic       walk_table_end;
+  logic [8:0] walk_next;
+
+  logic       head_arriving;
+
+  assign head_arriving = accept && expected_head && expected_address == walk_first;
+  assign degree_known = head_arriving || (known_valid && known_first == walk_first);
+  assign degree = head_arriving ? entry_degree : known_degree;
+  assign walk_row_end = degree_known && walk_position == degree - 5'd1;
+  assign walk_table_end = known_valid && known_first == walk_first && end_known && known_end;
+  assign walk_next = walk_table_end ? 9'd0 : walk_address + 1'b1;
+
+  // decoded reads, the head in slot 0
+  read_t      queue [QUEUE];
+  read_t      queue_next [QUEUE];
+  logic [1:0] queue_count;
+  logic [1:0] queue_fill;
+  logic       feeding;
+  logic       decode_started;
+  logic       advance;
+  logic       pop;
+  logic       push;
+
+  assign advance = !candidate_valid || read_issue;
+  assign pop = feeding && advance && queue_count != 2'd0;
+  assign push = accept && walking;
+  assign queue_fill = queue_count - 2'(pop);
+  assign fetch = walking && 3'(queue_count) + 3'(fetch1_valid) + 3'(arrival_valid) - 3'(pop) < 3'(QUEUE);
+
+  assign entry_read = fetch;
+  assign entry_address = walk_address;
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE; slot++)
+      queue_next[slot] = queue[slot];
+    if (pop)
+      for (int slot = 0; slot < QUEUE - 1; slot++)
+        queue_next[slot] = queue[slot + 1];
+    if (push)
+      queue_next[queue_fill] = arriving;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < QUEUE; slot++)
+      queue[slot] <= queue_next[slot];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start || walk_stop) begin
+      walking <= walk_start;
+      fetch1_valid <= 1'b0;
+      arrival_valid <= 1'b0;
+      queue_count <= '0;
+      walk_address <= '0;
+      walk_position <= '0;
+      walk_row <= '0;
+      walk_first <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(push) - 2'(pop);
+      fetch1_valid <= fetch && !mismatch;
+      fetch1_address <= walk_address;
+      arrival_valid <= fetch1_valid && !mismatch;
+      arrival_address <= fetch1_address;
+      if (mismatch) begin
+        walk_address <= expected_address;
+        walk_position <= expected_position;
+        walk_row <= expected_row;
+        walk_first <= layer_first;
+      end else if (fetch) begin
+        if (!walk_row_end) begin
+          walk_address <= walk_address + 1'b1;
+          walk_position <= walk_position + 1'b1;
+        end else if (walk_row != last_window) begin
+          walk_address <= walk_first;
+          walk_position <= '0;
+          walk_row <= walk_row + 1'b1;
+        end else begin
+          walk_address <= walk_next;
+          walk_position <= '0;
+          walk_row <= '0;
+          walk_first <= walk_next;
         end
       end
     end
   end
 
+  // candidate read
+  // Its next value goes to the posterior memory, which decides the issue a cycle
+  // ahead.
+  logic       candidate_valid_next;
+  read_t      candidate_next;
+  logic [4:0] gap;
+  logic [4:0] gap_next;
+  logic       iteration_go;
+  logic       iteration_go_next;
+  logic       issue;
+
+  assign issue = read_issue;
+
+  always_comb begin
+    candidate_next = advance ? queue[0] : candidate;
+    candidate_valid_next = advance ? pop : candidate_valid;
+    if (decide && stop)
+      candidate_valid_next = 1'b0;
+  end
+
+  // layer-change bubbles count from the cycle after a layer's last read
+  always_comb begin
+    gap_next = gap;
+    if (issue && candidate.layer_last)
+      gap_next = '0;
+    else if (gap != '1)
+      gap_next = gap + 1'b1;
+  end
+
+  always_comb begin
+    iteration_go_next = iteration_go;
+    if (decode_start)
+      iteration_go_next = 1'b1;
+    else if (decide) begin
+      if (!stop)
+        iteration_go_next = 1'b1;
+    end else if (issue && candidate.iteration_first)
+      iteration_go_next = 1'b0;
+  end
+
+  assign read_request_next = candidate_valid_next && gap_next >= candidate_next.bubbles &&
+                             (iteration_go_next || !candidate_next.iteration_first);
+  assign read_bank_next = candidate_next.bank;
+  assign read_address_next = candidate_next.address;
+
   always_ff @(posedge clk) begin
-    if (advance) begin
-      candidate_bank <= entry_bank + window[1:0];
-      candidate_address <= 8'(column_base + 9'(window[3:2]));
-      candidate_rotation <= entry_q + 5'(window_wraps);
-      candidate_position <= current_position;
+    if (!rst_n) begin
+      decode_started <= 1'b0;
+      feeding <= 1'b0;
+      candidate_valid <= 1'b0;
+      candidate <= '0;
+      gap <= '1;
+      iteration_go <= 1'b0;
+    end else begin
+      decode_started <= decode_start;
+      feeding <= (feeding || decode_started) && !(decide && stop);
+      candidate_valid <= candidate_valid_next;
+      candidate <= candidate_next;
+      gap <= gap_next;
+      iteration_go <= iteration_go_next;
     end
   end
 
-  assign read_bank = candidate_bank;
-  assign read_address = candidate_address;
-  assign read_rotation = candidate_rotation;
-
-  // layer-change bubbles count from the cycle after a layer's last read
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      gap <= '1;
-    else if (issue && candidate_layer_last)
-      gap <= '0;
-    else if (gap != '1)
-      gap <= gap + 1'b1;
-  end
+  assign read_bank = candidate.bank;
+  assign read_address = candidate.address;
+  assign read_rotation = candidate.rotation;
 
   // row-window numbers of the check-message records
   logic [1:0] read_group;
@@ -335,25 +489,16 @@ module sequencer (
     end else if (iteration_reset) begin
       read_group <= '0;
       read_line <= '0;
-    end else if (issue && candidate_last) begin
+    end else if (issue && candidate.last) begin
       read_group <= (read_group == 2'd2) ? 2'd0 : read_group + 1'b1;
       read_line <= read_line + 8'(read_group == 2'd2);
     end
   end
 
-  // the record read leaves a cycle after the first circulant's read, from flops,
-  // because the check-message array is at the far edge of the block
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      record_read <= 1'b0;
-    else
-      record_read <= issue && candidate_first && !first_iteration;
-  end
-
-  always_ff @(posedge clk) begin
-    record_read_group <= read_group;
-    record_read_address <= read_line;
-  end
+  // the record read leaves a cycle after the first circulant's read
+  assign record_read = issue && candidate.first && !first_iteration;
+  assign record_read_group = read_group;
+  assign record_read_address = read_line;
 
   // lane pipeline, cycles 1 to 5 after the read
   logic       valid1, first1, last1;
@@ -387,9 +532,9 @@ module sequencer (
       row_flags5 <= '0;
     end else begin
       valid1 <= issue;
-      first1 <= issue && candidate_first;
-      last1 <= issue && candidate_last;
-      row_flags1 <= {candidate_iteration_last, candidate_first_row};
+      first1 <= issue && candidate.first;
+      last1 <= issue && candidate.last;
+      row_flags1 <= {candidate.iteration_last, candidate.first_row};
       valid2 <= valid1;
       first2 <= first1;
       last2 <= last1;
@@ -408,7 +553,7 @@ module sequencer (
   end
 
   always_ff @(posedge clk) begin
-    position1 <= candidate_position;
+    position1 <= candidate.position;
     position2 <= position1;
     position3 <= position2;
     position4 <= position3;
@@ -423,6 +568,14 @@ module sequencer (
   assign phase1_first = first4;
   assign phase1_position = position4;
   assign record_final = last5;
+
+  // Q leaves the lanes from a register, a cycle after phase 1
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      buffer_write <= 1'b0;
+    else
+      buffer_write <= valid4;
+  end
 
   // record write, one row-window after another
   always_ff @(posedge clk) begin
@@ -451,14 +604,16 @@ module sequencer (
   logic [1:0] buffer_flags;
   logic       phase2_last;
   logic [1:0] phase2_flags;
+  logic       buffer_read_next;
 
-  assign buffer_read = last5 || phase2_left != '0;
+  assign buffer_read_next = last4 || (last5 ? position5 != '0 : phase2_left > 5'd1);
   assign buffer_position = last5 ? 5'd0 : phase2_next;
   assign buffer_last = last5 ? position5 == 5'd0 : phase2_left == 5'd1;
   assign buffer_flags = last5 ? row_flags5 : phase2_row_flags;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      buffer_read <= 1'b0;
       phase2_left <= '0;
       phase2_next <= '0;
       phase2_row_flags <= '0;
@@ -466,6 +621,7 @@ module sequencer (
       phase2_last <= 1'b0;
       phase2_flags <= '0;
     end else begin
+      buffer_read <= buffer_read_next;
       if (last5) begin
         phase2_left <= position5;
         phase2_next <= 5'd1;
@@ -530,7 +686,6 @@ module sequencer (
       decision_changed <= 1'b0;
       iteration <= '0;
       first_iteration <= 1'b0;
-      iteration_go <= 1'b0;
       block_converged <= 1'b0;
     end else begin
       if (decode_start || decide) begin
@@ -543,7 +698,6 @@ module sequencer (
       if (decode_start) begin
         iteration <= 6'd1;
         first_iteration <= 1'b1;
-        iteration_go <= 1'b1;
         block_converged <= 1'b0;
       end else if (decide) begin
         if (stop) begin
@@ -551,10 +705,7 @@ module sequencer (
         end else begin
           iteration <= iteration + 1'b1;
           first_iteration <= 1'b0;
-          iteration_go <= 1'b1;
         end
-      end else if (issue && candidate_iteration_first) begin
-        iteration_go <= 1'b0;
       end
     end
   end
@@ -589,7 +740,7 @@ module sequencer (
         core_decode_cycles <= '0;
       end
 
-      if (issue && candidate_iteration_first) begin
+      if (issue && candidate.iteration_first) begin
         iteration_running <= 1'b1;
         iteration_count <= 16'd1;
       end else if (iteration_running) begin
@@ -601,7 +752,7 @@ module sequencer (
         end
       end
 
-      if (issue && candidate_iteration_first && first_iteration) begin
+      if (issue && candidate.iteration_first && first_iteration) begin
         decode_running <= 1'b1;
         core_decode_cycles <= 20'd1;
       end else if (decode_running) begin
@@ -610,7 +761,7 @@ module sequencer (
           decode_running <= 1'b0;
       end
 
-      if (issue && candidate_first_row && candidate_last) begin
+      if (issue && candidate.first_row && candidate.last) begin
         latency_running <= 1'b1;
         latency_count <= 5'd1;
       end else if (measure9) begin
@@ -629,6 +780,7 @@ module sequencer (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(last5 && phase2_left != '0));
+      assert (!push || queue_fill < 2'(QUEUE));
     end
   end
 
