@@ -3,7 +3,7 @@ PYTHON ?= python3
 NUM_THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all test mutants pytest tables cases model ci early signoff
+.PHONY: all test mutants coverage pytest tables cases model ci early signoff bumps
 
 all: test
 
@@ -13,6 +13,9 @@ test:
 
 mutants:
 	signoff run signoff/ldpc_core.toml --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run signoff/ldpc_core.toml --only coverage --out build/signoff/coverage
 
 pytest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -35,7 +38,11 @@ include flow/flow.mk
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb flow/write_netlist.tcl
 	openroad -no_init -no_splash -exit flow/write_netlist.tcl > $(LOG_DIR)/final_netlist.log 2>&1
 
-signoff: gds $(FLOW_BUILD)/final.v
+# sign-off's feed points under the bumps, from the M9 straps of the power grid
+bumps: $(FLOW_BUILD)/4_pdn.odb flow/power/bumps.py
+	openroad -python -no_splash -exit flow/power/bumps.py $< signoff/$(DESIGN).bumps.toml
+
+signoff: gds $(FLOW_BUILD)/final.v bumps
 	status=0; \
 	signoff run signoff/ldpc_core.toml --out build/signoff/ldpc_core || status=1; \
 	bash tests/xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \

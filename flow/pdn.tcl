@@ -56,7 +56,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids: turned macros have vertical M4 stripes, crossed by M6 with stacked vias; the others
 # have horizontal stripes, crossed by M5
-set halo $::env(MACRO_HALO)
+# the macro grids take half the placement halo, because at the full halo the core grid ends on the outer
+# rail of the rows beside a macro and pdngen leaves that rail without vias
+set halo [expr {$::env(MACRO_HALO) / 2}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]

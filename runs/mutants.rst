@@ -32,3 +32,30 @@ that fault). The second run caught 28 of 30 and 19 of 20.
 Each reason was checked on a mutated copy of the RTL, which passed all ten
 runs. The tool could not prove these equivalences in its time limit, so they
 stay listed as survivors.
+
+Third run, after the macro inputs were registered
+-------------------------------------------------
+
+The RTL change that drives every macro input from a flip-flop moved the draw.
+``make mutants`` then caught 29 of 30 and 19 of 20, with one survivor and one
+mutant set aside by the tool.
+
+.. list-table:: Survivors of the third run
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``check_message_memory.sv``: bit 1 of ``pending_group`` stuck at 0 where
+       a waiting record write keeps its group
+     - a record write is requested five cycles after its row's last read, and
+       the next read of the same depth group comes at least seven cycles after
+       that read, because every layer of both base graphs has degree 3 or more;
+       a write therefore never waits, and a probe in all ten runs counted no wait
+       (the smallest gap was two cycles, in ``workload``, ``bg2`` and ``z352``)
+   * - ``schedule_store.sv``: ``column_seen`` stuck at 0 (control draw)
+     - it repeats a column-table write with the same data, so the table holds
+       the same contents
+
+A mutated copy with the first fault passed all ten runs, as the reasoning
+predicts. The tool cannot prove either equivalence, since its proof lets the
+table contents be anything, so both stay listed as survivors.

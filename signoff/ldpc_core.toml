@@ -1,4 +1,4 @@
-include = "signoff/ldpc_core.limits.toml"
+include = ["signoff/ldpc_core.limits.toml", "signoff/ldpc_core.bumps.toml"]
 design = "design.json"
 patience = 4
 
