@@ -3,7 +3,7 @@ PYTHON ?= python3
 NUM_THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all test mutants coverage pytest tables cases model ci early signoff bumps
+.PHONY: all test mutants coverage pytest tables cases model ci early signoff bumps buses
 
 all: test
 
@@ -47,4 +47,13 @@ signoff: gds $(FLOW_BUILD)/final.v bumps
 	signoff run signoff/ldpc_core.toml --out build/signoff/ldpc_core || status=1; \
 	bash tests/xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \
 	bash tests/scan/run.sh $(FLOW_BUILD)/final.v || status=1; \
+	bash tests/latency/run.sh $(FLOW_BUILD)/final.v || status=1; \
+	LAYOUT_DB=$(FLOW_BUILD)/final.odb timeout 1800 openroad -no_init -no_splash -exit $(FLOW_DIR)/checks/check_layout.tcl \
+	  || status=1; \
+	$(MAKE) buses || status=1; \
 	exit $$status
+
+# the bus plan's measured figures, from the routed database and its extracted parasitics
+buses: $(FLOW_BUILD)/final.odb
+	BUS_DB=$(FLOW_BUILD)/final.odb BUS_SPEF=$(FLOW_BUILD)/final.spef timeout 1800 \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/reports/buses.tcl

@@ -11,8 +11,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
-# legalization
-detailed_placement
+# legalization; repair_design may leave a large buffer over the check-message array, which is wider than the
+# default search window of 500 sites and 100 rows
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

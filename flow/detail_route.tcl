@@ -12,20 +12,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN)_func.sdc
 set report $::env(REPORT_DIR)/9_detail_route.txt
+set_routing_layers -signal $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) \
+  -clock $::env(CTS_ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX)
 
 if {![grt::have_routes]} {
   error "8_global_route.odb holds no global routes"
 }
 
 detailed_route -output_drc $::env(REPORT_DIR)/9_route_drc.rpt -output_maze $::env(FLOW_BUILD)/9_maze.log \
-  -bottom_routing_layer $::env(ROUTING_LAYER_MIN) -top_routing_layer $::env(ROUTING_LAYER_MAX) \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 
 # antennas: the kit has no rules, so this finds none unless the technology LEF changes
 if {[check_antennas -report_file $::env(REPORT_DIR)/9_antennas.txt]} {
   repair_antennas -jumper_only
   detailed_route -output_drc $::env(REPORT_DIR)/9_route_drc.rpt \
-    -bottom_routing_layer $::env(ROUTING_LAYER_MIN) -top_routing_layer $::env(ROUTING_LAYER_MAX) \
     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
   check_antennas -report_file $::env(REPORT_DIR)/9_antennas.txt
 }

@@ -56,7 +56,7 @@ $(FLOW_BUILD)/8_global_route.odb: $(HASH_DIR)/8_global_route.sha
 	@grep -A 14 'Final congestion report' $(LOG_DIR)/8_global_route.log | tail -n 15 >> $(REPORT_DIR)/8_global_route.txt
 
 # detailed routing
-DETAIL_ROUTE_SETTINGS := DETAIL_ROUTE_ITERATIONS ROUTING_LAYER_MIN ROUTING_LAYER_MAX
+DETAIL_ROUTE_SETTINGS := DETAIL_ROUTE_ITERATIONS ROUTING_LAYER_MIN ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN
 $(HASH_DIR)/9_detail_route.sha: $(FLOW_BUILD)/8_global_route.odb FORCE
 	$(call stage_hash,$< $(FLOW_DIR)/detail_route.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(DETAIL_ROUTE_SETTINGS)))
 $(FLOW_BUILD)/9_detail_route.odb: $(HASH_DIR)/9_detail_route.sha
