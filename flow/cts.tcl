@@ -131,6 +131,7 @@ proc delay_chain {name net loads count} {
     $iterm disconnect
     $iterm connect $output
   }
+  return $output
 }
 
 # each macro clock pin has a driver of its own beside it, since the pins' load is large
@@ -226,23 +227,56 @@ register_latency clk
 set means [leaf_arrivals]
 set sorted [lsort -real [dict values $means]]
 set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+puts [format "leaf nets: %d towards %.1f ps (first %.1f, last %.1f)" [dict size $means] $target [lindex $sorted 0] \
+  [lindex $sorted end]]
+
+# two rounds: the first assumes a slow step, so as not to overshoot, and the second uses each leaf's own step
+set steps {}
 set padded 0
 set added 0
-dict for {net mean} $means {
-  set count [expr {min(int(floor(($target - $mean) / $::env(CTS_DELAY_STEP))), $::env(CTS_LEAF_PAD_MAX))}]
-  if {$count <= 0} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+for {set round 0} {$round < 2} {incr round} {
+  set counts {}
+  dict for {net mean} $means {
+    set step [expr {[dict exists $steps $net] ? [dict get $steps $net] : 1.4 * $::env(CTS_DELAY_STEP)}]
+    set count [expr {min(int(floor(($target - $mean) / $step)), $::env(CTS_LEAF_PAD_MAX))}]
+    if {$count <= 0} continue
+    set flops {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend flops $iterm
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        incr branches
+      }
     }
+    # a net that also drives further branches gets its chain in front of its own flops only, since a chain
+    # ahead of the driver would delay the leaves below it twice
+    if {$branches == 0} {
+      set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      delay_chain leaf_pad${padded} [$input getNet] [list $input] $count
+    } else {
+      set chained [delay_chain leaf_pad${padded} $net $flops $count]
+      dict set means $chained $mean
+      set net $chained
+    }
+    dict set counts $net $count
+    incr padded
+    incr added $count
   }
-  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-  delay_chain leaf_pad${padded} [$input getNet] [list $input] $count
-  incr padded
-  incr added $count
+  estimate_parasitics -placement
+  register_latency clk
+  set arrivals [leaf_arrivals]
+  dict for {net count} $counts {
+    set moved [expr {([dict get $arrivals $net] - [dict get $means $net]) / $count}]
+    dict set steps $net [expr {max($moved, 0.8 * $::env(CTS_DELAY_STEP))}]
+  }
+  set means $arrivals
+  set sorted [lsort -real [dict values $means]]
+  puts [format "leaf padding round %d: %d buffers on %d nets, first %.1f, last %.1f" $round $added [dict size $counts] \
+    [lindex $sorted 0] [lindex $sorted end]]
 }
-puts [format "leaf nets: %d, padded %d with %d buffers towards %.1f ps (first %.1f, last %.1f)" \
-  [dict size $means] $padded $added $target [lindex $sorted 0] [lindex $sorted end]]
 estimate_parasitics -placement
 report_tree $stream "leaves padded"
 
