@@ -95,8 +95,8 @@ router uses M2 to M7.
      - fan-out trees along the lane row
    * - lane status
      - 64
-     - lane parity and decision registers
-     - sequencer
+     - lane parity registers and phase-2 compare
+     - sequencer, one register for each lane group
      - M2 to M7
      - 0
      - as repaired

@@ -132,6 +132,11 @@ for {set group 1} {$group < 4} {incr group} {
   soft_blockage [expr {$x - ($column_pitch - $ram_width) / 2}] $array_bottom \
     [expr {$x + ($column_pitch - $ram_width) / 2}] $core_height
 }
+# the strips between the outer array columns and the core's sides: filled with cells, they overflowed
+# horizontally in the row gaps of column 0
+set strip [expr {($column_pitch - $ram_width) / 2}]
+soft_blockage 0 $array_bottom $strip $core_height
+soft_blockage [expr {$core_width - $strip}] $array_bottom $core_width $core_height
 soft_blockage [expr {$cluster_left + $ram_width}] $lower_bottom \
   [expr {$cluster_left + $ram_width + $bank_gap}] [expr {$upper_bottom + $ram_height}]
 soft_blockage $schedule_left [expr {$lower_bottom + $schedule_height}] \

@@ -14,12 +14,13 @@ module check_node_lane (
   output logic [7:0]  q_out,
   input  logic        record_final,
   output logic [31:0] record_out,
-  output logic        parity_fail,
+  output logic        parity_fail_next,
+  input  logic        position_load,
+  input  logic [4:0]  phase2_position_next,
   input  logic        phase2,
-  input  logic [4:0]  phase2_position,
   input  logic [7:0]  q_in,
   output logic [7:0]  posterior_out,
-  output logic        decision_changed
+  output logic        decision_changed_next
 );
 
   // record: m1 in 3:0, m2 in 7:4, index in 12:8, sign of position i in bit 13 + i
@@ -58,14 +59,16 @@ module check_node_lane (
   logic input_clk;
   logic phase1_clk;
   logic final_clk;
+  logic position_clk;
   logic phase2_clk;
 
-  clock_gate u_record_gate (.clk(clk), .enable(record_load),  .test_enable(scan_en), .gated_clk(record_clk));
-  clock_gate u_keep_gate   (.clk(clk), .enable(record_keep),  .test_enable(scan_en), .gated_clk(keep_clk));
-  clock_gate u_input_gate  (.clk(clk), .enable(input_load),   .test_enable(scan_en), .gated_clk(input_clk));
-  clock_gate u_phase1_gate (.clk(clk), .enable(phase1),       .test_enable(scan_en), .gated_clk(phase1_clk));
-  clock_gate u_final_gate  (.clk(clk), .enable(record_final), .test_enable(scan_en), .gated_clk(final_clk));
-  clock_gate u_phase2_gate (.clk(clk), .enable(phase2),       .test_enable(scan_en), .gated_clk(phase2_clk));
+  clock_gate u_record_gate   (.clk(clk), .enable(record_load),   .test_enable(scan_en), .gated_clk(record_clk));
+  clock_gate u_keep_gate     (.clk(clk), .enable(record_keep),   .test_enable(scan_en), .gated_clk(keep_clk));
+  clock_gate u_input_gate    (.clk(clk), .enable(input_load),    .test_enable(scan_en), .gated_clk(input_clk));
+  clock_gate u_phase1_gate   (.clk(clk), .enable(phase1),        .test_enable(scan_en), .gated_clk(phase1_clk));
+  clock_gate u_final_gate    (.clk(clk), .enable(record_final),  .test_enable(scan_en), .gated_clk(final_clk));
+  clock_gate u_position_gate (.clk(clk), .enable(position_load), .test_enable(scan_en), .gated_clk(position_clk));
+  clock_gate u_phase2_gate   (.clk(clk), .enable(phase2),        .test_enable(scan_en), .gated_clk(phase2_clk));
 
   // old record and its check message, a cycle ahead of phase 1
   logic [31:0] old_record;
@@ -148,23 +151,30 @@ module check_node_lane (
     new_record <= {signs, min_index, reduce_offset(min2, offset), reduce_offset(min1, offset)};
     new_parity <= q_parity;
     phase2_old_record <= kept_record;
-    parity_fail <= p_parity;
   end
 
   assign record_out = new_record;
+  assign parity_fail_next = p_parity;
 
   // phase 2
+  // The lane keeps its own copy of the position, so that no fan-out tree along
+  // the lane row lies on the phase-2 paths.
+  logic [4:0] phase2_position;
   logic [8:0] new_sum;
   logic [8:0] old_sum;
   logic [7:0] posterior_new;
 
+  always_ff @(posedge position_clk) begin
+    phase2_position <= phase2_position_next;
+  end
+
   assign new_sum = add_message(q_in, message(new_record, new_parity, phase2_position));
   assign old_sum = add_message(q_in, message(phase2_old_record[31:0], phase2_old_record[32], phase2_position));
   assign posterior_new = saturate(new_sum);
+  assign decision_changed_next = posterior_new[7] != old_sum[8];
 
   always_ff @(posedge phase2_clk) begin
     posterior_out <= posterior_new;
-    decision_changed <= posterior_new[7] != old_sum[8];
   end
 
 endmodule

@@ -139,9 +139,9 @@ module ldpc_core (
   logic          buffer_read;
   logic [255:0]  q_read;
   logic          phase2;
-  logic [4:0]    phase2_position;
-  logic [31:0]   lane_parity_fail;
-  logic [31:0]   lane_changed;
+  logic [4:0]    phase2_position_next;
+  logic [31:0]   lane_parity_fail_next;
+  logic [31:0]   lane_changed_next;
 
   axi_lite_slave u_axi_lite_slave (
     .axi_clk               (axi_clk),
@@ -313,10 +313,10 @@ module ldpc_core (
     .buffer_write          (buffer_write),
     .buffer_read           (buffer_read),
     .phase2                (phase2),
-    .phase2_position       (phase2_position),
+    .phase2_position_next  (phase2_position_next),
     .gather_load           (gather_load),
-    .lane_parity_fail      (lane_parity_fail),
-    .lane_changed          (lane_changed)
+    .lane_parity_fail_next (lane_parity_fail_next),
+    .lane_changed_next     (lane_changed_next)
   );
 
   posterior_memory u_posterior_memory (
@@ -390,27 +390,28 @@ module ldpc_core (
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     check_node_lane u_lane (
-      .clk              (clk),
-      .scan_en          (scan_en),
-      .offset           (block_offset),
-      .record_load      (record_load),
-      .record_in        (record_read_data[32*lane +: 32]),
-      .old_position     (old_position),
-      .record_keep      (record_keep),
-      .input_load       (input_load),
-      .posterior_in     (rotated_data[8*lane +: 8]),
-      .phase1           (phase1),
-      .phase1_first     (phase1_first),
-      .phase1_position  (phase1_position),
-      .q_out            (q_write[8*lane +: 8]),
-      .record_final     (record_final),
-      .record_out       (record_write_data[32*lane +: 32]),
-      .parity_fail      (lane_parity_fail[lane]),
-      .phase2           (phase2),
-      .phase2_position  (phase2_position),
-      .q_in             (q_read[8*lane +: 8]),
-      .posterior_out    (gather_in[8*lane +: 8]),
-      .decision_changed (lane_changed[lane])
+      .clk                   (clk),
+      .scan_en               (scan_en),
+      .offset                (block_offset),
+      .record_load           (record_load),
+      .record_in             (record_read_data[32*lane +: 32]),
+      .old_position          (old_position),
+      .record_keep           (record_keep),
+      .input_load            (input_load),
+      .posterior_in          (rotated_data[8*lane +: 8]),
+      .phase1                (phase1),
+      .phase1_first          (phase1_first),
+      .phase1_position       (phase1_position),
+      .q_out                 (q_write[8*lane +: 8]),
+      .record_final          (record_final),
+      .record_out            (record_write_data[32*lane +: 32]),
+      .parity_fail_next      (lane_parity_fail_next[lane]),
+      .position_load         (buffer_read),
+      .phase2_position_next  (phase2_position_next),
+      .phase2                (phase2),
+      .q_in                  (q_read[8*lane +: 8]),
+      .posterior_out         (gather_in[8*lane +: 8]),
+      .decision_changed_next (lane_changed_next[lane])
     );
   end
 

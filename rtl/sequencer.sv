@@ -46,10 +46,10 @@ module sequencer (
   output logic        buffer_write,
   output logic        buffer_read,
   output logic        phase2,
-  output logic [4:0]  phase2_position,
+  output logic [4:0]  phase2_position_next,
   output logic        gather_load,
-  input  logic [31:0] lane_parity_fail,
-  input  logic [31:0] lane_changed
+  input  logic [31:0] lane_parity_fail_next,
+  input  logic [31:0] lane_changed_next
 );
 
   typedef enum logic [2:0] {
@@ -608,6 +608,7 @@ module sequencer (
 
   assign buffer_read_next = last4 || (last5 ? position5 != '0 : phase2_left > 5'd1);
   assign buffer_position = last5 ? 5'd0 : phase2_next;
+  assign phase2_position_next = buffer_position;
   assign buffer_last = last5 ? position5 == 5'd0 : phase2_left == 5'd1;
   assign buffer_flags = last5 ? row_flags5 : phase2_row_flags;
 
@@ -637,16 +638,11 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    phase2_position <= buffer_position;
-  end
-
   // cycles 7 to 9: gather, write register, write-back
   logic iteration_end;
   logic measure7;
   logic measure8;
   logic measure9;
-  logic final6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -655,14 +651,35 @@ module sequencer (
       measure7 <= 1'b0;
       measure8 <= 1'b0;
       measure9 <= 1'b0;
-      final6 <= 1'b0;
     end else begin
       gather_load <= phase2;
       iteration_end <= phase2_last && phase2_flags[1];
       measure7 <= phase2_flags[0];
       measure8 <= measure7;
       measure9 <= measure8;
-      final6 <= last5;
+    end
+  end
+
+  // lane status, reduced per lane group
+  // The termination test decides on the next iteration's first read in the
+  // cycle after the last phase 2. Each group is reduced into a register at the
+  // end of phase 2 (or of the record final), which keeps the reduction along the
+  // lane row out of that cycle.
+  localparam int LANE_GROUPS = 4;
+  localparam int GROUP_LANES = 8;
+
+  logic [LANE_GROUPS-1:0] group_parity_fail;
+  logic [LANE_GROUPS-1:0] group_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_parity_fail <= '0;
+      group_changed <= '0;
+    end else begin
+      for (int group = 0; group < LANE_GROUPS; group++) begin
+        group_parity_fail[group] <= last5 && |lane_parity_fail_next[GROUP_LANES*group +: GROUP_LANES];
+        group_changed[group] <= phase2 && |lane_changed_next[GROUP_LANES*group +: GROUP_LANES];
+      end
     end
   end
 
@@ -674,8 +691,8 @@ module sequencer (
   logic [5:0] iteration;
   logic       block_converged;
 
-  assign parity_now = final6 && |lane_parity_fail;
-  assign changed_now = gather_load && |lane_changed;
+  assign parity_now = |group_parity_fail;
+  assign changed_now = |group_changed;
   assign decide = state == DECODE && iteration_end;
   assign converged = !parity_failed && !parity_now && !decision_changed && !changed_now;
   assign stop = converged || iteration == block_max_iterations;

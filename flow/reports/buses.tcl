@@ -113,10 +113,9 @@ bus {lane control} {} {
   station {lane registers and clock gates} -endpoints -pins {^g_lane\[\d+\]\.u_lane\.} {*}
 }
 
-bus {lane status} 64 {
-  station {lane parity and decision registers} -pins {^g_lane\[(\d+)\]\.u_lane\.parity_fail_reg/} {$1} \
-    -pins {^g_lane\[(\d+)\]\.u_lane\.decision_changed_reg/} {32+$1}
-  station {u_sequencer registers} -reach {}
+bus {lane status} {} {
+  station {lane registers} -source {^g_lane\[\d+\]\.u_lane\.}
+  station {u_sequencer group registers} -endpoints -pins {^u_sequencer\.group_(parity_fail|changed)\[\d\]_reg/} {*}
 }
 
 bus {block configuration} 15 {
