@@ -497,7 +497,9 @@ such flip-flops take the reset an edge late and hold it an edge longer.
 
 The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop
 (SDFH, with an inverting output), stitched by location into 16 chains on
-``clk`` and one on ``axi_clk``. Clock gates are instantiated through
+``clk`` and one on ``axi_clk``. After the clock tree the chains are stitched
+again leaf by leaf, so that consecutive flip-flops mostly share a leaf buffer
+and the shift paths need few hold buffers. Clock gates are instantiated through
 ``clock_gate`` (ICG cell, test enable on ``scan_en``) on every register group
 with an enable: lane phase registers, rotator stages, collision registers,
 record registers and configuration.
@@ -509,7 +511,8 @@ The outline is a 3:2 rectangle sized for 48% starting utilization (standard
 cells and macros over the core). The macros cover 46,374 um2 (16 x 2,793,
 4 x 234 and 2 x 375), and the logic was estimated at 7,000 um2, which gives a
 core of about 408 x 272 um. The outline is fixed at RTL freeze from the
-measured synthesis area.
+measured synthesis area: 7,091 um2 of cells give a core of 408.78 x 272.43 um
+and a die of 413.10 x 276.75 um.
 
 * North: the check-message array, three rows by four columns, turned R90 so
   that the pins face south, flush with the north edge. Column g serves lane
@@ -531,7 +534,10 @@ measured synthesis area.
   ``axi_lite_slave`` near the south pins.
 
 Macros sit on the manufacturing grid with halos, and narrow channels carry soft
-placement blockages. Signals route on M1 to M7. M7 is vertical with a 64 nm
+placement blockages, as do the strips between the outer array columns and the
+core's sides. The kit's macro pins are 24 nm squares on M4, which the router
+cannot reach once the macro is turned, so the turned macros are placed with a
+view whose signal pins are 48 nm long along the edge. Signals route on M1 to M7. M7 is vertical with a 64 nm
 pitch, and tracks 16 to 23 of every 24, counted from the first M7 track at the
 die's west edge, are reserved for the top level. They carry no shape of the
 block, routing blockages keep the router off them, and the LEF abstract leaves
@@ -562,7 +568,15 @@ typical view only and take a 10% derate: read data comes about 240 ps after the
 clock, and setup and hold at the inputs are about 55 ps. The macro clock pins
 are driven from an early branch, at least 55 ps ahead of the register mean at
 the fast corner (about 100 to 120 ps at the slow corner), so that their hold is
-met with few buffers and their read paths gain the lead. Port registers sit at
+met with few buffers and their read paths gain the lead. Every macro input and
+clock-gate enable is driven straight from a flip-flop, since the lead comes off
+every path into a macro.
+
+The tree builder balances gated and ungated branches only coarsely. After it,
+each leaf net is padded with delay buffers towards the 95th percentile of the
+leaf arrivals at the fast corner, and where the farthest macro pin would lead by
+less than 80 ps the register tree is delayed as a whole. The other macro pins
+are then padded to that lead. Port registers sit at
 their pins. SLVT cells are at most 35% of the cells; LVT is the primary flavour,
 including flip-flops and clock buffers.
 
