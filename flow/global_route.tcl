@@ -91,18 +91,20 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORT_DIR
   -congestion_report_iter_step 10 -verbose
 estimate_parasitics -global_routing
 report_timing_figures $stream "after first routing"
+write_db $::env(FLOW_BUILD)/8_global_route_first.odb
 report_bank_channel $stream $::env(REPORT_DIR)/8_congestion*.rpt
 
-# repair on routing parasitics; scan_en stays at 0, as in the mode's constraints
+# repair on routing parasitics; scan_en stays at 0, as in the mode's constraints. Repair buffers can land over
+# the check-message array, out of the legalizer's default window of 500 sites and 100 rows
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/8_congestion_repair.rpt
 check_placement -verbose
 
