@@ -1,5 +1,5 @@
 Second clock tree: leaf padding, a later register tree and leaf-order scan
-=========================================================================
+==========================================================================
 
 The first tree (cts_first_tree.rst) left a register spread of 131 ps at FF,
 five column-0 macro pins 16 to 24 ps ahead of the registers, and 14,341 hold
@@ -42,7 +42,9 @@ Results
 
 All at the tree stage, before and after repair, on the same flow settings
 (eight threads). Runs A and B are on the netlists before the last two RTL
-changes, and were stopped at global route.
+changes, and were stopped at global route. Run D is on the frozen RTL, with
+the two-round padding. The spread rows of D are after the register-tree delay
+and the macro padding, where the others are right after the leaf padding.
 
 .. list-table::
    :header-rows: 1
@@ -52,51 +54,61 @@ changes, and were stopped at global route.
      - A: padding, one round
      - B: registered inputs, one round
      - two rounds (same placement as B, tree only)
+     - D: frozen RTL, two rounds
    * - register spread at FF after padding (ps)
      - 130.7
      - 79.5
      - 87.6
      - 60.2
+     - 56.6
    * - register spread at SS after padding (ps)
      - 163.4
      - 118.0
      - 142.6
      - 108.0
+     - 95.8
    * - leaf padding buffers
      - none
      - 2,247
      - 3,803
      - 4,717
+     - 3,298
    * - macro lead at FF, mean (latest pin) (ps)
      - 67.7 (16)
      - 76.6 (66)
      - 76.2 (64)
      - 75.5 (61)
+     - 77.4 (66)
    * - macro lead at SS, mean (ps)
      - 102.2
      - 141.3
      - 136.7
      - not repaired
+     - 143.4
    * - hold WNS / TNS at FF before repair (ps)
      - -130.0 / -53,724
      - -90.3 / -14,481
      - -132.1 / -39,473
      - -55.3 / -19,717
+     - -60.9 / -18,815
    * - hold buffers after repair
      - 14,341
      - 7,729
      - 12,000
      - not repaired
+     - 9,692
    * - setup WNS at SS after repair (ps)
      - -100.7
      - -141.3
      - -126.9
      - not repaired
+     - -69.8
    * - cells after repair
      - 66,920
      - 62,650
      - 75,185
      - not repaired
+     - 71,888
 
 The hold buffers of run B were traced back from each chain to its start
 point: 3,915 chains start at lane registers, 1,728 at the posterior memory's
@@ -107,8 +119,12 @@ memory's issue registers. Both were RTL paths, and the RTL now drives every
 macro input and gate enable from a flip-flop and reduces the lane status in
 group registers.
 
-R12 (macro lead at least 55 ps at FF) is met at every macro pin in runs A and
-B and in the tree-only run, at the tree stage with placement parasitics. The
+In run D the setup misses that remain after repair are four scan-input links
+from the north-edge ``scan_in`` pins to the first flip-flop of a chain (-69.8 ps,
+341 ps of unbuffered wire), which repair_design buffers at global route.
+
+R12 (macro lead at least 55 ps at FF) is met at every macro pin in runs A, B
+and D and in the tree-only run, at the tree stage with placement parasitics. The
 lead at SS is 137 to 141 ps, above the 100 to 120 ps that the plan expects,
 because the latest macro pin sets the register delay and the others are
 padded to it.

@@ -63,3 +63,57 @@ the standard-cell area without taps and endcaps.
      - not run
      - 67,234
      - global_route_first.rst
+   * - A: leaf padding, leaf-order scan
+     - clock tree, repaired
+     - -141.3
+     - -5,381
+     - 11.3 (FF)
+     - not run
+     - not run
+     - 62,650
+     - cts_second_tree.rst
+   * - B: macro inputs from flip-flops
+     - detailed placement
+     - -53.5
+     - -4,925
+     - not run
+     - not run
+     - not run
+     - 55,914
+     - cts_second_tree.rst
+   * - B: macro inputs from flip-flops
+     - clock tree, repaired
+     - -126.9
+     - -38,018
+     - 9.8 (FF)
+     - 150 gcells after 20 extra iterations, stopped
+     - not run
+     - 75,185
+     - cts_second_tree.rst
+   * - D: frozen RTL, strip blockages
+     - detailed placement
+     - -25.4
+     - -136.2
+     - not run
+     - not run
+     - not run
+     - 55,385
+     - cts_second_tree.rst
+   * - D: frozen RTL, strip blockages
+     - clock tree, repaired
+     - -69.8
+     - -110.3
+     - 12.6 (FF)
+     - not run
+     - not run
+     - 71,888
+     - cts_second_tree.rst
+   * - D: frozen RTL, strip blockages
+     - global route, before repair
+     - -357.7
+     - -122,526
+     - -134.1 (FF)
+     - 0 after 19 extra iterations
+     - not run
+     - 71,888
+     - global_route_second.rst
