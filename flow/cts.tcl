@@ -345,7 +345,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 report_tree $stream "balanced tree"
 
@@ -420,7 +420,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {$removed == 0} break
 }
 puts "scan flops restitched: $scan_flops"
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
 # port budgets count from the mean arrival of the built tree
@@ -445,7 +445,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement
 report_timing_figures $figures "after repair"

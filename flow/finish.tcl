@@ -18,6 +18,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# a net that carries a port's name but not the port would be merged with it in a written netlist; the scan
+# stitching leaves such nets where it moves a scan_out port
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[string map {\[ _ \] _} [$bterm getName]]net"
+    puts "net [$bterm getName] renamed to [$net getName]"
+  }
+}
+
 write_db $::env(FLOW_BUILD)/final.odb
 write_def $::env(FLOW_BUILD)/final.def
 

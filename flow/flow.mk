@@ -181,7 +181,7 @@ check_macro_inputs: $(FLOW_BUILD)/1_synth.v $(FLOW_LIBS) $(MACRO_LEFS)
 
 # sign-off's constraint and tap checks on the placed database
 early: $(FLOW_BUILD)/6_detail_place.odb
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN).toml -D build=$(FLOW_BUILD) --early $<
 
 ci-flow: check_macro_inputs check_constraints check_floorplan early
 

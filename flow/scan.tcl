@@ -53,8 +53,14 @@ proc stitch_chains {chains} {
       set previous [[$flop findITerm QN] getNet]
     }
     set output [$block findBTerm "scan_out\[$index\]"]
+    set old [$output getNet]
     $output disconnect
     $output connect $previous
+
+    # the net that the port leaves keeps the port's name, and a written netlist would merge the two
+    if {$old ne "NULL" && $old ne $previous && [$old getName] eq [$output getName]} {
+      $old rename "scan_out_${index}_net"
+    }
     puts "scan chain $index: [llength $chain] flops"
     incr index
   }

@@ -2,10 +2,14 @@ include = ["signoff/ldpc_core.limits.toml", "signoff/ldpc_core.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# the flow's build folder; another one with -D build=FOLDER
+[vars]
+build = "build/ldpc_core"
+
 [files]
-synth = "build/ldpc_core/1_synth.v"
-odb = "build/ldpc_core/final.odb"
-gds = "build/ldpc_core/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +22,7 @@ sdc = ["constraints/ldpc_core_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x256"
 # run-time view with pins that reach the router once turned (flow/views/macro_lef.py)
-lef = "build/ldpc_core/views/fakeram7_256x256.lef"
+lef = "$build/views/fakeram7_256x256.lef"
 
 [[macro]]
 name = "fakeram7_256x34"
@@ -26,7 +30,7 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "fakeregfile_64x64"
 # run-time view with pins that reach the router once turned (flow/views/macro_lef.py)
-lef = "build/ldpc_core/views/fakeregfile_64x64.lef"
+lef = "$build/views/fakeregfile_64x64.lef"
 model = ["tb/models/fakeregfile_64x64.v"]
 
 [[inserted]]
