@@ -87,8 +87,10 @@ pin_access
 # first routing
 set_global_routing_layer_adjustment $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) $::env(GRT_LAYER_ADJUSTMENT)
 file delete {*}[glob -nocomplain $::env(REPORT_DIR)/8_congestion*.rpt]
+# resistance-aware layer assignment keeps long nets off the resistive M2 and M3: on the frozen netlist the
+# first routing then missed setup by 39 ps at SS instead of 358
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORT_DIR)/8_congestion.rpt \
-  -congestion_report_iter_step 10 -verbose
+  -congestion_report_iter_step 10 -verbose -resistance_aware
 estimate_parasitics -global_routing
 report_timing_figures $stream "after first routing"
 write_db $::env(FLOW_BUILD)/8_global_route_first.odb
