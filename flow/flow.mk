@@ -66,10 +66,12 @@ FLOW_SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 FLOW_COMMON := $(FLOW_DIR)/libraries.tcl $(FLOW_SDC) $(KIT_LIBERTY) $(LIBERTY_MACROS) $(PLATFORM_DIR)/setRC.tcl
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# views of the turned macros, with pins that the router can reach
+# views of the turned macros, with pins that the router can reach: pin lengths along the edge in nm
+VIEW_PIN_LENGTHS_fakeram7_256x256 := 48 96
+VIEW_PIN_LENGTHS_fakeregfile_64x64 := 48
 $(VIEW_DIR)/%.lef: $(PLATFORM_DIR)/lef/%.lef $(FLOW_DIR)/views/macro_lef.py
 	@mkdir -p $(VIEW_DIR)
-	python3 $(FLOW_DIR)/views/macro_lef.py $< $@
+	python3 $(FLOW_DIR)/views/macro_lef.py $< $@ $(VIEW_PIN_LENGTHS_$*)
 STAGE_SETTINGS = $(foreach v,$(1),$(v)=$($(v)))
 
 # one hash file per stage: its mtime moves only when the inputs' content does
