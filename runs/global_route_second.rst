@@ -83,5 +83,17 @@ M6 and M7::
 
 The default assignment put long nets on M2 and M3, whose resistance per um is
 3.9 and 3.1 times that of M6 in the platform's RC table, so the paths that cross the die lost up to
-290 ps. ``flow/global_route.tcl`` now routes resistance-aware. The repair of
-the stage then continued from this routing's checkpoint (build/grv_flow/).
+290 ps. ``flow/global_route.tcl`` now routes resistance-aware.
+
+The stage's setup repair on this routing found 456 failing endpoints, worst
+at u_posterior_memory.bank_write_word[0][236] (-39.0 ps), and had not
+finished after 15 minutes. To reach detailed routing in this session, that
+repair was stopped, and a branch (build/quick2/) ran only repair_design and
+legalization on the checkpoint, which left::
+
+   slow setup wns -35.9 tns -4772.9 hold wns -42.3 tns -49.9
+   fast setup wns  59.8 tns     0.0 hold wns  -8.6 tns -10.6
+
+and added the 96 nm pin rectangles of runs/pin_access.rst to the 256x256
+master before detailed routing. Setup and hold repair on routing parasitics
+were therefore not run on this database.

@@ -10,29 +10,41 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![placed ldpc_core](runs/ldpc_core_placed.png)
 
-The block is not signed off. It has been taken through detailed placement at
-889 ps within 23 ps of the period. The clock tree and global routing run, but
-the tree's register spread still costs too many hold buffers, and detailed
-routing waits for pin access on the turned SRAM macros
-(runs/global_route_first.rst). Routing to GDS and the whole sign-off are the
-open work.
+The block is not signed off. The RTL is frozen, and the frozen netlist has
+been taken through the clock tree (R12 met at every macro pin) and a
+resistance-aware global route with no overflow, which misses setup by 36 ps
+at SS after electrical repair (runs/global_route_second.rst). Detailed routing
+runs on that database with the macro views of runs/pin_access.rst. A routed
+database, the GDS and the whole sign-off run are the open work, and every miss
+of the targets below stands in [signoff/pending](signoff/pending).
+
+## RTL freeze
+
+The RTL is frozen at commit `25c7935` (lane status reduced into group
+registers). Synthesis of the frozen RTL gives 48,775 standard cells with
+7,091 um2 of cell area, and 22 macros with 46,374 um2. At the planned 48%
+starting utilization the 3:2 core is 408.78 x 272.43 um, inside a die of
+413.10 x 276.75 um (2.16 um margin). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | WNS -22.4 ps, TNS -23.8 ps after detailed placement (ideal clocks) | runs/first_placement.rst |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | WNS -25.4 ps after detailed placement (ideal clocks); -69.8 ps after the tree (placement parasitics); -35.9 ps after global route and repair_design | runs/cts_second_tree.rst, runs/global_route_second.rst (run D) |
+| hold at FF | 0 ps, 8 ps uncertainty | +12.6 ps after the tree's repair; -8.6 ps after global route, before hold repair | run D |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload` |
-| loop latency | at most 15 cycles | 9 cycles (bench `workload`, LOOP_LATENCY) | bench run `workload` |
-| size | about 48,000 placed cells | 43,237 cells at synthesis, 49,484 after detailed placement | runs/trial_synthesis.rst |
-| utilization | 48% at the start | 48.0% at the floorplan (405.6 x 270.3 um core) | runs/first_placement.rst |
-| SLVT share | at most 35% of cells | 1.7% after detailed placement | runs/first_placement.rst |
-| collision registers | at most 4 occupied | peak 4 over every table | mapping/report.txt |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | runs/mutants.rst |
-| clock tree | macro lead at least 55 ps at FF | 67.7 ps mean lead, but 16 to 24 ps on the five column-0 pins; register spread 130.7 ps at FF, 14,341 hold buffers | runs/cts_first_tree.rst |
-| global route | no overflow, bank channel included | 0 overflow; setup -261.8 ps at SS after repair on its parasitics | runs/global_route_first.rst |
-| reserved M7 tracks | no shape of the block | 0 of 15,478 M7 shapes on them at placement | flow/checks/check_floorplan.tcl in CI |
-| hold at FF, static IR drop, DRC, LVS | sign-off | not run yet | |
+| loop latency | at most 15 cycles | 9 cycles on the RTL; 9 on the post-CTS netlist of an earlier RTL (tests/latency/run.sh) | bench run `workload` |
+| size | about 48,000 placed cells | 48,775 cells at synthesis, 55,385 after detailed placement, 71,888 after the tree (9,692 hold buffers, 3,298 padding buffers) | run D |
+| utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core) | run D |
+| SLVT share | at most 35% of cells | 0.3% after detailed placement, 1.3% after the tree | run D |
+| clock tree | macro lead at least 55 ps at FF | 77.4 ps mean, 66 ps at the latest pin; register spread 56.6 ps at FF | runs/cts_second_tree.rst |
+| global route | no overflow, bank channel included | 0 overflow | runs/global_route_second.rst |
+| reserved M7 tracks | no shape of the block | 0 M7 shapes on them at placement (CI); routed database not yet checked | flow/checks/check_floorplan.tcl |
+| static IR drop | at most 3% per rail | 0.76% VDD, 0.95% VSS, OpenROAD's estimate on a placed database (not sign-off's check) | runs/ir_first.rst |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make coverage` |
+| DRC, LVS, setup and hold on extracted parasitics | sign-off | not run yet | |
 
 ## Running it
 
@@ -46,12 +58,25 @@ It runs the installed sign-off command on the RTL and the testbench:
 | target | what it does |
 |---|---|
 | `make pytest` | tests of the reference model and the schedule tables |
+| `make mutants`, `make coverage` | sign-off's mutant and coverage checks on the RTL (both in CI) |
 | `make tables`, `make cases` | regenerate the mapping tables and the bench cases (committed, generated) |
 | `make model` | the Murphi models of the posterior memory's ordering (outside CI) |
 | `make place` | synthesis, floorplan, macros, power grid, placement under build/ldpc_core/ |
 | `make ci-flow` | the flow through placement with its gates and `signoff run --early` |
 | `make cts`, `make global_route`, `make detail_route`, `make gds` | the later stages, each with its checkpoint |
-| `make signoff` | every stage to GDS, the whole sign-off, then the four-state and scan-shift simulations on the final netlist (hours; outside CI) |
+| `make bumps` | the sign-off feed points under the bumps, from the power grid (committed, generated) |
+| `make signoff` | every stage to GDS, the whole sign-off, then the project's own scripts (hours; outside CI) |
+
+`make signoff` runs, after the sign-off command, these scripts of the
+project's own on the final database and netlist:
+
+| script | what it checks |
+|---|---|
+| tests/xprop/run.sh | four-state simulation: no control output unknown after reset |
+| tests/scan/run.sh | every scan chain traced and a pattern shifted through it |
+| tests/latency/run.sh | the workload on the final netlist, loop latency at most 15 cycles |
+| flow/checks/check_layout.tcl | utilization, 3:2 outline, SLVT share, no shape on the reserved M7 tracks, no signal above M7 |
+| flow/reports/buses.tcl | the bus plan with routed lengths and stage slacks (runs/bus_plan.rst) |
 
 Tools that the project needs: the `signoff` command installed on the machine,
 Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, rumur
@@ -65,13 +90,13 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, rumur
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the top-level testbench and the model of the 64x64 register file |
-| tests/ | bench cases (generated), the four-state and scan-shift simulations |
+| tests/ | bench cases (generated), and the four-state, scan-shift and latency simulations |
 | model/ | the Python reference model, the case generator, the Murphi models |
 | mapping/ | the offline mapping script and its schedule tables (generated) |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | Yosys and OpenROAD scripts, one per stage, and the floorplan checks |
-| signoff/ | sign-off configuration, the locked limits and the open items |
-| doc/ | specification, interface, integration notes, design review, model checking |
+| flow/ | Yosys and OpenROAD scripts, one per stage, the macro views, the floorplan and layout checks, the bus report and the bump generator |
+| signoff/ | sign-off configuration, the locked limits, the bump feed points and the open items |
+| doc/ | specification, interface, integration notes, bus plan, design review, model checking |
 | runs/ | the run table and the records of runs that decided something |
 
 ## Open items
