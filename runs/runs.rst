@@ -117,3 +117,21 @@ the standard-cell area without taps and endcaps.
      - not run
      - 71,888
      - global_route_second.rst
+   * - D: resistance-aware route, repair_design only
+     - global route
+     - -35.9
+     - -4,773
+     - -8.6 (FF)
+     - 0
+     - not run
+     - 72,022
+     - global_route_second.rst
+   * - D: resistance-aware route, repair_design only
+     - detailed route, iteration 1
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,411 router markers
+     - 72,022
+     - detail_route_first.rst

@@ -14,9 +14,10 @@ The block is not signed off. The RTL is frozen, and the frozen netlist has
 been taken through the clock tree (R12 met at every macro pin) and a
 resistance-aware global route with no overflow, which misses setup by 36 ps
 at SS after electrical repair (runs/global_route_second.rst). Detailed routing
-runs on that database with the macro views of runs/pin_access.rst. A routed
-database, the GDS and the whole sign-off run are the open work, and every miss
-of the targets below stands in [signoff/pending](signoff/pending).
+of that database, with the macro views of runs/pin_access.rst, had come down
+to 10,411 router markers after two iterations (runs/detail_route_first.rst).
+A clean routed database, the GDS and the whole sign-off run are the open work,
+and every miss of the targets below stands in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
