@@ -31,10 +31,11 @@ KIT_LIBERTY := $(wildcard $(foreach g,$(LIB_GROUPS),$(foreach vt,LVT SLVT,$(PLAT
 export CLOCK_PERIOD_PS := 889
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
 
-# floorplan: CORE_SIZE (width height, um) fixes the outline, else it follows the synthesized area
+# floorplan: CORE_SIZE (width height, um) fixes the outline, else it follows the synthesized area; the outline
+# is the one that 48% gave at RTL freeze (7,091 um2 of cells, 46,374 um2 of macros)
 export CORE_UTILIZATION := 0.48
 export CORE_ASPECT := 1.5
-export CORE_SIZE ?=
+export CORE_SIZE ?= 408.780 272.430
 export CORE_MARGIN := 2.16
 export PIN_LAYER_HORIZONTAL := M4
 export PIN_LAYER_VERTICAL := M5
