@@ -25,8 +25,8 @@ The RTL is frozen at commit `25c7935` (lane status reduced into group
 registers). Synthesis of the frozen RTL gives 48,775 standard cells with
 7,091 um2 of cell area, and 22 macros with 46,374 um2. At the planned 48%
 starting utilization the 3:2 core is 408.78 x 272.43 um, inside a die of
-413.10 x 276.75 um (2.16 um margin). Later RTL changes need a reason from a
-report, a review or a failing test.
+413.10 x 276.75 um (2.16 um margin), which the flow keeps as `CORE_SIZE`.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
