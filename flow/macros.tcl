@@ -29,9 +29,13 @@ set track_pitch [expr {[lindex [$m7_grid getGridX] 1] - $track_x}]
 set strap_period [expr {$::env(M7_RESERVED_PERIOD) * $track_pitch}]
 set vdd_strap_x [expr {$track_x + $::env(PDN_VDD_TRACK) * $track_pitch}]
 
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+
 # lower-left corner in core coordinates (um), snapped to the manufacturing grid
 proc place {inst x y orient} {
-  global core_left core_bottom grid strap_period vdd_strap_x
+  global core_left core_bottom grid strap_period vdd_strap_x m5_origin m5_pitch
   $inst setOrient $orient
   set x [expr {round(([ord::microns_to_dbu [expr {$core_left + $x}]]) / $grid) * $grid}]
   set y [expr {round(([ord::microns_to_dbu [expr {$core_bottom + $y}]]) / $grid) * $grid}]
@@ -43,8 +47,22 @@ proc place {inst x y orient} {
     if {$shift > $strap_period / 2} {
       set shift [expr {$shift - $strap_period}]
     }
-    $inst setLocation [expr {$x + $shift}] $y
     set x [expr {$x + $shift}]
+
+    # the stripes leave the signal pins 24 nm off the M5 tracks, where a via on a track reaches out of the pin
+    # into the macro's obstruction; the macro moves by that residue so that the pins' centres lie on tracks
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set pin [$iterm getBBox]
+        break
+      }
+    }
+    set residue [expr {(([$pin xMin] + [$pin xMax]) / 2 + $shift - $m5_origin) % $m5_pitch}]
+    if {$residue > $m5_pitch / 2} {
+      set residue [expr {$residue - $m5_pitch}]
+    }
+    set x [expr {$x - $residue}]
+    $inst setLocation $x $y
   }
   $inst setPlacementStatus FIRM
   puts [format "%-70s %-6s %9.3f %9.3f" [$inst getName] $orient [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
