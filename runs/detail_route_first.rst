@@ -15,6 +15,7 @@ on every pin, and no worker stopped on DRT-0255.
    [INFO DRT-0199]   Number of violations = 2372.     iteration 3
    [INFO DRT-0199]   Number of violations = 2353.     iteration 4
    [INFO DRT-0199]   Number of violations = 2337.     iteration 5
+   [INFO DRT-0199]   Number of violations = 2330.     iteration 6
 
 From iteration 3 the count stalled. The router's report after iteration 5 put
 1,987 of its 2,372 markers on M4, and 2,088 of them in four clusters at the

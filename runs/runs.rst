@@ -127,11 +127,11 @@ the standard-cell area without taps and endcaps.
      - 72,022
      - global_route_second.rst
    * - D: resistance-aware route, repair_design only
-     - detailed route, iteration 1
+     - detailed route, stopped in iteration 7
      - not run
      - not run
      - not run
      - not run
-     - 10,411 router markers
+     - 2,330 router markers
      - 72,022
      - detail_route_first.rst

@@ -13,11 +13,12 @@ own Yosys and OpenROAD scripts. The design is specified in
 The block is not signed off. The RTL is frozen, and the frozen netlist has
 been taken through the clock tree (R12 met at every macro pin) and a
 resistance-aware global route with no overflow, which misses setup by 36 ps
-at SS after electrical repair (runs/global_route_second.rst). Detailed routing
-of that database, with the macro views of runs/pin_access.rst, had come down
-to 10,411 router markers after two iterations (runs/detail_route_first.rst).
-A clean routed database, the GDS and the whole sign-off run are the open work,
-and every miss of the targets below stands in [signoff/pending](signoff/pending).
+at SS after electrical repair (runs/global_route_second.rst). Its detailed
+route stalled at about 2,330 router markers at the register files' pin rows,
+which lay 24 nm off the M5 tracks; the macro placement now puts every turned
+macro's pins on the tracks (runs/detail_route_first.rst). A clean routed
+database, the GDS and the whole sign-off run are the open work, and every
+miss of the targets below stands in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
