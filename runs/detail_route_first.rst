@@ -38,8 +38,11 @@ tracks and their M4 enclosures collide with the neighbours'. ``macros.tcl``
 now moves each turned macro by that residue after the stripe alignment, so
 that every pin centre lies on an M5 track: on the macro checkpoint all
 turned pins are on tracks, and sign-off's grid and macros checks pass on the
-power-grid database of that floorplan. The flow has not been run past the
-power grid with it.
+power-grid database of that floorplan. The flow has not been run past
+placement with it.
+
+The run was stopped during iteration 7, since it no longer converged, so it
+wrote no database; fill, GDS and the whole sign-off wait for a clean route.
 
 On the cut-down database of the column-0 array nets, two iterations left 74
 violations: 28 shorts, 19 end-of-line keep-outs, 15 metal spacings, 8 cut
