@@ -38,8 +38,23 @@ tracks and their M4 enclosures collide with the neighbours'. ``macros.tcl``
 now moves each turned macro by that residue after the stripe alignment, so
 that every pin centre lies on an M5 track: on the macro checkpoint all
 turned pins are on tracks, and sign-off's grid and macros checks pass on the
-power-grid database of that floorplan. The flow has not been run past
-placement with it.
+power-grid database of that floorplan. ``make ci-flow`` passed on it in a clean
+clone (eight threads), with setup at -1.7 ps (TNS -5.7 ps) after detailed
+placement; the flow has not been run past placement with it.
+
+A cut-down database with only the register files' nets, taken from the same
+global route, showed the effect of the move (three threads, four
+iterations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register files
+     - markers after iterations 0, 1, 2, 3
+   * - as placed, pins 24 nm off the M5 tracks
+     - 2,324, 2,151, 2,121, 2,070
+   * - moved 24 nm west, pins on the tracks
+     - 244, 25, 8, 5
 
 The run was stopped during iteration 7, since it no longer converged, so it
 wrote no database; fill, GDS and the whole sign-off wait for a clean route.

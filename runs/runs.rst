@@ -135,3 +135,12 @@ the standard-cell area without taps and endcaps.
      - 2,330 router markers
      - 72,022
      - detail_route_first.rst
+   * - E: turned macros on the M5 tracks (make ci-flow, clean clone)
+     - detailed placement
+     - -1.7
+     - -5.7
+     - not run
+     - not run
+     - not run
+     - 55,536
+     - detail_route_first.rst
