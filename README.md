@@ -33,7 +33,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | WNS -25.4 ps after detailed placement (ideal clocks); -69.8 ps after the tree (placement parasitics); -35.9 ps after global route and repair_design | runs/cts_second_tree.rst, runs/global_route_second.rst (run D) |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run D: WNS -25.4 ps after detailed placement (ideal clocks), -69.8 ps after the tree (placement parasitics), -35.9 ps after global route and repair_design; run E (macros on the M5 tracks): -1.7 ps after detailed placement | runs/cts_second_tree.rst, runs/global_route_second.rst, runs/runs.rst |
 | hold at FF | 0 ps, 8 ps uncertainty | +12.6 ps after the tree's repair; -8.6 ps after global route, before hold repair | run D |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload` |
 | loop latency | at most 15 cycles | 9 cycles on the RTL; 9 on the post-CTS netlist of an earlier RTL (tests/latency/run.sh) | bench run `workload` |
