@@ -128,3 +128,25 @@ and D and in the tree-only run, at the tree stage with placement parasitics. The
 lead at SS is 137 to 141 ps, above the 100 to 120 ps that the plan expects,
 because the latest macro pin sets the register delay and the others are
 padded to it.
+
+Run E: turned macros on the M5 tracks
+-------------------------------------
+
+The floorplan with every turned macro moved onto the M5 tracks (run E,
+detail_route_first.rst) was placed by ``make ci-flow`` in a clean clone and
+given the same tree stage with 14 threads:
+
+::
+
+   leaf padding round 1: 3562 buffers on 1079 nets, first 321.9, last 374.9
+   latest macro pin leads by 44.3 ps, 4 buffers ahead of the register tree
+   balanced tree
+     slow   clk registers    mean 642.3  first 599.3  last 681.6  spread 82.3
+     fast   clk registers    mean 374.7  first 360.9  last 414.9  spread 54.0
+     slow   macro lead 142.1 ps     fast   macro lead 77.0 ps
+   before repair
+     slow  setup wns   -261.9 tns   -90111.2   hold wns    -68.7 tns   -20151.1
+     fast  setup wns    -20.2 tns      -20.2   hold wns    -58.5 tns   -22157.6
+
+The latest macro pin leads the register mean by 66 ps at FF, so R12 holds at
+every pin. The repair of this stage was still running when this was written.
