@@ -537,8 +537,14 @@ Macros sit on the manufacturing grid with halos, and narrow channels carry soft
 placement blockages, as do the strips between the outer array columns and the
 core's sides. The kit's macro pins are 24 nm squares on M4, which the router
 cannot reach once the macro is turned, so the turned macros are placed with a
-view whose signal pins are 48 nm long along the edge (the 256x256 also 96 nm),
-and each turned macro is moved so that its pin centres lie on M5 tracks. Signals route on M1 to M7. M7 is vertical with a 64 nm
+view whose signal pins are longer along the edge, and each turned macro is moved
+so that its pin centres lie on M5 tracks. The register file's pins are 48 nm
+long, centred on the kit's pin, and take a via on that track. The 256x256's pins
+(144 nm apart) are 96 nm long and moved 24 nm along the edge, still covering the
+kit's pin, so that both M5 tracks inside them lie 24 nm from their ends: where a
+detailed-routing worker's edge cut a pin whose ends lay on tracks, the worker
+found no track inside it and stopped (DRT-0255, run F). Signals route on M1 to
+M7. M7 is vertical with a 64 nm
 pitch, and tracks 16 to 23 of every 24, counted from the first M7 track at the
 die's west edge, are reserved for the top level. They carry no shape of the
 block, routing blockages keep the router off them, and the LEF abstract leaves

@@ -7,7 +7,7 @@ foreach lib [concat $::env(LIBERTY_LVT) $::env(LIBERTY_SLVT) $::env(LIBERTY_MACR
 foreach lib [concat $::env(LIBERTY_FAST_LVT) $::env(LIBERTY_FAST_SLVT) $::env(LIBERTY_MACROS)] {
   read_liberty -corner fast $lib
 }
-read_db $::env(FLOW_BUILD)/9_detail_route.odb
+read_db $::env(FLOW_BUILD)/10_eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN)_func.sdc

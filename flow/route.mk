@@ -29,11 +29,12 @@ export GDS_ALLOW_EMPTY := fake.*
 ROUTE_LIBS := $(FLOW_LIBS) $(LIBERTY_FAST_LVT) $(LIBERTY_FAST_SLVT)
 ROUTE_COMMON := $(FLOW_SDC) $(KIT_LIBERTY) $(FAST_KIT_LIBERTY) $(LIBERTY_MACROS) $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: cts global_route detail_route finish gds
+.PHONY: cts global_route detail_route eco finish gds
 
 cts: $(FLOW_BUILD)/7_cts.odb
 global_route: $(FLOW_BUILD)/8_global_route.odb
 detail_route: $(FLOW_BUILD)/9_detail_route.odb
+eco: $(FLOW_BUILD)/10_eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -62,9 +63,22 @@ $(HASH_DIR)/9_detail_route.sha: $(FLOW_BUILD)/8_global_route.odb FORCE
 $(FLOW_BUILD)/9_detail_route.odb: $(HASH_DIR)/9_detail_route.sha
 	$(call openroad_stage,$(FLOW_DIR)/detail_route.tcl,9_detail_route)
 
+# timing ECO on extracted parasitics, in rounds until both corners meet setup and hold or the rounds run out;
+# the margins cover the difference between the flow's extraction and sign-off's
+export ECO_ROUNDS := 2
+export ECO_SETUP_MARGIN := 5
+export ECO_HOLD_MARGIN := 10
+export PORT_BUFFER_CELL := BUFx4f_ASAP7_75t_L
+ECO_SETTINGS := PORT_BUFFER_CELL ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETAIL_ROUTE_ITERATIONS RESIZER_DONT_USE ROUTING_LAYER_MIN \
+  ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN
+$(HASH_DIR)/10_eco.sha: $(FLOW_BUILD)/9_detail_route.odb FORCE
+	$(call stage_hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(ECO_SETTINGS)))
+$(FLOW_BUILD)/10_eco.odb: $(HASH_DIR)/10_eco.sha
+	$(call openroad_stage,$(FLOW_DIR)/eco.tcl,10_eco)
+
 # fill, final database and DEF, figures on extracted parasitics and the picture; the gui runs offscreen
 FINISH_SETTINGS := FILL_CELLS
-$(HASH_DIR)/final.sha: $(FLOW_BUILD)/9_detail_route.odb FORCE
+$(HASH_DIR)/final.sha: $(FLOW_BUILD)/10_eco.odb FORCE
 	$(call stage_hash,$< $(FLOW_DIR)/finish.tcl $(ROUTE_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(FINISH_SETTINGS)))
 $(FLOW_BUILD)/final.odb: $(HASH_DIR)/final.sha
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
