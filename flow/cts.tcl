@@ -440,6 +440,11 @@ proc report_timing_figures {stream title} {
 }
 report_timing_figures $figures "before repair"
 
+# a buffer beside each input port with a failing path, since the resizer does not rebuffer a net that a port
+# drives (run F: scan_in[0] reached its chain's first flop 320 um away over 349 ps of port net)
+source $::env(FLOW_DIR)/port_buffers.tcl
+puts "port buffers [buffer_failing_inputs $::env(PORT_BUFFER_CELL)]"
+
 # setup, then hold with a margin; hold binds at the fast corner
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 set before [llength [$block getInsts]]

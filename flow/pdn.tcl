@@ -89,4 +89,10 @@ foreach inst [$block getInsts] {
 }
 
 pdngen
+
+# no supply via or M5 strap on the turned macros' pin rows
+source $::env(FLOW_DIR)/pdn_pin_rows.tcl
+clear_pin_rows $::env(PIN_ROW_CLEARANCE_OUTSIDE) $::env(PIN_ROW_CLEARANCE_INSIDE)
+check_power_grid -net VDD
+check_power_grid -net VSS
 write_db $::env(FLOW_BUILD)/4_pdn.odb
