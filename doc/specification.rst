@@ -559,7 +559,10 @@ stripes every 0.768 um, which run vertical, parallel to M5, once the macro is
 turned by 90 degrees. Each turned macro therefore gets a grid of its own whose
 M6 straps cross its stripes, with stacked vias to M4. M7 carries only the via
 stacks from M6 to M8, placed on unreserved tracks. The block's supply pins are
-its M9 straps.
+its M9 straps. A band along each turned macro's pin row, 0.8 um outside its edge
+and 0.3 um inside, carries no supply via and no M5 strap, so that every pin is
+reached by an M5 wire from outside (where an M8 strap crossed a pin row, its via
+stacks took the pins' tracks); M6 and M8 straps pass over it.
 
 For IR analysis the macros draw 6 mW (256x256), 2 mW (64x64) and 1 mW (256x34),
 106 mW in all, and the logic about 40 mW. The supply is fed from the
@@ -584,7 +587,12 @@ each leaf net is padded with delay buffers towards the 95th percentile of the
 leaf arrivals at the fast corner, and where the farthest macro pin would lead by
 less than 80 ps the register tree is delayed as a whole. The other macro pins
 are then padded to that lead. Port registers sit at
-their pins. SLVT cells are at most 35% of the cells; LVT is the primary flavour,
+their pins; an input port whose path fails after the tree gets a buffer beside
+it before timing repair, because the resizer does not rebuffer a net that a
+port drives. Setup and hold are repaired after the tree and after global
+routing; a last repair on extracted parasitics runs as an ECO stage on the
+routed database, which places only new and resized cells and routes again
+only the nets whose pins changed. SLVT cells are at most 35% of the cells; LVT is the primary flavour,
 including flip-flops and clock buffers.
 
 Verification

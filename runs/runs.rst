@@ -144,3 +144,21 @@ the standard-cell area without taps and endcaps.
      - not run
      - 55,536
      - detail_route_first.rst
+   * - F: E's placement, make gds on 12 threads
+     - clock tree, repaired
+     - -104.1
+     - -7,822
+     - 13.8 (FF)
+     - not run
+     - not run
+     - 73,062
+     - first_routed_block.rst
+   * - F: E's placement, make gds on 12 threads
+     - global route, repaired
+     - -36.5
+     - -241.3
+     - 12.9 (FF)
+     - 0
+     - not run
+     - 74,075
+     - first_routed_block.rst

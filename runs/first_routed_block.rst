@@ -1,0 +1,141 @@
+First routed block (run F)
+==========================
+
+Run F took the frozen netlist from detailed placement to the GDS with the
+committed flow (``make gds NUM_THREADS=12``, from commit ``c7b17f1`` on), in
+the main build folder, on 12 threads. Its placement is run E's: the same
+inputs gave the same figures (setup WNS -1.7 ps, TNS -5.7 ps at SS, 55,536
+cells after detailed placement).
+
+Clock tree and repair on placement parasitics
+---------------------------------------------
+
+Stage time 2,824 s (``7_cts``); ``reports/7_cts_clock.txt`` and
+``reports/7_cts.txt``::
+
+   before repair
+     slow  setup wns   -261.9 tns   -90111.2   hold wns    -68.7 tns   -20151.1
+     fast  setup wns    -20.2 tns      -20.2   hold wns    -58.5 tns   -22157.6
+   after repair
+     slow  setup wns   -104.1 tns    -7822.0   hold wns     13.9 tns        0.0
+     fast  setup wns     20.5 tns        0.0   hold wns     13.8 tns        0.0
+   cells 73062, area 10277 um2, slvt 1.7%
+   hold buffers 10376
+
+.. list-table:: The tree after repair (ps)
+   :header-rows: 1
+
+   * - figure
+     - FF
+     - SS
+   * - register insertion, mean
+     - 374.8
+     - 642.4
+   * - register spread (first to last)
+     - 54.4
+     - 82.8
+   * - macro clock pins, mean
+     - 297.9
+     - 500.6
+   * - macro lead over the register mean
+     - 76.9
+     - 141.8
+   * - ``axi_clk`` registers minus ``clk`` registers
+     - 3.3
+     - 33.6
+
+R12 asks for at least 55 ps of macro lead at FF: the latest macro clock pin
+arrives at 308.8 ps, 66.0 ps ahead of the register mean.
+
+The worst paths after repair begin at ports. ``scan_in[0]`` reaches the
+first flop of its chain, 320 um away at (11.7, 154.4) um, over an unbuffered
+net (349 ps at SS), since the resizer does not buffer a net that a port
+drives; ``rst_n`` reaches the posterior memory's load registers through its
+buffer tree and three gates (-77.5 ps). The timing ECO stage now puts a
+buffer beside each input port with a failing path before it repairs
+(``flow/port_buffers.tcl``).
+
+Global route and repair on its parasitics
+-----------------------------------------
+
+Stage time 5,042 s (``8_global_route``), of which the resistance-aware
+routing took 35 min 33 s and ended with no overflow on any layer, the bank
+channel included (R5)::
+
+   after first routing
+     slow  setup wns    -71.8 tns   -11148.5   hold wns    -70.4 tns     -112.7
+     fast  setup wns    138.9 tns        0.0   hold wns    -19.9 tns      -23.4
+   bank channel 117.8 39.7 295.5 69.7 um
+     8_congestion-10.rpt: 89 congested gcells, 60 in the bank channel
+   after repair
+     slow  setup wns    -36.5 tns     -241.3   hold wns     13.8 tns        0.0
+     fast  setup wns    145.1 tns        0.0   hold wns     12.9 tns        0.0
+   cells 74075, area 10382 um2, slvt 2.2%
+   Total wirelength: 1459758 um
+
+Setup repair brought all 883 failing endpoints to +0.03 ps; hold repair (962
+endpoints at first) then took the bank write path back to -36.5 ps
+(``u_posterior_memory.write_tag[2]_reg`` to ``bank_write_word[0][179]_reg``).
+The port paths of the tree stage met after routing, with the long port nets
+on the upper layers.
+
+Detailed route
+--------------
+
+The first detailed route of this database stopped in iteration 0 on DRT-0255,
+at pin ``wd_in[234]`` of a 256x256 (``g_depth[2].g_group[1]``). A cut-down
+route of that macro's nets alone stopped at the same place. The pin, 96 nm
+along the south edge, had M5 tracks at both ends and in its middle, and the
+worker's east edge (x = 123.69 um) cut it between its west end and its middle
+track, so the worker held only the track on the pin's end, where a via does
+not fit. Before the macros moved onto the tracks (run D), both tracks inside
+a 96 nm pin lay 24 nm from its ends, and no worker stopped on a 256x256 pin.
+
+The 256x256 view's pins are therefore moved 24 nm along the edge, still
+covering the kit's pin (``flow/views/macro_lef.py``, ``96+24``), which puts
+both tracks 24 nm inside each pin on every placed instance (8,352 pins
+counted). The register file keeps its 48 nm pins, centred on a track.
+
+A database keeps a master's pin shapes, so the view could not be changed in
+place: ``odb::dbBox_destroy`` left the old rectangles, the pins came out
+120 nm long, and the second route stopped on DRT-0255 at two other 256x256
+pins. Run F's database was instead rebuilt from the global
+route's DEF and guides with the new view, in two OpenROAD sessions::
+
+   read_db build/ldpc_core/8_global_route_unpatched.odb
+   write_def build/drt5/gr.def
+   write_guides build/drt5/gr.guide
+
+   read_lef $TECH_LEF ; read_lef of each cell LEF and macro view
+   read_def build/drt5/gr.def
+   read_guides build/drt5/gr.guide
+   add_global_connection -net VDD -pin_pattern {^VDD$} -power
+   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+   global_connect
+   write_db build/ldpc_core/8_global_route.odb
+
+and routed from there by ``make gds NUM_THREADS=12 ECO_ROUNDS=0 -o
+build/ldpc_core/8_global_route.odb``. A run from the floorplan with the new
+view needs neither step.
+
+No worker stopped on the rebuilt database. Router markers after each
+iteration (``logs/9_detail_route.log``)::
+
+   46122  7679  6189  599  292  280  278  276  275  275  275  275  275  275  274 ...
+
+From iteration 5 on, every marker lies at the pin rows of the four posterior
+banks, along the lower banks' north edges (y = 39.7 um) and the upper banks'
+south edges (y = 69.7 um), and every one is between a supply shape and a pin
+wire (``reports/9_route_drc.rpt-15.rpt``, 274 markers)::
+
+   Short  (255.1200, 39.6950) (255.1440, 39.7300) M5   srcs: net:VDD net:net19162
+   Short  (240.0960, 69.7190) (240.1200, 69.8030) M5   srcs: net:VSS net:net19779
+
+An M8 strap crosses each of those rows (39.16 to 40.76 um VDD, 69.4 to
+71.0 um VSS), and pdngen stacked vias from the M5 straps up to it on the pin
+row itself and ran the M5 straps into the stacks. Over the check-message
+array, the nearest M8 strap ends 1.1 um short of the pin row, and no marker
+lies there. The power grid now keeps a band along every turned macro's pin
+row free of supply vias and M5 straps (``flow/pdn_pin_rows.tcl``: 0.8 um
+outside the edge, 0.3 um inside; 371 vias removed and 110 M5 straps cut on
+run G's grid, check_power_grid clean on both nets).

@@ -10,15 +10,15 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![placed ldpc_core](runs/ldpc_core_placed.png)
 
-The block is not signed off. The RTL is frozen, and the frozen netlist has
-been taken through the clock tree (R12 met at every macro pin) and a
-resistance-aware global route with no overflow, which misses setup by 36 ps
-at SS after electrical repair (runs/global_route_second.rst). Its detailed
-route stalled at about 2,330 router markers at the register files' pin rows,
-which lay 24 nm off the M5 tracks; the macro placement now puts every turned
-macro's pins on the tracks (runs/detail_route_first.rst). A clean routed
-database, the GDS and the whole sign-off run are the open work, and every
-miss of the targets below stands in [signoff/pending](signoff/pending).
+The block is not signed off. The RTL is frozen. Run F took the frozen netlist
+through the clock tree (R12 met at every macro pin), a resistance-aware global
+route with no overflow and setup and hold repair on its parasitics (setup
+-36.5 ps at SS, hold met), and a detailed route that left about 280 router
+markers, all between pin wires and supply via stacks on the posterior banks'
+pin rows (runs/first_routed_block.rst). The power grid now keeps the turned
+macros' pin rows clear, and run G takes that grid through the flow. The GDS
+and the whole sign-off run are the open work, and every miss of the targets
+below stands in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
@@ -33,15 +33,16 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run D: WNS -25.4 ps after detailed placement (ideal clocks), -69.8 ps after the tree (placement parasitics), -35.9 ps after global route and repair_design; run E (macros on the M5 tracks): -1.7 ps after detailed placement | runs/cts_second_tree.rst, runs/global_route_second.rst, runs/runs.rst |
-| hold at FF | 0 ps, 8 ps uncertainty | +12.6 ps after the tree's repair; -8.6 ps after global route, before hold repair | run D |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run F: WNS -1.7 ps after detailed placement (ideal clocks), -104.1 ps after the tree (placement parasitics, port nets), -36.5 ps after global route and repair | runs/first_routed_block.rst, runs/runs.rst |
+| hold at FF | 0 ps, 8 ps uncertainty | run F: +13.8 ps after the tree's repair, +12.9 ps after global route and repair | runs/first_routed_block.rst |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload` |
 | loop latency | at most 15 cycles | 9 cycles on the RTL; 9 on the post-CTS netlist of an earlier RTL (tests/latency/run.sh) | bench run `workload` |
-| size | about 48,000 placed cells | 48,775 cells at synthesis, 55,385 after detailed placement, 71,888 after the tree (9,692 hold buffers, 3,298 padding buffers) | run D |
+| size | about 48,000 placed cells | 48,775 cells at synthesis, 55,536 after detailed placement, 73,062 after the tree (10,376 hold buffers), 74,075 after global route | run F |
 | utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core) | run D |
-| SLVT share | at most 35% of cells | 0.3% after detailed placement, 1.3% after the tree | run D |
-| clock tree | macro lead at least 55 ps at FF | 77.4 ps mean, 66 ps at the latest pin; register spread 56.6 ps at FF | runs/cts_second_tree.rst |
-| global route | no overflow, bank channel included | 0 overflow | runs/global_route_second.rst |
+| SLVT share | at most 35% of cells | 0.3% after detailed placement, 1.7% after the tree, 2.2% after global route | run F |
+| clock tree | macro lead at least 55 ps at FF | 76.9 ps mean, 66.0 ps at the latest pin; register spread 54.4 ps at FF, 82.8 ps at SS | run F, runs/first_routed_block.rst |
+| global route | no overflow, bank channel included | 0 overflow | run F, runs/first_routed_block.rst |
+| detailed route | no router marker | about 280 from iteration 5 on, at the posterior banks' pin rows | run F, runs/first_routed_block.rst |
 | reserved M7 tracks | no shape of the block | 0 M7 shapes on them at placement (CI); routed database not yet checked | flow/checks/check_floorplan.tcl |
 | static IR drop | at most 3% per rail | 0.76% VDD, 0.95% VSS, OpenROAD's estimate on a placed database (not sign-off's check) | runs/ir_first.rst |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | runs/mutants.rst |
@@ -65,7 +66,7 @@ It runs the installed sign-off command on the RTL and the testbench:
 | `make model` | the Murphi models of the posterior memory's ordering (outside CI) |
 | `make place` | synthesis, floorplan, macros, power grid, placement under build/ldpc_core/ |
 | `make ci-flow` | the flow through placement with its gates and `signoff run --early` |
-| `make cts`, `make global_route`, `make detail_route`, `make gds` | the later stages, each with its checkpoint |
+| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make gds` | the later stages, each with its checkpoint; `eco` repairs setup and hold on extracted parasitics (`ECO_ROUNDS` rounds) |
 | `make bumps` | the sign-off feed points under the bumps, from the power grid (committed, generated) |
 | `make signoff` | every stage to GDS, the whole sign-off, then the project's own scripts (hours; outside CI) |
 
