@@ -20,7 +20,9 @@ export PORT_BUFFER_CELL := BUFx4f_ASAP7_75t_L
 
 # global and detailed routing
 export GRT_LAYER_ADJUSTMENT := 0.25
-export DETAIL_ROUTE_ITERATIONS := 64
+# the router stops at no marker; run F's count stood still from iteration 5 to 30 (about 280), so 24 bounds a route that
+# does not converge
+export DETAIL_ROUTE_ITERATIONS := 24
 
 # fill and stream; the fakeram macros ship no layout, so their cells stay empty in the GDS
 export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
