@@ -139,3 +139,42 @@ lies there. The power grid now keeps a band along every turned macro's pin
 row free of supply vias and M5 straps (``flow/pdn_pin_rows.tcl``: 0.8 um
 outside the edge, 0.3 um inside; 371 vias removed and 110 M5 straps cut on
 run G's grid, check_power_grid clean on both nets).
+
+Hold buffers
+------------
+
+After the global-route stage, run F holds 11,218 hold buffers in 7,580
+chains. By the cell that drives each chain (``8_global_route`` database,
+counted by a script of the session, not committed): flip-flops 4,070,
+other logic 2,289, the 256x256 macros 938, the register files 43, ports
+240. By the pin where a chain ends: an inverter's input 4,043 buffers, a
+flip-flop's D 3,152, a flip-flop's scan input 1,914. Most chains therefore
+mend short register-to-register paths across the tree's 54 ps spread at FF,
+with the flow's 15 ps hold margin on top, rather than the macros' read paths
+that the macro lead makes shorter.
+
+Run G
+-----
+
+Run G starts from the floorplan with the moved 256x256 pins and the cleared
+pin rows (``make global_route FLOW_BUILD=build/runG NUM_THREADS=4``). Sign-off's
+placement, grid and macros checks pass on its placed database
+(``signoff run ... --only grid,macros,placement``), and so does ``make
+ci-flow`` on it. Detailed placement ends at -35.7 ps (TNS -253.4 ps) at SS,
+against -1.7 ps in runs E and F, since the moved pins change the placement.
+Its tree stage (2,574 s) put buffers beside six input ports before repair
+(``scan_in[0]`` -93.7 ps, ``llr_valid`` -85.5 ps, ``rst_n`` -83.0 ps,
+``hd_ready``, ``scan_in[1]``, ``scan_in[16]``), and ended at -15.0 ps at SS
+(TNS -199.0 ps) with hold met (+12.5 ps at FF), 72,540 cells and 10,579 hold
+buffers::
+
+   after repair
+     slow   clk registers                   629.7    556.8    687.3    130.5  11265
+     slow   clk macro pins                  491.2    478.7    507.5     28.8     26
+     fast   clk registers                   368.9    342.8    418.0     75.3  11265
+     fast   clk macro pins                  292.8    281.5    305.0     23.5     26
+     fast   macro lead 76.2 ps, axi_clk minus clk 9.8 ps
+
+The latest macro pin leads the register mean by 63.9 ps at FF (R12 met). The
+register spread, 75.3 ps at FF, is wider than run F's 54.4 ps. Its global
+route was still running when the session ended.

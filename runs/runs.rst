@@ -162,3 +162,30 @@ the standard-cell area without taps and endcaps.
      - not run
      - 74,075
      - first_routed_block.rst
+   * - F: E's placement, make gds on 12 threads
+     - detailed route, stopped at iteration 46 of 64 (session end)
+     - not run
+     - not run
+     - not run
+     - 0
+     - about 280 router markers from iteration 5
+     - 74,075
+     - first_routed_block.rst
+   * - G: 256x256 pins 24 nm along the edge, pin rows clear of supply vias, port buffers (4 threads)
+     - detailed placement
+     - -35.7
+     - -253.4
+     - not run
+     - not run
+     - not run
+     - 55,331
+     - first_routed_block.rst
+   * - G: 256x256 pins 24 nm along the edge, pin rows clear of supply vias, port buffers (4 threads)
+     - clock tree, repaired
+     - -15.0
+     - -199.0
+     - 12.5 (FF)
+     - not run
+     - not run
+     - 72,540
+     - first_routed_block.rst
