@@ -177,4 +177,4 @@ buffers::
 
 The latest macro pin leads the register mean by 63.9 ps at FF (R12 met). The
 register spread, 75.3 ps at FF, is wider than run F's 54.4 ps. Its global
-route was still running when the session ended.
+route had not finished when this record was written.

@@ -163,7 +163,7 @@ the standard-cell area without taps and endcaps.
      - 74,075
      - first_routed_block.rst
    * - F: E's placement, make gds on 12 threads
-     - detailed route, stopped at iteration 46 of 64 (session end)
+     - detailed route, at iteration 46 of 64 when recorded
      - not run
      - not run
      - not run
