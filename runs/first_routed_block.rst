@@ -140,6 +140,21 @@ row free of supply vias and M5 straps (``flow/pdn_pin_rows.tcl``: 0.8 um
 outside the edge, 0.3 um inside; 371 vias removed and 110 M5 straps cut on
 run G's grid, check_power_grid clean on both nets).
 
+The route ran all 64 iterations (3 h 51 min from the start of the stage) and
+ended with 276 markers and no unrouted net (``reports/9_detail_route.txt``).
+On its own extracted parasitics (OpenRCX, ``rcx_patterns.rules``)::
+
+   router violations 276
+   unrouted nets 0
+   extracted parasitics
+     slow  setup wns    -93.8 tns   -21368.5   hold wns     -5.5 tns      -12.1
+     fast  setup wns    123.2 tns        0.0   hold wns    -10.0 tns      -26.3
+
+The worst setup paths are the bank write paths again, now from
+``u_posterior_memory.g_register[2].stored_tag[6]_reg`` to
+``bank_write_word[0][182]_reg`` (-93.8 ps), 57 ps worse than the global
+route's estimate. No ECO round ran on this database (``ECO_ROUNDS=0``).
+
 Hold buffers
 ------------
 
@@ -176,5 +191,21 @@ buffers::
      fast   macro lead 76.2 ps, axi_clk minus clk 9.8 ps
 
 The latest macro pin leads the register mean by 63.9 ps at FF (R12 met). The
-register spread, 75.3 ps at FF, is wider than run F's 54.4 ps. Its global
-route had not finished when this record was written.
+register spread, 75.3 ps at FF, is wider than run F's 54.4 ps.
+
+Its global-route stage (4,615 s) ended with no overflow on any layer (30
+congested gcells in the bank channel at the tenth extra iteration, against
+60 in run F)::
+
+   after first routing
+     slow  setup wns    -38.1 tns    -6538.0   hold wns    -96.8 tns     -185.1
+     fast  setup wns     84.3 tns        0.0   hold wns    -25.1 tns      -67.1
+   after repair
+     slow  setup wns    -22.2 tns     -113.8   hold wns    -13.8 tns      -21.2
+     fast  setup wns    111.5 tns        0.0   hold wns    -28.7 tns     -937.5
+   cells 73673, area 10351 um2, slvt 1.8%
+
+Setup repair reached +0.02 ps on all 604 failing endpoints before hold repair;
+hold repair then left misses at both corners, and the bank write path
+(``write_tag[0]_reg`` to ``bank_write_word[1][160]_reg``) at -22.2 ps. Its
+detailed route has not run.

@@ -163,12 +163,12 @@ the standard-cell area without taps and endcaps.
      - 74,075
      - first_routed_block.rst
    * - F: E's placement, make gds on 12 threads
-     - detailed route, at iteration 46 of 64 when recorded
-     - not run
-     - not run
-     - not run
+     - detailed route, 64 iterations, extracted parasitics
+     - -93.8
+     - -21,368
+     - -10.0 (FF)
      - 0
-     - about 280 router markers from iteration 5
+     - 276 router markers
      - 74,075
      - first_routed_block.rst
    * - G: 256x256 pins 24 nm along the edge, pin rows clear of supply vias, port buffers (4 threads)
@@ -188,4 +188,13 @@ the standard-cell area without taps and endcaps.
      - not run
      - not run
      - 72,540
+     - first_routed_block.rst
+   * - G: 256x256 pins 24 nm along the edge, pin rows clear of supply vias, port buffers (4 threads)
+     - global route, repaired
+     - -22.2
+     - -113.8
+     - -28.7 (FF)
+     - 0
+     - not run
+     - 73,673
      - first_routed_block.rst
