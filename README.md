@@ -12,13 +12,15 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 The block is not signed off. The RTL is frozen. Run F took the frozen netlist
 through the clock tree (R12 met at every macro pin), a resistance-aware global
-route with no overflow and setup and hold repair on its parasitics (setup
--36.5 ps at SS, hold met), and a detailed route that left about 280 router
-markers, all between pin wires and supply via stacks on the posterior banks'
-pin rows (runs/first_routed_block.rst). The power grid now keeps the turned
-macros' pin rows clear, and run G takes that grid through the flow. The GDS
-and the whole sign-off run are the open work, and every miss of the targets
-below stands in [signoff/pending](signoff/pending).
+route with no overflow and setup and hold repair on its parasitics, and a
+detailed route that ended with 276 router markers, all between pin wires and
+supply via stacks on the posterior banks' pin rows; on its extracted
+parasitics setup misses by 93.8 ps at SS and hold by 10.0 ps at FF
+(runs/first_routed_block.rst). The power grid now keeps the turned macros'
+pin rows clear, and run G has taken that grid through global route (no
+overflow, setup -22.2 ps at SS). A clean route, the GDS of a clean route and
+the whole sign-off run are the open work, and every miss of the targets below
+stands in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
@@ -33,8 +35,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run F: WNS -1.7 ps after detailed placement (ideal clocks), -104.1 ps after the tree (placement parasitics, port nets), -36.5 ps after global route and repair | runs/first_routed_block.rst, runs/runs.rst |
-| hold at FF | 0 ps, 8 ps uncertainty | run F: +13.8 ps after the tree's repair, +12.9 ps after global route and repair | runs/first_routed_block.rst |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run F: WNS -1.7 ps after detailed placement (ideal clocks), -104.1 ps after the tree (placement parasitics, port nets), -36.5 ps after global route and repair, -93.8 ps after detailed route (extracted, no ECO); run G: -15.0 ps after the tree, -22.2 ps after global route | runs/first_routed_block.rst, runs/runs.rst |
+| hold at FF | 0 ps, 8 ps uncertainty | run F: +13.8 ps after the tree's repair, +12.9 ps after global route and repair, -10.0 ps after detailed route (extracted) | runs/first_routed_block.rst |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload` |
 | loop latency | at most 15 cycles | 9 cycles on the RTL; 9 on the post-CTS netlist of an earlier RTL (tests/latency/run.sh) | bench run `workload` |
 | size | about 48,000 placed cells | 48,775 cells at synthesis, 55,536 after detailed placement, 73,062 after the tree (10,376 hold buffers), 74,075 after global route | run F |
@@ -42,7 +44,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | SLVT share | at most 35% of cells | 0.3% after detailed placement, 1.7% after the tree, 2.2% after global route | run F |
 | clock tree | macro lead at least 55 ps at FF | 76.9 ps mean, 66.0 ps at the latest pin; register spread 54.4 ps at FF, 82.8 ps at SS | run F, runs/first_routed_block.rst |
 | global route | no overflow, bank channel included | 0 overflow | run F, runs/first_routed_block.rst |
-| detailed route | no router marker | about 280 from iteration 5 on, at the posterior banks' pin rows | run F, runs/first_routed_block.rst |
+| detailed route | no router marker | 276 after 64 iterations, at the posterior banks' pin rows (about 280 from iteration 5 on) | run F, runs/first_routed_block.rst |
 | reserved M7 tracks | no shape of the block | 0 M7 shapes on them at placement (CI); routed database not yet checked | flow/checks/check_floorplan.tcl |
 | static IR drop | at most 3% per rail | 0.76% VDD, 0.95% VSS, OpenROAD's estimate on a placed database (not sign-off's check) | runs/ir_first.rst |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | runs/mutants.rst |
