@@ -25,7 +25,8 @@ export GRT_LAYER_ADJUSTMENT := 0.25
 export DETAIL_ROUTE_ITERATIONS := 24
 
 # fill and stream; the fakeram macros ship no layout, so their cells stay empty in the GDS
-export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# the placer fills beside each threshold flavour with that flavour's fillers (DPL-0050 with LVT fillers alone)
+export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_ALLOW_EMPTY := fake.*
 
