@@ -91,7 +91,8 @@ $(FLOW_BUILD)/final.odb: $(HASH_DIR)/final.sha
 	status=$$?; echo "final $$(( $$(date +%s) - start )) s" > $(LOG_DIR)/final.time; \
 	tail -n 5 $(LOG_DIR)/final.log; cat $(LOG_DIR)/final.time; test $$status -eq 0 -a -s $(FLOW_BUILD)/final.png
 
-# stream: the platform's layer map from its KLayout technology, whose LEF paths count from the DEF's folder
+# stream: the platform's layer map from its KLayout technology, whose LEF paths count from the DEF's folder; KLayout
+# takes the format from the file's extension, so the stream is written as final.new.gds and then moved
 $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_BUILD)
@@ -99,8 +100,8 @@ $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt $(GDS_FILES)
 	@start=$$(date +%s); \
 	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(GDS_FILES)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$@.new -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/final.new.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/final_gds.log 2>&1; \
 	status=$$?; echo "final_gds $$(( $$(date +%s) - start )) s" > $(LOG_DIR)/final_gds.time; \
 	grep -E 'ERROR|WARNING' $(LOG_DIR)/final_gds.log | sort | uniq -c | head; cat $(LOG_DIR)/final_gds.time; \
-	test $$status -eq 0 && mv $@.new $@
+	test $$status -eq 0 && mv $(FLOW_BUILD)/final.new.gds $@
