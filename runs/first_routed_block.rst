@@ -155,6 +155,15 @@ The worst setup paths are the bank write paths again, now from
 ``bank_write_word[0][182]_reg`` (-93.8 ps), 57 ps worse than the global
 route's estimate. No ECO round ran on this database (``ECO_ROUNDS=0``).
 
+The finishing stage then placed 1,583,207 filler cells (after a first try
+stopped on DPL-0050, since only LVT fillers were listed and 2.2% of the cells
+are SLVT), wrote final.odb, final.def and the extracted final.spef (the same
+figures as above; 74,075 cells, 10,382 um2, 2.2% SLVT), and the stream gave
+``final.gds`` (268 MB, 38 s; a first try stopped because KLayout takes the
+format from the file's extension). That GDS is of a route with 276 markers.
+The picture of the routed block is runs/ldpc_core_routed.png (scaled to
+1,600 pixels).
+
 Hold buffers
 ------------
 
