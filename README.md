@@ -8,7 +8,7 @@ own Yosys and OpenROAD scripts. The design is specified in
 [doc/specification.rst](doc/specification.rst), and its ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![placed ldpc_core](runs/ldpc_core_placed.png)
+![ldpc_core after detailed routing, run F](runs/ldpc_core_routed.png)
 
 The block is not signed off. The RTL is frozen. Run F took the frozen netlist
 through the clock tree (R12 met at every macro pin), a resistance-aware global
@@ -18,7 +18,7 @@ supply via stacks on the posterior banks' pin rows; on its extracted
 parasitics setup misses by 93.8 ps at SS and hold by 10.0 ps at FF
 (runs/first_routed_block.rst). The power grid now keeps the turned macros'
 pin rows clear, and run G has taken that grid through global route (no
-overflow, setup -22.2 ps at SS). A clean route, the GDS of a clean route and
+overflow, setup -22.2 ps at SS). Run F's GDS exists, from that unclean route. A clean route, its GDS and
 the whole sign-off run are the open work, and every miss of the targets below
 stands in [signoff/pending](signoff/pending).
 
