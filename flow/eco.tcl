@@ -48,6 +48,53 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
 }
 
+# The router can stop with DRT-1231 (a pin without an access point) on nets that the round did not touch. The nets
+# named in its message lose their wires too and the route runs again; after three tries every signal wire goes and the
+# router draws them all from the guides.
+proc route_eco_nets {block stream} {
+  for {set try 1} {$try <= 4} {incr try} {
+    if {![catch {detailed_route -output_drc $::env(REPORT_DIR)/10_eco_drc.rpt \
+        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1} message]} {
+      return
+    }
+    if {![string match "*DRT-1231*" $message] || $try == 4} {
+      error "detailed_route: $message"
+    }
+    set nets {}
+    if {$try < 3} {
+      foreach token [regexp -all -inline {[^\s(){}',]+} $message] {
+        set iterm [$block findITerm $token]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+        set net [$block findNet $token]
+        if {$net ne "NULL"} {
+          lappend nets $net
+        }
+      }
+    }
+    if {$nets eq {}} {
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+    }
+    set destroyed 0
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts $stream "detailed route stopped ($message); $destroyed more nets lose their wires, try [expr {$try + 1}]"
+    flush $stream
+    if {$destroyed == 0 && $try >= 3} {
+      error "detailed_route: $message"
+    }
+  }
+}
+
 set locked {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup_wns [tcl::mathfunc::min [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max]]
@@ -104,8 +151,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   puts $stream "round $round: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORT_DIR)/10_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -verbose 1
+  route_eco_nets $block $stream
   global_connect
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
