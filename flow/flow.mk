@@ -72,7 +72,7 @@ FLOW_COMMON := $(FLOW_DIR)/libraries.tcl $(FLOW_SDC) $(KIT_LIBERTY) $(LIBERTY_MA
 KIT_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # views of the turned macros, with pins that the router can reach: pin lengths along the edge in nm
-VIEW_PIN_LENGTHS_fakeram7_256x256 := 96+24
+VIEW_PIN_LENGTHS_fakeram7_256x256 := 96
 VIEW_PIN_LENGTHS_fakeregfile_64x64 := 48
 $(VIEW_DIR)/%.lef: $(PLATFORM_DIR)/lef/%.lef $(FLOW_DIR)/views/macro_lef.py
 	@mkdir -p $(VIEW_DIR)

@@ -49,15 +49,23 @@ proc place {inst x y orient} {
     }
     set x [expr {$x + $shift}]
 
-    # the stripes leave the signal pins 24 nm off the M5 tracks, where a via on a track reaches out of the pin
-    # into the macro's obstruction; the macro moves by that residue so that the pins' centres lie on tracks
+    # the macro then moves by less than half an M5 pitch so that the M5 tracks inside each signal pin lie as far
+    # from the pin's ends as they can: a via on a track at a pin's end reaches into the macro's obstruction, and
+    # a detailed-routing worker whose edge cuts the pin between its tracks keeps only that end (DRT-0255, run G).
+    # A pin as long as an odd number of pitches has its centre on a track; one as long as an even number, its
+    # centre halfway between two.
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
         set pin [$iterm getBBox]
         break
       }
     }
-    set residue [expr {(([$pin xMin] + [$pin xMax]) / 2 + $shift - $m5_origin) % $m5_pitch}]
+    set pin_length [expr {[$pin xMax] - [$pin xMin]}]
+    set target 0
+    if {$pin_length % $m5_pitch == 0 && ($pin_length / $m5_pitch) % 2 == 0} {
+      set target [expr {$m5_pitch / 2}]
+    }
+    set residue [expr {(([$pin xMin] + [$pin xMax]) / 2 + $shift - $m5_origin - $target) % $m5_pitch}]
     if {$residue > $m5_pitch / 2} {
       set residue [expr {$residue - $m5_pitch}]
     }

@@ -7,11 +7,11 @@ The kit's fakeram and fakeregfile pins are 24 nm squares on M4 at the west edge.
 floorplan places the check-message, posterior and register-file macros, a pin faces south, and the detailed
 router's pin access finds no point on it (DRT-0073), since neither an M4 stub nor the 46 nm M4 enclosure of
 VIA45 fits. Each signal pin therefore gets one rectangle for each length given, 24 nm deep, centred on the
-kit's pin or moved along the edge by the offset, and always covering the kit's pin. The floorplan puts the
-centre of every turned pin on an M5 track. A 48 nm pin then takes a via on that track. A 96 nm pin centred
-there has its other two tracks on its ends, and where a detailed-routing worker's edge cut such a pin between
-those tracks, the worker had no track inside the pin and stopped (DRT-0255, run F); moved by 24 nm, the 96 nm
-pin of the 256x256 (pins 144 nm apart) has both of its tracks 24 nm inside its ends. Supply pins and
+kit's pin or moved along the edge by the offset, and always covering the kit's pin. The floorplan moves each
+turned macro so that the M5 tracks inside its pins lie as far from the pins' ends as they can: a 48 nm pin has
+its centre on a track, and a 96 nm pin (the 256x256's, 144 nm apart) both of its tracks 24 nm inside its ends.
+Where the tracks sat on a pin's ends, a detailed-routing worker whose edge cut the pin between its tracks kept
+only the track on the end, where a via does not fit, and stopped (DRT-0255, runs F and G). Supply pins and
 obstructions are copied unchanged. Macros that are not turned keep the kit's view, because the longer pin
 breaks planar access on M4 there.
 """
