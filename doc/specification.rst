@@ -537,13 +537,14 @@ Macros sit on the manufacturing grid with halos, and narrow channels carry soft
 placement blockages, as do the strips between the outer array columns and the
 core's sides. The kit's macro pins are 24 nm squares on M4, which the router
 cannot reach once the macro is turned, so the turned macros are placed with a
-view whose signal pins are longer along the edge, and each turned macro is moved
-so that its pin centres lie on M5 tracks. The register file's pins are 48 nm
-long, centred on the kit's pin, and take a via on that track. The 256x256's pins
-(144 nm apart) are 96 nm long and moved 24 nm along the edge, still covering the
-kit's pin, so that both M5 tracks inside them lie 24 nm from their ends: where a
-detailed-routing worker's edge cut a pin whose ends lay on tracks, the worker
-found no track inside it and stopped (DRT-0255, run F). Signals route on M1 to
+view whose signal pins are longer along the edge, centred on the kit's pin, and
+each turned macro is moved by less than half an M5 pitch so that the M5 tracks
+inside each pin lie as far from its ends as they can. The register file's pins
+are 48 nm long and have their centre on a track. The 256x256's pins (144 nm
+apart) are 96 nm long, and their two tracks lie 24 nm inside their ends: where
+a detailed-routing worker's edge cut a pin whose ends lay on tracks, the worker
+kept only the track on the end, where a via does not fit, and stopped
+(DRT-0255, runs F and G). Signals route on M1 to
 M7. M7 is vertical with a 64 nm
 pitch, and tracks 16 to 23 of every 24, counted from the first M7 track at the
 die's west edge, are reserved for the top level. They carry no shape of the
