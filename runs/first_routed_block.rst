@@ -216,8 +216,24 @@ congested gcells in the bank channel at the tenth extra iteration, against
 
 Setup repair reached +0.02 ps on all 604 failing endpoints before hold repair;
 hold repair then left misses at both corners, and the bank write path
-(``write_tag[0]_reg`` to ``bank_write_word[1][160]_reg``) at -22.2 ps. Its
-detailed route has not run.
+(``write_tag[0]_reg`` to ``bank_write_word[1][160]_reg``) at -22.2 ps.
+
+Its detailed route (``make gds FLOW_BUILD=build/runG NUM_THREADS=12``)
+stopped after 506 s, in iteration 0, on DRT-0255 at pin ``wd_in[195]`` of the
+256x256 ``g_depth[2].g_group[0]``, for net
+``g_lane[6].u_lane.new_record[3]``. The pin ran from x = 27.900 to 27.996 um
+and the worker's edge lay at x = 27.930 um. The floorplan had moved the macro
+so that the centre of the moved 96 nm pin lay on an M5 track, which put
+tracks on both ends of every 256x256 pin again: the 24 nm move of the view
+and the floorplan's move onto the tracks cancelled. The floorplan now puts
+the tracks symmetric inside each pin (``flow/macros.tcl``): a pin as long as
+an even number of pitches has its centre halfway between two tracks, so the
+96 nm pin, centred on the kit's pin again (view ``96``), has its two tracks
+24 nm inside its ends. Built from the committed floorplan with this rule,
+every macro and IO pin lies where run G's database has it (the positions,
+dumped from both 3_macros databases, compared equal); the change moves
+only the pin rectangles in the view. Run G was not routed further; run H
+starts from the floorplan with the rule (see runs/first_signoff_run.rst).
 
 Sign-off and the project's own scripts on run F
 -----------------------------------------------

@@ -1,0 +1,79 @@
+First whole sign-off run (run H)
+================================
+
+Run H took the frozen RTL from synthesis to the GDS with the committed flow,
+in the main build folder, on 12 threads (``make gds NUM_THREADS=12``, from
+commit ``7874031`` on, in an empty build folder). It is the first run with
+the floorplan's symmetric track rule for the turned macros' pins (see
+runs/first_routed_block.rst, run G) and with the pin rows kept clear of
+supply vias (``flow/pdn_pin_rows.tcl``). Every figure below is from run H's
+reports (``build/ldpc_core/reports``) unless another run is named.
+
+Stages to placement
+-------------------
+
+Stage times (``logs/*.time``): synthesis 59 s, floorplan 8 s, macros 6 s,
+power grid 85 s, global placement with scan 389 s, detailed placement 63 s.
+After detailed placement (``reports/6_detail_place_*.txt``), with ideal
+clocks at SS: setup WNS -28.4 ps, TNS -333.7 ps, 55,340 cells, 11,396 scan
+flip-flops, 0.4% SLVT. The worst path is ``scan_in[16]`` into the AXI
+chain's first flop (``u_axi_lite_slave.sched_low[1]_reg/SI``), timed in the
+functional mode as a crossing from ``clk`` to ``axi_clk``.
+
+Clock tree
+----------
+
+Stage time 2,303 s (``7_cts``). Buffers went beside six input ports before
+repair (``hd_ready`` -33.1 ps, ``llr_valid`` -73.0 ps, ``rst_n`` -92.9 ps,
+``scan_in[0]`` -83.0 ps, ``scan_in[16]`` -22.8 ps, ``scan_in[1]`` -41.6 ps).
+``reports/7_cts.txt`` and ``reports/7_cts_clock.txt``::
+
+   before repair
+     slow  setup wns   -214.3 tns   -74998.1   hold wns    -75.2 tns   -12674.8
+     fast  setup wns     36.2 tns        0.0   hold wns    -56.7 tns   -19538.7
+   after repair
+     slow  setup wns    -47.7 tns    -4984.1   hold wns     13.9 tns        0.0
+     fast  setup wns     74.0 tns        0.0   hold wns     13.5 tns        0.0
+   cells 72283, area 10210 um2, slvt 1.4%
+
+   after repair
+     corner branch                           mean    first     last   spread  sinks
+     slow   clk registers                   641.9    581.1    681.1     99.9  11265
+     slow   axi_clk registers               675.5    665.1    689.5     24.3    131
+     slow   clk macro pins                  502.5    488.6    519.3     30.7     26
+     slow   macro lead 139.4 ps, axi_clk minus clk 33.6 ps
+     fast   clk registers                   375.2    355.9    411.2     55.3  11265
+     fast   axi_clk registers               378.2    373.3    390.6     17.3    131
+     fast   clk macro pins                  298.9    287.5    308.8     21.3     26
+     fast   macro lead 76.3 ps, axi_clk minus clk 3.0 ps
+   hold buffers 10101
+
+The latest macro clock pin (308.8 ps) leads the register mean (375.2 ps) by
+66.4 ps at FF, so R12's 55 ps are met at every macro pin. The worst setup
+paths after repair run from ``rst_n`` through its buffer tree to the
+posterior memory's load registers (``u_posterior_memory.entry_load[9]_reg``,
+-47.7 ps).
+
+Global route
+------------
+
+``reports/8_global_route.txt``; the first, resistance-aware routing ended
+with no overflow on any layer after 15 extra iterations (R5). At the tenth
+extra iteration 82 gcells still overflowed, 54 of them in the bank channel
+between the posterior banks; the final routing has none::
+
+   after first routing
+     slow  setup wns    -50.7 tns   -15721.9   hold wns    -85.4 tns     -147.2
+     fast  setup wns    135.5 tns        0.0   hold wns    -24.5 tns      -33.2
+   bank channel 117.8 39.7 295.5 69.7 um
+     8_congestion-10.rpt: 82 congested gcells, 54 in the bank channel
+   after repair
+     slow  setup wns     -0.1 tns       -0.1   hold wns     14.7 tns        0.0
+     fast  setup wns    145.3 tns        0.0   hold wns     10.3 tns        0.0
+   cells 73223, area 10303 um2, slvt 1.9%
+
+Stage time 5,608 s (``8_global_route``). Setup repair took 969 failing
+endpoints to -0.1 ps (``scan_in[16]`` into the AXI chain). Hold repair found
+726 endpoints inside its 15 ps margin, inserted 3 buffers and stopped there
+(RSZ-0064), since the rest would have broken setup; no hold check fails at
+either corner. After the repair's incremental routing no layer overflows.
