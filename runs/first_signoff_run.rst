@@ -74,6 +74,6 @@ between the posterior banks; the final routing has none::
 
 Stage time 5,608 s (``8_global_route``). Setup repair took 969 failing
 endpoints to -0.1 ps (``scan_in[16]`` into the AXI chain). Hold repair found
-726 endpoints inside its 15 ps margin, inserted 3 buffers and stopped there
-(RSZ-0064), since the rest would have broken setup; no hold check fails at
-either corner. After the repair's incremental routing no layer overflows.
+726 endpoints inside its 15 ps margin, inserted 3 buffers and reported that
+it could not repair the rest within the margin (RSZ-0064); no hold check
+fails at either corner. After the repair's incremental routing no layer overflows.
