@@ -198,3 +198,39 @@ the standard-cell area without taps and endcaps.
      - not run
      - 73,673
      - first_routed_block.rst
+   * - G: 256x256 pins 24 nm along the edge, pin rows clear of supply vias, port buffers (12 threads)
+     - detailed route, stopped in iteration 0 (DRT-0255)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 73,673
+     - first_routed_block.rst
+   * - H: symmetric M5 tracks in the turned pins, from an empty build (12 threads)
+     - detailed placement
+     - -28.4
+     - -333.7
+     - not run
+     - not run
+     - not run
+     - 55,340
+     - first_signoff_run.rst
+   * - H: symmetric M5 tracks in the turned pins, from an empty build (12 threads)
+     - clock tree, repaired
+     - -47.7
+     - -4,984
+     - 13.5 (FF)
+     - not run
+     - not run
+     - 72,283
+     - first_signoff_run.rst
+   * - H: symmetric M5 tracks in the turned pins, from an empty build (12 threads)
+     - global route, repaired
+     - -0.1
+     - -0.1
+     - 10.3 (FF)
+     - 0
+     - not run
+     - 73,223
+     - first_signoff_run.rst
