@@ -77,3 +77,30 @@ endpoints to -0.1 ps (``scan_in[16]`` into the AXI chain). Hold repair found
 726 endpoints inside its 15 ps margin, inserted 3 buffers and reported that
 it could not repair the rest within the margin (RSZ-0064); no hold check
 fails at either corner. After the repair's incremental routing no layer overflows.
+
+Detailed route
+--------------
+
+Stage time 5,759 s (``9_detail_route``), of which the router took 84.5 min.
+No worker stopped on a macro pin, and the route converged in eight
+iterations. Router markers after each iteration (``logs/9_detail_route.log``)::
+
+   44873  7208  5500  363  25  3  3  0
+
+``reports/9_detail_route.txt``, on OpenRCX's extraction
+(``rcx_patterns.rules``)::
+
+   router violations 0
+   unrouted nets 0
+   extracted parasitics
+     slow  setup wns   -103.6 tns   -23623.7   hold wns     -4.0 tns      -13.3
+     fast  setup wns    129.8 tns        0.0   hold wns    -11.7 tns     -146.2
+
+Setup at SS is 103.5 ps worse than the global route's estimate. The worst
+paths are the posterior memory's bank write paths again
+(``u_posterior_memory.write_tag[2]_reg`` to
+``bank_write_word[0][127]_reg``): the launching register hangs behind the
+write clock gate and four leaf pads (clock at 693.7 ps), the capturing one
+on the register tree (601.3 ps after the edge), and the stage through the
+repair buffer ``place15455`` takes 99.2 ps and the last net, into the
+capturing register's D, 109.9 ps.
