@@ -31,14 +31,20 @@ proc report_timing_figures {stream title} {
   flush $stream
 }
 
+# the database as it stands is extracted in a session of its own (flow/extract.tcl): extracting it here drops the
+# router's patches, and the first ECO round's detailed route then met millions of markers (run H)
 proc extract {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $name
+  set database $::env(FLOW_BUILD)/10_eco_extract.odb
+  write_db $database
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $name
+  exec openroad -threads $::env(NUM_THREADS) -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl \
+    >> $::env(FLOW_BUILD)/logs/10_eco_extract.log 2>@1
+  file delete $database
   read_spef -corner slow $name
   read_spef -corner fast $name
 }
 
-define_process_corner -ext_model_index 0 X
 extract $::env(FLOW_BUILD)/10_eco_before.spef
 report_timing_figures $stream "before the ECO, extracted parasitics"
 

@@ -68,14 +68,15 @@ $(FLOW_BUILD)/9_detail_route.odb: $(HASH_DIR)/9_detail_route.sha
 	$(call openroad_stage,$(FLOW_DIR)/detail_route.tcl,9_detail_route)
 
 # timing ECO on extracted parasitics, in rounds until both corners meet setup and hold or the rounds run out;
-# the margins cover the difference between the flow's extraction and sign-off's
-export ECO_ROUNDS := 2
+# the margins cover the difference between the flow's extraction and sign-off's. A round costs a detailed route of
+# the whole block (run H: more than 20 minutes on 12 threads), so one round is the default
+export ECO_ROUNDS := 1
 export ECO_SETUP_MARGIN := 5
 export ECO_HOLD_MARGIN := 10
 ECO_SETTINGS := PORT_BUFFER_CELL ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETAIL_ROUTE_ITERATIONS RESIZER_DONT_USE ROUTING_LAYER_MIN \
   ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN
 $(HASH_DIR)/10_eco.sha: $(FLOW_BUILD)/9_detail_route.odb FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(ECO_SETTINGS)))
+	$(call stage_hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(ECO_SETTINGS)))
 $(FLOW_BUILD)/10_eco.odb: $(HASH_DIR)/10_eco.sha
 	$(call openroad_stage,$(FLOW_DIR)/eco.tcl,10_eco)
 
