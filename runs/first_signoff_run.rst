@@ -104,3 +104,32 @@ write clock gate and four leaf pads (clock at 693.7 ps), the capturing one
 on the register tree (601.3 ps after the edge), and the stage through the
 repair buffer ``place15455`` takes 99.2 ps and the last net, into the
 capturing register's D, 109.9 ps.
+
+ECO on the routed database
+--------------------------
+
+The first ECO stage (``flow/eco.tcl`` of commit ``7874031``, two rounds)
+extracted the routed database in its own session, repaired setup to
+-11.7 ps on that extraction and the placer's estimates for the nets it
+changed (410 cells resized, 36 buffers), and hold with 530 buffers, moved
+840 cells by 19.7 um at most, and routed again the nets on their pins. That
+detailed route counted 4.7 million markers at 90% of its first iteration,
+against 44,873 in the stage's own first iteration, and was stopped. The
+detailed-route stage writes its database before it extracts, because
+OpenRCX drops the router's patches from the wires it extracts; the ECO stage
+had extracted first and routed the same database afterwards, which is the
+likely cause. The ECO stage now extracts in an OpenROAD session of its own
+(``flow/extract.tcl``) and reads only the SPEF, and runs one round by
+default.
+
+Run H0: the routed database without ECO, to sign-off
+----------------------------------------------------
+
+So that a whole sign-off run exists while the ECO ran again, a copy of run
+H's build folder, ``build/runH0``, was finished from run H's detailed route
+with no ECO round (``make gds FLOW_BUILD=build/runH0 ECO_ROUNDS=0 NUM_THREADS=3
+-o build/runH0/9_detail_route.odb``; the ECO stage of commit ``7874031``,
+which with no round only extracted in the same session and wrote the
+database). Its finishing stage placed 1,585,736 filler cells; its figures
+are run H's detailed-route figures above (73,223 cells, 10,303 um2, 1.9%
+SLVT). ``final.gds`` took 61 s to stream.
