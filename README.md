@@ -8,19 +8,22 @@ own Yosys and OpenROAD scripts. The design is specified in
 [doc/specification.rst](doc/specification.rst), and its ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![ldpc_core after detailed routing, run F](runs/ldpc_core_routed.png)
+![ldpc_core after detailed routing, run H](runs/ldpc_core_routed.png)
 
-The block is not signed off. The RTL is frozen. Run F took the frozen netlist
-through the clock tree (R12 met at every macro pin), a resistance-aware global
-route with no overflow and setup and hold repair on its parasitics, and a
-detailed route that ended with 276 router markers, all between pin wires and
-supply via stacks on the posterior banks' pin rows; on its extracted
-parasitics setup misses by 93.8 ps at SS and hold by 10.0 ps at FF
-(runs/first_routed_block.rst). The power grid now keeps the turned macros'
-pin rows clear, and run G has taken that grid through global route (no
-overflow, setup -22.2 ps at SS). Run F's GDS exists, from that unclean route. A clean route, its GDS and
-the whole sign-off run are the open work, and every miss of the targets below
-stands in [signoff/pending](signoff/pending).
+The block is not signed off. The RTL is frozen. Run H took the frozen RTL
+from an empty build folder through the clock tree (R12 met at every macro
+pin), a global route with no overflow (setup -0.1 ps and hold met after
+repair), and a detailed route that converged to no router marker in eight
+iterations. Its GDS exists. The first whole sign-off run, in both modes and
+at all three corners, ran on that route without an ECO round (run H0) and
+ended SIGNOFF FAIL: on sign-off's own extraction setup misses by 103.7 ps
+at SS on the posterior memory's bank write path, hold by 11.7 ps at FF,
+the scan enable net breaks the slew limit, and the deck finds markers that
+the database's lost router patches most likely explain
+(runs/first_signoff_run.rst). The function, equivalence, coverage,
+mutants, crossings, power, placement and macro checks pass. A timing ECO on
+the routed database is the open work, and every miss stands in
+[signoff/pending](signoff/pending).
 
 ## RTL freeze
 
@@ -35,17 +38,17 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run F: WNS -1.7 ps after detailed placement (ideal clocks), -104.1 ps after the tree (placement parasitics, port nets), -36.5 ps after global route and repair, -93.8 ps after detailed route (extracted, no ECO); run G: -15.0 ps after the tree, -22.2 ps after global route | runs/first_routed_block.rst, runs/runs.rst |
-| hold at FF | 0 ps, 8 ps uncertainty | run F: +13.8 ps after the tree's repair, +12.9 ps after global route and repair, -10.0 ps after detailed route (extracted) | runs/first_routed_block.rst |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run H: WNS -28.4 ps after detailed placement (ideal clocks), -47.7 ps after the tree, -0.1 ps after global route and repair, -103.6 ps after detailed route (flow's extraction); sign-off on run H0 (no ECO): -103.7 ps, 876 endpoints | runs/first_signoff_run.rst |
+| hold at FF | 0 ps, 8 ps uncertainty | run H: +13.5 ps after the tree's repair, +10.3 ps after global route and repair; sign-off on run H0: -11.7 ps at FF, -8.7 ps at TT, -4.0 ps at SS | runs/first_signoff_run.rst |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload` |
-| loop latency | at most 15 cycles | 9 cycles on the RTL; 9 on the post-CTS netlist of an earlier RTL (tests/latency/run.sh) | bench run `workload` |
-| size | about 48,000 placed cells | 48,775 cells at synthesis, 55,536 after detailed placement, 73,062 after the tree (10,376 hold buffers), 74,075 after global route | run F |
+| loop latency | at most 15 cycles | 9 cycles on the RTL; 9 on run H0's final netlist (tests/latency/run.sh) | bench run `workload`, run H0 |
+| size | about 48,000 placed cells | 48,775 cells at synthesis, 55,340 after detailed placement, 72,283 after the tree (10,101 hold buffers), 73,223 after global route and in the final database | run H |
 | utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core) | run D |
-| SLVT share | at most 35% of cells | 0.3% after detailed placement, 1.7% after the tree, 2.2% after global route | run F |
-| clock tree | macro lead at least 55 ps at FF | 76.9 ps mean, 66.0 ps at the latest pin; register spread 54.4 ps at FF, 82.8 ps at SS | run F, runs/first_routed_block.rst |
-| global route | no overflow, bank channel included | 0 overflow | run F, runs/first_routed_block.rst |
-| detailed route | no router marker | 276 after 64 iterations, at the posterior banks' pin rows (about 280 from iteration 5 on) | run F, runs/first_routed_block.rst |
-| reserved M7 tracks | no shape of the block | 0 M7 shapes on them at placement (CI); routed database not yet checked | flow/checks/check_floorplan.tcl |
+| SLVT share | at most 35% of cells | 0.4% after detailed placement, 1.4% after the tree, 1.9% in the final database (1,375 of 73,225) | run H, run H0 (check_layout) |
+| clock tree | macro lead at least 55 ps at FF | 76.3 ps mean, 66.4 ps at the latest pin; register spread 55.3 ps at FF, 99.9 ps at SS | run H, runs/first_signoff_run.rst |
+| global route | no overflow, bank channel included | 0 overflow | run H, runs/first_signoff_run.rst |
+| detailed route | no router marker | 0 after 8 iterations | run H, runs/first_signoff_run.rst |
+| reserved M7 tracks | no shape of the block | 0 of 48,608 M7 shapes on the routed database | run H0, flow/checks/check_layout.tcl |
 | static IR drop | at most 3% per rail | 0.76% VDD, 0.95% VSS, OpenROAD's estimate on a placed database (not sign-off's check) | runs/ir_first.rst |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make coverage` |
