@@ -133,3 +133,21 @@ which with no round only extracted in the same session and wrote the
 database). Its finishing stage placed 1,585,736 filler cells; its figures
 are run H's detailed-route figures above (73,223 cells, 10,303 um2, 1.9%
 SLVT). ``final.gds`` took 61 s to stream.
+
+The second ECO attempt
+----------------------
+
+With the extraction in its own session (commit ``bccfa57`` on), the ECO
+round repeated the first attempt's repair exactly (setup -11.7 ps on its
+estimates, 410 resized, 36 buffers, 530 hold buffers, 840 cells moved), and
+its detailed route was sane: 9,791 markers after the first iteration and
+820 after the second. In the third iteration the router stopped on
+DRT-1231 (``Pin u_posterior_memory.gather_data\[109\]_reg/SI does not have
+access point``). The Tcl error that ``detailed_route`` raises carries only
+the message's code, not the pin, so ``route_eco_nets`` found no net to
+free and fell back at once to freeing every signal wire (75,635 nets), and
+began a route of the whole block from the guides. That would have taken
+about as long as the detailed-route stage, and the run was stopped. The
+ECO stage therefore has not completed a round; the retry must read the
+pin's name from the router's log, not from the Tcl error, before it frees
+every wire.

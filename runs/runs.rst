@@ -234,3 +234,21 @@ the standard-cell area without taps and endcaps.
      - not run
      - 73,223
      - first_signoff_run.rst
+   * - H: symmetric M5 tracks in the turned pins, from an empty build (12 threads)
+     - detailed route, 8 iterations, extracted parasitics
+     - -103.6
+     - -23,624
+     - -11.7 (FF)
+     - 0
+     - 0 router markers
+     - 73,223
+     - first_signoff_run.rst
+   * - H0: run H's route without ECO, finished on 3 threads
+     - whole sign-off run, both modes, SS, TT and FF
+     - -103.7
+     - -23,660
+     - -11.7 (FF)
+     - 0
+     - 10 deck rules fail in 236 of 1,176 windows
+     - 73,223
+     - first_signoff_run.rst
