@@ -249,6 +249,6 @@ the standard-cell area without taps and endcaps.
      - -23,660
      - -11.7 (FF)
      - 0
-     - 10 deck rules fail in 236 of 1,176 windows
+     - 8 deck rules fail in 236 of 1,176 windows; 6 M2 shapes missing from the GDS
      - 73,223
      - first_signoff_run.rst
