@@ -151,3 +151,63 @@ about as long as the detailed-route stage, and the run was stopped. The
 ECO stage therefore has not completed a round; the retry must read the
 pin's name from the router's log, not from the Tcl error, before it frees
 every wire.
+
+Sign-off of run H0
+------------------
+
+``signoff run signoff/ldpc_core.toml -D build=build/runH0 --out
+build/signoff/runH0 --record -j 4``, on run H0's final database, GDS and
+netlist (``flow/write_netlist.tcl``), both modes (``func`` and ``shift``)
+at SS, TT and FF. What each check gave (the run's own lines)::
+
+   PASS  lock, size, design, structure, equiv (6 items), bench (14), coverage (3),
+         gatesim (20, on the final netlist), mutants, grid (7), rtl (6),
+         crossings (2), placement (4), power (4), parasitics (3), corners (11),
+         macros (15)
+   N/A   rebuilt, frozen, antenna (the kit has no antenna rules)
+   FAIL  lvs          6 of 7 items passed
+         gds/wires: 6 wires, vias or pins of the database are missing from the GDS, all on M2
+   FAIL  drc          2 of 11 items passed, on 236 of the die's 1,176 windows
+         gds/wires (the same 6), M2.S.6 494, M3.S.2 46, M3.S.6 4,441, M4.S.2 8,
+         M6.W.2 1,717, V1.M2.EN.2 44,249, V1.S.3 264, V7.M7.EN.1 180
+   FAIL  electrical   6 of 13 items passed
+         slew/MODE/CORNER: 32 to 64 pins over 0.32 ns, all on the scan enable
+         (worst clone_1_u_axi_lite_slave.u_low_gate.u_icg/SE, 450 ps at SS)
+         port_buffers: 30 scan_out ports with no buffer before them
+   FAIL  slack        29 of 36 items passed
+         setup/func/SS  -103.7 ps, write_tag[2]_reg to bank_write_word[0][127]_reg,
+                        876 of 27,725 endpoints, 23.66 ns in all
+         hold/*/SS      -4.0 ps, 7 endpoints
+         hold/*/TT      -8.7 ps, 6 endpoints
+         hold/*/FF      -11.7 ps, 48 endpoints (lane posterior_out to the gather registers)
+
+Sign-off's setup figure at SS equals the flow's own extraction (-103.6 ps),
+and so does hold at FF (-11.7 ps). The 44,249 V1 enclosure markers are the
+kind that the router's patches mend, and run H0's database lost its patches
+when the ECO stage of commit ``7874031`` extracted it in the session that
+wrote it; this is the likely cause, not yet confirmed on a database that
+kept them. The scan enable is held at 0 in both modes' flow constraints,
+so no repair buffers its net.
+
+Sign-off's IR check, with the feed points under the bumps
+(``signoff/ldpc_core.bumps.toml``) and the plan's macro powers, gave on VDD
+a total power of 0.232 W and a worst drop of 28.0 mV (3.99%, against 3%).
+Only four nodes of the whole VDD grid lie below 3%: one supply pin of each
+of the four intermediate-buffer macros (``u_intermediate_buffer.g_group[0]``
+to ``[3]``), all at y = 148.66 um, at 3.7 to 4.0% (``ir/VDD.voltage.csv``).
+The grid near those pins is the place that R7's strengthening has to reach.
+
+The project's own scripts on run H0's final netlist and database (the steps
+of ``make signoff`` after the sign-off command)::
+
+   xprop PASS: 560 cycles sampled, 29 axi accesses, no control output unknown
+   scan PASS: 17 chains, 777 shift cycles
+   latency PASS: 9 cycles, 15 at most
+   check_layout PASS, 0 of 8 items failed
+     utilization, cells and macros 51.2%; SLVT 1375 of 73225 (1.9%);
+     M7 shapes on reserved tracks 0 of 48608; signal nets routed 76829 of 76829,
+     none above M7
+   buses: 20 buses, 34 stages written to runs/bus_plan.rst
+
+The bus report's worst stage is the lane status (lane registers to the
+sequencer's group registers, -22.1 ps).
