@@ -209,5 +209,8 @@ of ``make signoff`` after the sign-off command)::
      none above M7
    buses: 20 buses, 34 stages written to runs/bus_plan.rst
 
-The bus report's worst stage is the lane status (lane registers to the
-sequencer's group registers, -22.1 ps).
+The bus report's worst stages are the write gather (gather register to the
+bank write registers, -57.4 ps), the lane status (lane registers to the
+sequencer's group registers, -22.1 ps), the record address and control into
+the check-message array (-7.8 ps) and the schedule entry (-7.3 ps), on run
+H0's parasitics.
