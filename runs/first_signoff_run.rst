@@ -191,11 +191,16 @@ so no repair buffers its net.
 
 Sign-off's IR check, with the feed points under the bumps
 (``signoff/ldpc_core.bumps.toml``) and the plan's macro powers, gave on VDD
-a total power of 0.232 W and a worst drop of 28.0 mV (3.99%, against 3%).
-Only four nodes of the whole VDD grid lie below 3%: one supply pin of each
-of the four intermediate-buffer macros (``u_intermediate_buffer.g_group[0]``
-to ``[3]``), all at y = 148.66 um, at 3.7 to 4.0% (``ir/VDD.voltage.csv``).
-The grid near those pins is the place that R7's strengthening has to reach.
+a total power of 0.232 W and a worst drop of 28.0 mV (3.99%, against 3%);
+on VSS 27.0 mV (3.86%); the check fails on both rails. Only four nodes of
+each rail drop more than 3%: one supply pin of each of the four
+intermediate-buffer macros (``u_intermediate_buffer.g_group[0]`` to
+``[3]``), all at y = 148.66 um, at 3.7 to 4.0% on VDD and 3.5 to 3.9% on
+VSS (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``). The grid near those
+pins is the place that R7's strengthening has to reach::
+
+   fail drop/VDD: 3.9944 % (at most 3), 28 mV at u_intermediate_buffer.g_group[0].u_buffer.u_macro (53.112, 148.66)
+   fail drop/VSS: 3.859 % (at most 3), 27 mV at u_intermediate_buffer.g_group[1].u_buffer.u_macro (156.024, 148.66)
 
 The project's own scripts on run H0's final netlist and database (the steps
 of ``make signoff`` after the sign-off command)::
