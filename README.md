@@ -49,10 +49,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | global route | no overflow, bank channel included | 0 overflow | run H, runs/first_signoff_run.rst |
 | detailed route | no router marker | 0 after 8 iterations | run H, runs/first_signoff_run.rst |
 | reserved M7 tracks | no shape of the block | 0 of 48,608 M7 shapes on the routed database | run H0, flow/checks/check_layout.tcl |
-| static IR drop | at most 3% per rail | 0.76% VDD, 0.95% VSS, OpenROAD's estimate on a placed database (not sign-off's check) | runs/ir_first.rst |
+| static IR drop | at most 3% per rail | sign-off: 3.99% VDD, 3.86% VSS with the bump feed points, over 3% only at one supply node of each of the four intermediate-buffer macros | run H0, runs/first_signoff_run.rst |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make coverage` |
-| DRC, LVS, setup and hold on extracted parasitics | sign-off | not run yet | |
+| DRC, LVS, setup and hold on extracted parasitics | sign-off | first whole run (run H0, no ECO): 8 deck rules fail in 236 of 1,176 windows, 6 M2 shapes missing from the GDS (LVS), setup -103.7 ps at SS, hold -11.7 ps at FF; every miss in signoff/pending | run H0, runs/first_signoff_run.rst |
 
 ## Running it
 
