@@ -180,6 +180,10 @@ at SS, TT and FF. What each check gave (the run's own lines)::
          hold/*/SS      -4.0 ps, 7 endpoints
          hold/*/TT      -8.7 ps, 6 endpoints
          hold/*/FF      -11.7 ps, 48 endpoints (lane posterior_out to the gather registers)
+   FAIL  clocks       15 of 16 items passed
+         port_skew/func/SS/clk: 71.1 ps (at most 44.45), u_llr_input.beat_data[30]_reg/CLK
+                        at 571.2 ps against a mean of 642.2 ps; 136 of 766 port registers over
+   PASS  constrained (19), sdc (21)
 
 Sign-off's setup figure at SS equals the flow's own extraction (-103.6 ps),
 and so does hold at FF (-11.7 ps). The 44,249 V1 enclosure markers are the
