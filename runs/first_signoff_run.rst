@@ -185,12 +185,26 @@ at SS, TT and FF. What each check gave (the run's own lines)::
                         at 571.2 ps against a mean of 642.2 ps; 136 of 766 port registers over
    PASS  constrained (19), sdc (21)
 
-Sign-off's setup figure at SS equals the flow's own extraction (-103.6 ps),
-and so does hold at FF (-11.7 ps). The 44,249 V1 enclosure markers are the
-kind that the router's patches mend, and run H0's database lost its patches
-when the ECO stage of commit ``7874031`` extracted it in the session that
-wrote it; this is the likely cause, not yet confirmed on a database that
-kept them. The scan enable is held at 0 in both modes' flow constraints,
+   FAIL  routing      5 of 24 items passed (the router's rules on the final database)
+         Corner_Spacing M2 to M7 (753, 11,636, 3,532, 1,192, 33, 14), Min_Area M2 to M6,
+         Lef58EolKeepOut and Lef58SpacingEndOfLine M2 to M4, Metal_Spacing M2 and M3
+         note: no wire has a patch: extract_parasitics drops them, so write the
+         database and the DEF before it
+   N/A   levels, faults, record (14 figures written to runs/signoff.csv)
+   PASS  goals (2)
+
+   SIGNOFF FAIL ldpc_core (not signed off): 21 passed; failed: routing, ir, drc,
+   lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+The run took 9,118 s on 4 cores. Sign-off's setup figure at SS equals the flow's own extraction (-103.6 ps),
+and so does hold at FF (-11.7 ps). The router's own rules fail on the final
+database although the router counted no marker on the database it wrote, and
+sign-off notes that no wire of it has a patch: run H0's database lost its
+patches when the ECO stage of commit ``7874031`` extracted it in the session
+that wrote it. The 44,249 V1 enclosure markers of the deck are of the kind
+that those patches mend; that they go with the patches is likely, and not
+yet seen on a database that kept them. The scan enable is held at 0 in both modes' flow constraints,
 so no repair buffers its net.
 
 Sign-off's IR check, with the feed points under the bumps
