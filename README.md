@@ -18,9 +18,10 @@ iterations. Its GDS exists. The first whole sign-off run, in both modes and
 at all three corners, ran on that route without an ECO round (run H0) and
 ended SIGNOFF FAIL: on sign-off's own extraction setup misses by 103.7 ps
 at SS on the posterior memory's bank write path, hold by 11.7 ps at FF,
-the scan enable net breaks the slew limit, and the deck finds markers that
-the database's lost router patches most likely explain
-(runs/first_signoff_run.rst). The function, equivalence, coverage,
+the scan enable net breaks the slew limit, port skew at SS is 71.1 ps
+against 44.45, IR drop reaches 3.99% at four macro supply pins, and the
+router's rules and the deck find markers on a database whose router patches
+an extraction had dropped (runs/first_signoff_run.rst). The function, equivalence, coverage,
 mutants, crossings, power, placement and macro checks pass. A timing ECO on
 the routed database is the open work, and every miss stands in
 [signoff/pending](signoff/pending).
