@@ -44,7 +44,8 @@ bumps: $(FLOW_BUILD)/4_pdn.odb flow/power/bumps.py
 
 signoff: gds $(FLOW_BUILD)/final.v bumps
 	status=0; \
-	signoff run signoff/ldpc_core.toml -D build=$(FLOW_BUILD) --out build/signoff/$(notdir $(FLOW_BUILD)) --record || status=1; \
+	signoff run signoff/ldpc_core.toml -D build=$(FLOW_BUILD) --out build/signoff/$(notdir $(FLOW_BUILD)) --record \
+	  -j $(NUM_THREADS) || status=1; \
 	bash tests/xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \
 	bash tests/scan/run.sh $(FLOW_BUILD)/final.v || status=1; \
 	bash tests/latency/run.sh $(FLOW_BUILD)/final.v || status=1; \

@@ -10,7 +10,6 @@ foreach lib [concat $::env(LIBERTY_FAST_LVT) $::env(LIBERTY_FAST_SLVT) $::env(LI
 read_db $::env(FLOW_BUILD)/8_global_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$::env(DESIGN)_func.sdc
 set report $::env(REPORT_DIR)/9_detail_route.txt
 set_routing_layers -signal $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) \
   -clock $::env(CTS_ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX)
@@ -54,6 +53,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/9_detail_route.spef
 read_spef -corner slow $::env(FLOW_BUILD)/9_detail_route.spef
 read_spef -corner fast $::env(FLOW_BUILD)/9_detail_route.spef
+
+# port budgets from the mean clock arrival on these parasitics, so only now
+read_sdc constraints/$::env(DESIGN)_func.sdc
 puts $stream "extracted parasitics"
 foreach corner {slow fast} {
   puts $stream [format "  %-5s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" $corner \

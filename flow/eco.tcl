@@ -1,9 +1,13 @@
 # timing ECO on the routed database: repair on extracted parasitics, place only new and resized cells, and
 # route again only the nets whose pins changed
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
+# typical too, since sign-off judges hold at TT as well
+define_corners slow typical fast
 foreach lib [concat $::env(LIBERTY_LVT) $::env(LIBERTY_SLVT) $::env(LIBERTY_MACROS)] {
   read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIBERTY_TYPICAL_LVT) $::env(LIBERTY_TYPICAL_SLVT) $::env(LIBERTY_MACROS)] {
+  read_liberty -corner typical $lib
 }
 foreach lib [concat $::env(LIBERTY_FAST_LVT) $::env(LIBERTY_FAST_SLVT) $::env(LIBERTY_MACROS)] {
   read_liberty -corner fast $lib
@@ -11,7 +15,7 @@ foreach lib [concat $::env(LIBERTY_FAST_LVT) $::env(LIBERTY_FAST_SLVT) $::env(LI
 read_db $::env(FLOW_BUILD)/9_detail_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$::env(DESIGN)_func.sdc
+
 set_routing_layers -signal $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) \
   -clock $::env(CTS_ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX)
 set_dont_use $::env(RESIZER_DONT_USE)
@@ -23,7 +27,7 @@ set stream [open $report w]
 
 proc report_timing_figures {stream title} {
   puts $stream $title
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     puts $stream [format "  %-5s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" $corner \
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
@@ -41,8 +45,20 @@ proc extract {name} {
   exec openroad -threads $::env(NUM_THREADS) -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl \
     >> $::env(FLOW_BUILD)/logs/10_eco_extract.log 2>@1
   file delete $database
-  read_spef -corner slow $name
-  read_spef -corner fast $name
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $name
+  }
+
+  # The port budgets count from the mean clock arrival when the SDC is read, so it is read on the first
+  # extraction; read on the bare database, they came out about 100 ps early at FF. It is read once only, since a
+  # second read_sdc in one session was followed by a crash in the timer's update. The enable is left free, so that
+  # the shift paths into SI get hold repair and its own net a buffer tree; held low, the resizer saw neither, and
+  # sign-off found up to 450 ps of slew on the SE pins (run H0).
+  if {![info exists ::constrained]} {
+    read_sdc constraints/$::env(DESIGN)_func.sdc
+    unset_case_analysis [get_ports scan_en]
+    set ::constrained 1
+  }
 }
 
 extract $::env(FLOW_BUILD)/10_eco_before.spef
@@ -54,32 +70,44 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
 }
 
-# The router can stop with DRT-1231 (a pin without an access point) on nets that the round did not touch. The nets
-# named in its message lose their wires too and the route runs again; after three tries every signal wire goes and the
-# router draws them all from the guides.
+# The router can stop with DRT-1231 (a pin without an access point) on nets that the round did not touch. The pins
+# are named only in its output, not in the Tcl error, so the output is kept in a file and read back; the nets on those
+# pins lose their wires too and the route runs again. Where no pin can be read, every signal wire goes at the third
+# try and the router draws them all from the guides.
 proc route_eco_nets {block stream} {
+  set output $::env(FLOW_BUILD)/logs/10_eco_route.log
   for {set try 1} {$try <= 4} {incr try} {
-    if {![catch {detailed_route -output_drc $::env(REPORT_DIR)/10_eco_drc.rpt \
-        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1} message]} {
+    utl::teeFileBegin $output
+    set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/10_eco_drc.rpt \
+      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
       return
     }
     if {![string match "*DRT-1231*" $message] || $try == 4} {
       error "detailed_route: $message"
     }
+    set channel [open $output]
+    set text [read $channel]
+    close $channel
     set nets {}
-    if {$try < 3} {
-      foreach token [regexp -all -inline {[^\s(){}',]+} $message] {
-        set iterm [$block findITerm $token]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
-        set net [$block findNet $token]
-        if {$net ne "NULL"} {
-          lappend nets $net
-        }
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        puts $stream "DRT-1231 names $pin, which is not in the database"
+        continue
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
       }
     }
-    if {$nets eq {}} {
+    if {$nets eq {} && $try >= 3} {
       foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
           lappend nets $net
@@ -101,15 +129,46 @@ proc route_eco_nets {block stream} {
   }
 }
 
+# a buffer before each output that a flop or gate drives, since the chains' last flops drove scan_out straight (run H0)
+proc buffer_bare_outputs {block buffer_cell} {
+  set core [$block getCoreArea]
+  set inside [ord::microns_to_dbu 3.0]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inside), [$core xMax] - $inside)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inside), [$core yMax] - $inside)}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_port_buffer_$count -net_name eco_port_net_$count
+    puts "port buffer $count on [$bterm getName]"
+    incr count
+  }
+  return $count
+}
+
 set locked {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup_wns [tcl::mathfunc::min [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max]]
-  set hold_wns [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-  if {$setup_wns >= 0 && $hold_wns >= 0} break
+  set hold_wns [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {sta::worst_slack -corner $corner -min}]]
+  if {$round > 1 && $setup_wns >= 0 && $hold_wns >= 0} break
 
   global_route -start_incremental
   if {$round == 1} {
-    puts $stream "port buffers: [buffer_failing_inputs $port_buffer_cell]"
+    puts $stream "port buffers on failing inputs: [buffer_failing_inputs $port_buffer_cell]"
+    puts $stream "port buffers on bare outputs: [buffer_bare_outputs $block $port_buffer_cell]"
+    repair_design
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/10_eco_electrical.txt
   }
   if {$setup_wns < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning

@@ -10,7 +10,6 @@ foreach lib [concat $::env(LIBERTY_FAST_LVT) $::env(LIBERTY_FAST_SLVT) $::env(LI
 read_db $::env(FLOW_BUILD)/10_eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$::env(DESIGN)_func.sdc
 set block [ord::get_db_block]
 
 # fill; plain fillers only, because decap cells placed after routing can break spacing to the wires
@@ -37,6 +36,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/final.spef
 read_spef -corner slow $::env(FLOW_BUILD)/final.spef
 read_spef -corner fast $::env(FLOW_BUILD)/final.spef
+
+# port budgets from the mean clock arrival on these parasitics, so only now
+read_sdc constraints/$::env(DESIGN)_func.sdc
 
 set report $::env(REPORT_DIR)/final.txt
 set stream [open $report w]

@@ -14,7 +14,6 @@ set_routing_layers -signal $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) \
   -clock $::env(CTS_ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX)
 set_dont_use $::env(RESIZER_DONT_USE)
 set ::clock_tree_built 1
-read_sdc constraints/$::env(DESIGN)_func.sdc
 set block [ord::get_db_block]
 set report $::env(REPORT_DIR)/8_global_route.txt
 set stream [open $report w]
@@ -92,6 +91,11 @@ file delete {*}[glob -nocomplain $::env(REPORT_DIR)/8_congestion*.rpt]
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORT_DIR)/8_congestion.rpt \
   -congestion_report_iter_step 10 -verbose -resistance_aware
 estimate_parasitics -global_routing
+
+# The port budgets count from the mean clock arrival when the SDC is read, so it is read once the routes give the
+# tree its wire delays; read on the bare database, they came out about 100 ps early at FF. It is read only once,
+# since a second read_sdc in one session was followed by a crash in the timer's update
+read_sdc constraints/$::env(DESIGN)_func.sdc
 report_timing_figures $stream "after first routing"
 write_db $::env(FLOW_BUILD)/8_global_route_first.odb
 report_bank_channel $stream $::env(REPORT_DIR)/8_congestion*.rpt

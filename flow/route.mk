@@ -4,6 +4,12 @@ export LIBERTY_FAST_LVT := $(foreach g,$(FAST_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t
 export LIBERTY_FAST_SLVT := $(foreach g,$(FAST_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,SLVT,$(g)).lib)
 FAST_KIT_LIBERTY := $(wildcard $(foreach g,$(FAST_LIB_GROUPS),$(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(g)).lib*)))
 
+# typical corner liberty, read only by the ECO stage for hold at TT
+TYPICAL_LIB_GROUPS := $(subst _SS_,_TT_,$(LIB_GROUPS))
+export LIBERTY_TYPICAL_LVT := $(foreach g,$(TYPICAL_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,LVT,$(g)).lib)
+export LIBERTY_TYPICAL_SLVT := $(foreach g,$(TYPICAL_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,SLVT,$(g)).lib)
+TYPICAL_KIT_LIBERTY := $(wildcard $(foreach g,$(TYPICAL_LIB_GROUPS),$(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(g)).lib*)))
+
 # clock tree
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -75,8 +81,8 @@ export ECO_SETUP_MARGIN := 5
 export ECO_HOLD_MARGIN := 10
 ECO_SETTINGS := PORT_BUFFER_CELL ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETAIL_ROUTE_ITERATIONS RESIZER_DONT_USE ROUTING_LAYER_MIN \
   ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN
-$(HASH_DIR)/10_eco.sha: $(FLOW_BUILD)/9_detail_route.odb FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(ECO_SETTINGS)))
+$(HASH_DIR)/10_eco.sha: $(FLOW_BUILD)/9_detail_route.odb $(LIBERTY_TYPICAL_LVT) $(LIBERTY_TYPICAL_SLVT) FORCE
+	$(call stage_hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON) $(TYPICAL_KIT_LIBERTY) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(ECO_SETTINGS)))
 $(FLOW_BUILD)/10_eco.odb: $(HASH_DIR)/10_eco.sha
 	$(call openroad_stage,$(FLOW_DIR)/eco.tcl,10_eco)
 
