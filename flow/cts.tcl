@@ -208,13 +208,13 @@ report_tree $stream "tree as built"
 # leaf nets padded towards one arrival at the fast corner: the tree builder balances gated and free
 # branches only coarsely (about 95 ps of register spread at FF as built), and the spread costs hold buffers
 source $::env(FLOW_DIR)/scan.tcl
-proc leaf_arrivals {} {
+proc leaf_arrivals {{corner fast}} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm CLK]
     if {[clock_port [$iterm getNet]] ne "clk"} continue
-    dict lappend leaves [$iterm getNet] [pin_arrival $iterm fast]
+    dict lappend leaves [$iterm getNet] [pin_arrival $iterm $corner]
   }
   set means {}
   dict for {net times} $leaves {
@@ -230,6 +230,28 @@ set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
 puts [format "leaf nets: %d towards %.1f ps (first %.1f, last %.1f)" [dict size $means] $target [lindex $sorted 0] \
   [lindex $sorted end]]
 
+# a net that also drives further branches gets its chain in front of its own flops only, since a chain
+# ahead of the driver would delay the leaves below it twice
+proc pad_leaf {name net count} {
+  set flops {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops $iterm
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      incr branches
+    }
+  }
+  if {$branches > 0} {
+    return [delay_chain $name $net $flops $count]
+  }
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  delay_chain $name [$input getNet] [list $input] $count
+  return $net
+}
+
 # two rounds: the first assumes a slow step, so as not to overshoot, and the second uses each leaf's own step
 set steps {}
 set padded 0
@@ -240,24 +262,8 @@ for {set round 0} {$round < 2} {incr round} {
     set step [expr {[dict exists $steps $net] ? [dict get $steps $net] : 1.4 * $::env(CTS_DELAY_STEP)}]
     set count [expr {min(int(floor(($target - $mean) / $step)), $::env(CTS_LEAF_PAD_MAX))}]
     if {$count <= 0} continue
-    set flops {}
-    set branches 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend flops $iterm
-      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
-        incr branches
-      }
-    }
-    # a net that also drives further branches gets its chain in front of its own flops only, since a chain
-    # ahead of the driver would delay the leaves below it twice
-    if {$branches == 0} {
-      set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-      delay_chain leaf_pad${padded} [$input getNet] [list $input] $count
-    } else {
-      set chained [delay_chain leaf_pad${padded} $net $flops $count]
+    set chained [pad_leaf leaf_pad${padded} $net $count]
+    if {$chained ne $net} {
       dict set means $chained $mean
       set net $chained
     }
@@ -348,6 +354,44 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 report_tree $stream "balanced tree"
+
+# leaves early at the slow corner: wire delay is the same at SS while cell delay grows by about 1.7, so a branch
+# with long wires, balanced at FF, comes early at SS (the llr beat gate's port registers, 71 ps early at SS in run
+# H0). A leaf over 25 ps early at SS gets the pad count that best balances its offsets at both corners, in
+# two rounds, since the first pad ahead of a leaf buffer on a slow edge sharpens it and adds well under a step.
+for {set round 0} {$round < 2} {incr round} {
+  set latency [register_latency clk]
+  set slow_mean [lindex [dict get $latency slow] 0]
+  set fast_mean [lindex [dict get $latency fast] 0]
+  set slow_step [expr {$::env(CTS_DELAY_STEP) * $slow_mean / $fast_mean}]
+  set slow_means [leaf_arrivals slow]
+  set fast_means [leaf_arrivals fast]
+  set nets 0
+  set added 0
+  dict for {net slow} $slow_means {
+    set slow_offset [expr {$slow - $slow_mean}]
+    if {$slow_offset >= -25.0} continue
+    set fast_offset [expr {[dict get $fast_means $net] - $fast_mean}]
+    set count 0
+    set worst [expr {max(-$slow_offset, abs($fast_offset))}]
+    for {set trial 1} {$trial <= $::env(CTS_LEAF_PAD_MAX)} {incr trial} {
+      set larger [expr {max(abs($slow_offset + $trial * $slow_step), abs($fast_offset + $trial * $::env(CTS_DELAY_STEP)))}]
+      if {$larger < $worst} {
+        set worst $larger
+        set count $trial
+      }
+    }
+    if {$count == 0} continue
+    pad_leaf leaf_pad${padded} $net $count
+    incr padded
+    incr nets
+    incr added $count
+  }
+  estimate_parasitics -placement
+  puts "slow corner padding round $round: $added buffers on $nets nets"
+  if {$nets == 0} break
+}
+report_tree $stream "leaves padded at the slow corner"
 
 # scan chains again, leaf by leaf: flops on one leaf net launch and capture shift data on the same clock
 # buffer, so that only the links between leaves can need hold buffers

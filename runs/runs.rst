@@ -252,3 +252,12 @@ the standard-cell area without taps and endcaps.
      - 8 deck rules fail in 236 of 1,176 windows; 6 M2 shapes missing from the GDS
      - 73,223
      - first_signoff_run.rst
+   * - J: run I's placement, leaves also padded at SS (tree stage only, 3 threads)
+     - clock tree, repaired
+     - -46.8
+     - -4,278
+     - 13.3 (FF)
+     - not run
+     - not run
+     - 72,430
+     - cts_slow_padding.rst
