@@ -356,8 +356,8 @@ estimate_parasitics -placement
 report_tree $stream "balanced tree"
 
 # leaves early at the slow corner: wire delay is the same at SS while cell delay grows by about 1.7, so a branch
-# with long wires, balanced at FF, comes early at SS (the llr beat gate's port registers, 71 ps early at SS in run
-# H0). A leaf over 25 ps early at SS gets the pad count that best balances its offsets at both corners, in
+# with long wires, balanced at FF, comes early at SS (the llr beat gate's port registers: 60 ps of wire, 71 ps early
+# in run H0). A leaf over 25 ps early at SS gets the pad count that best balances its offsets at both corners, in
 # two rounds, since the first pad ahead of a leaf buffer on a slow edge sharpens it and adds well under a step.
 for {set round 0} {$round < 2} {incr round} {
   set latency [register_latency clk]
