@@ -47,11 +47,19 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch /
   -pitch $m6_pitch -offset [strap_offset $vdd_y $core_bottom $m6_pitch] -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset [strap_offset [expr {$vdd_y + $m6_pitch / 4}] $core_bottom $m8_pitch] -starts_with POWER
+# narrow M8 straps halfway between the wide ones, so that the register files get a second M8 strap of each net
+# (run H0: 4% drop at their supply pins); 0.46 um keeps the 1 um spacing that the wide straps need, and gives
+# their stacks as many V6 as V7 rows
+set m8_narrow_width 0.46
+add_pdn_stripe -grid core -layer M8 -width $m8_narrow_width -spacing [expr {$m8_pitch / 2 - $m8_narrow_width}] \
+  -pitch $m8_pitch -offset [strap_offset [expr {$vdd_y + 3 * $m6_pitch / 4}] $core_bottom $m8_pitch] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# at most 8 rows in the M5 to M8 stacks: their M6 pad then stays under the 640 nm M6 width limit (M6.W.2), and
+# the V7 rows match the V6 rows, whose M7 pad is all the enclosure that a V7 cut gets (V7.M7.EN.1)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids: turned macros have vertical M4 stripes, crossed by M6 with stacked vias; the others
@@ -66,17 +74,22 @@ foreach inst [$block getInsts] {
   set left [ord::dbu_to_microns [$box xMin]]
   set bottom [ord::dbu_to_microns [$box yMin]]
   set turned [expr {[$inst getOrient] in {R90 MYR90}}]
-  # the register file's stripes alternate every 0.768 um, the RAMs' every 0.384 um
-  if {$turned && [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    set macro_vss_x [expr {$vdd_x + 0.768}]
+  set register_file [expr {$turned && [[$inst getMaster] getName] eq "fakeregfile_64x64"}]
+  # a strap over a supply stripe of its own net keeps the M4 to M6 stacks off that stripe; the register file's
+  # stripes alternate every 0.768 um (12 M7 tracks) from a VDD stripe at track PDN_VDD_TRACK, so its straps go
+  # 4 and 8 tracks further, between the stripes
+  if {$register_file} {
+    set macro_vdd_x [expr {$vdd_x + 4 * $track_pitch}]
+    set macro_vss_x [expr {$vdd_x + 8 * $track_pitch}]
   } else {
+    set macro_vdd_x $vdd_x
     set macro_vss_x $vss_x
   }
   regsub -all {[][\\.*+?(){}|^$]} $name {\\&} pattern
   define_pdn_grid -name $name -macro -instances [list "^$pattern\$"] -halo [list $halo $halo $halo $halo] \
     -voltage_domains CORE
-  add_pdn_stripe -grid $name -layer M5 -width $m5_width -spacing [expr {$macro_vss_x - $vdd_x - $m5_width}] \
-    -pitch $m5_pitch -offset [strap_offset $vdd_x $left $m5_pitch] -starts_with POWER
+  add_pdn_stripe -grid $name -layer M5 -width $m5_width -spacing [expr {$macro_vss_x - $macro_vdd_x - $m5_width}] \
+    -pitch $m5_pitch -offset [strap_offset $macro_vdd_x $left $m5_pitch] -starts_with POWER
   add_pdn_stripe -grid $name -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] \
     -pitch $m6_pitch -offset [strap_offset $vdd_y $bottom $m6_pitch] -starts_with POWER
   if {$turned} {
@@ -85,7 +98,14 @@ foreach inst [$block getInsts] {
     add_pdn_connect -grid $name -layers {M4 M5}
   }
   add_pdn_connect -grid $name -layers {M5 M6}
-  add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch 0.078
+  add_pdn_connect -grid $name -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+  # register files: a second M6 strap beside each, halfway to the narrow M8 strap; none may cross an M8 strap,
+  # or pdngen stacks no vias to it there
+  if {$register_file} {
+    set shift [expr {($m6_pitch / 4 + $m6_width / 2 - $m8_narrow_width / 2) / 2}]
+    add_pdn_stripe -grid $name -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - 2 * $shift - $m6_width}] \
+      -pitch $m6_pitch -offset [strap_offset [expr {$vdd_y - $m6_pitch / 2 + $shift}] $bottom $m6_pitch] -starts_with GROUND
+  }
 }
 
 pdngen
