@@ -157,6 +157,64 @@ proc buffer_bare_outputs {block buffer_cell} {
   return $count
 }
 
+# Useful skew: the flops of a leaf net that fail setup get delay buffers ahead of their clock pins, as far as the
+# paths that they launch allow. Run I's bank write registers missed setup by 73 ps at SS after repair, while their
+# paths into the bank macros had 260 ps to spare; the hold repair that follows mends what the later clock costs.
+proc skew_capture_leaves {block stream prefix} {
+  set slow_step [expr {1.75 * $::env(CTS_DELAY_STEP)}]
+  set margin $::env(ECO_SETUP_MARGIN)
+  set capture [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set inst [[sta::sta_to_db_pin [get_property $end endpoint]] getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set net [$clock getNet]
+    set slack [get_property $end slack]
+    if {![dict exists $capture $net] || $slack < [dict get $capture $net]} {
+      dict set capture $net $slack
+    }
+  }
+  set leaves 0
+  set added 0
+  dict for {net capture_slack} $capture {
+    set sinks {}
+    set launch_slack 1e9
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst [$iterm getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      lappend sinks [get_pins [$inst getName]/CLK]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+          set launch_slack [expr {min($launch_slack, $slack)}]
+        }
+      }
+    }
+    set count [expr {min(int(round(($margin - $capture_slack) / $slow_step)),
+      int(floor(($launch_slack - $margin) / $slow_step)), $::env(CTS_LEAF_PAD_MAX))}]
+    if {$count <= 0 || $sinks eq {}} continue
+
+    # each buffer goes in front of the last, found as the driver of the first sink's clock net, since
+    # insert_buffer may append a number to the name that it is given
+    set first [sta::sta_to_db_pin [lindex $sinks 0]]
+    set box [[$first getInst] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set loads $sinks
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $loads -location $location \
+        -buffer_name ${prefix}${leaves}_$index -net_name ${prefix}${leaves}_${index}_net
+      set driver [[[$first getNet] getFirstOutput] getInst]
+      set loads [get_pins [$driver getName]/A]
+    }
+    puts $stream [format "skew: %s, %d flops, setup %.1f ps, launched paths %.1f ps, %d buffers" [$net getName] \
+      [llength $sinks] $capture_slack $launch_slack $count]
+    incr leaves
+    incr added $count
+  }
+  return "$added buffers on $leaves leaf nets"
+}
+
 set locked {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup_wns [tcl::mathfunc::min [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max]]
@@ -170,6 +228,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     repair_design
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/10_eco_electrical.txt
   }
+  puts $stream "useful skew: [skew_capture_leaves $block $stream skew${round}_]"
   if {$setup_wns < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
   }
