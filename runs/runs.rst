@@ -261,3 +261,30 @@ the standard-cell area without taps and endcaps.
      - not run
      - 72,430
      - cts_slow_padding.rst
+   * - I: budgets read after the parasitics, run J's tree, from an empty build (12 threads)
+     - global route, repaired
+     - -76.3
+     - -5,135
+     - 11.7 (FF)
+     - 0
+     - not run
+     - 73,379
+     - second_signoff_run.rst
+   * - I: budgets read after the parasitics, run J's tree, from an empty build (12 threads)
+     - detailed route, 7 iterations, extracted parasitics
+     - -88.8
+     - -22,555
+     - -13.0 (FF)
+     - 0
+     - 0 router markers
+     - 73,379
+     - second_signoff_run.rst
+   * - I: one ECO round, then make signoff (12 threads)
+     - whole sign-off run, both modes, SS, TT and FF
+     - -73.2
+     - -2,989
+     - 8.3 (FF and SS)
+     - 0
+     - 3 deck rules fail in 236 of 1,176 windows (2 on the power grid); 3 router markers
+     - 73,717
+     - second_signoff_run.rst

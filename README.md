@@ -8,22 +8,23 @@ own Yosys and OpenROAD scripts. The design is specified in
 [doc/specification.rst](doc/specification.rst), and its ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![ldpc_core after detailed routing, run H](runs/ldpc_core_routed.png)
+![ldpc_core after detailed routing and the ECO round, run I](runs/ldpc_core_routed.png)
 
-The block is not signed off. The RTL is frozen. Run H took the frozen RTL
-from an empty build folder through the clock tree (R12 met at every macro
-pin), a global route with no overflow (setup -0.1 ps and hold met after
-repair), and a detailed route that converged to no router marker in eight
-iterations. Its GDS exists. The first whole sign-off run, in both modes and
-at all three corners, ran on that route without an ECO round (run H0) and
-ended SIGNOFF FAIL: on sign-off's own extraction setup misses by 103.7 ps
-at SS on the posterior memory's bank write path, hold by 11.7 ps at FF,
-the scan enable net breaks the slew limit, port skew at SS is 71.1 ps
-against 44.45, IR drop reaches 3.99% at four macro supply pins, and the
-router's rules and the deck find markers on a database whose router patches
-an extraction had dropped (runs/first_signoff_run.rst). The function, equivalence, coverage,
-mutants, crossings, power, placement and macro checks pass. A timing ECO on
-the routed database is the open work, and every miss stands in
+The block is not signed off. The RTL is frozen. Run I took the frozen RTL
+from an empty build folder through `make signoff` (runs/second_signoff_run.rst):
+the clock tree (R12 met at every macro pin), a global route with no overflow,
+a detailed route with no router marker, one ECO round on the extracted
+database, the GDS, the whole sign-off in both modes at SS, TT and FF, and the
+project's own scripts, which all pass. Sign-off ended SIGNOFF FAIL: setup
+misses by 73.2 ps at SS on the posterior memory's bank write path (232
+endpoints), 16 pins exceed the slew limit at the ECO's scan_out port
+buffers, 18 input ports have lost their buffers, the router's rules find 3
+markers, two deck rules fail on the power grid's via stacks, and IR drop
+reaches 3.99% at the intermediate-buffer register files. Hold, port skew,
+LVS and the signal routing's deck rules pass. The power grid of commit
+`db337b0` removes both grid rules on the placed database and reaches every
+supply stripe of the register files, and the ECO stage of commit `754976e`
+adds useful skew; neither has been signed off yet. Every miss stands in
 [signoff/pending](signoff/pending).
 
 ## RTL freeze
@@ -39,21 +40,21 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run H: WNS -28.4 ps after detailed placement (ideal clocks), -47.7 ps after the tree, -0.1 ps after global route and repair, -103.6 ps after detailed route (flow's extraction); sign-off on run H0 (no ECO): -103.7 ps, 876 endpoints | runs/first_signoff_run.rst |
-| hold at FF | 0 ps, 8 ps uncertainty | run H: +13.5 ps after the tree's repair, +10.3 ps after global route and repair; sign-off on run H0: -11.7 ps at FF, -8.7 ps at TT, -4.0 ps at SS | runs/first_signoff_run.rst |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run I: WNS -28.4 ps after detailed placement (ideal clocks), -46.8 ps after the tree, -76.3 ps after global route and repair, -88.8 ps after detailed route and -73.2 ps after one ECO round (flow's extraction); sign-off on run I: -73.2 ps, 232 endpoints | runs/second_signoff_run.rst |
+| hold at FF | 0 ps, 8 ps uncertainty | run I: +13.3 ps after the tree's repair, +11.7 ps after global route and repair, -13.0 ps after detailed route; sign-off on run I after the ECO round: +8.3 ps at FF, +13.8 ps at TT, +8.3 ps at SS, both modes | runs/second_signoff_run.rst |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload` |
-| loop latency | at most 15 cycles | 9 cycles on the RTL; 9 on run H0's final netlist (tests/latency/run.sh) | bench run `workload`, run H0 |
-| size | about 48,000 placed cells | 48,775 cells at synthesis, 55,340 after detailed placement, 72,283 after the tree (10,101 hold buffers), 73,223 after global route and in the final database | run H |
+| loop latency | at most 15 cycles | 9 cycles on the RTL; 9 on run I's final netlist (tests/latency/run.sh) | bench run `workload`, run I |
+| size | about 48,000 placed cells | 48,775 cells at synthesis, 55,340 after detailed placement, 72,430 after the tree (10,096 hold buffers), 73,379 after global route, 73,717 in the final database | run I |
 | utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core) | run D |
-| SLVT share | at most 35% of cells | 0.4% after detailed placement, 1.4% after the tree, 1.9% in the final database (1,375 of 73,225) | run H, run H0 (check_layout) |
-| clock tree | macro lead at least 55 ps at FF | 76.3 ps mean, 66.4 ps at the latest pin; register spread 55.3 ps at FF, 99.9 ps at SS | run H, runs/first_signoff_run.rst |
-| global route | no overflow, bank channel included | 0 overflow | run H, runs/first_signoff_run.rst |
-| detailed route | no router marker | 0 after 8 iterations | run H, runs/first_signoff_run.rst |
-| reserved M7 tracks | no shape of the block | 0 of 48,608 M7 shapes on the routed database | run H0, flow/checks/check_layout.tcl |
-| static IR drop | at most 3% per rail | sign-off: 3.99% VDD, 3.86% VSS with the bump feed points, over 3% only at one supply node of each of the four intermediate-buffer macros | run H0, runs/first_signoff_run.rst |
+| SLVT share | at most 35% of cells | 0.4% after detailed placement, 1.4% after the tree, 2.5% in the final database (1,813 of 73,719) | run I (check_layout) |
+| clock tree | macro lead at least 55 ps at FF | 76.9 ps mean, 67.0 ps at the latest pin; register spread 48.0 ps at FF, 64.6 ps at SS; sign-off's port skew 42.2 ps at SS (44.45 allowed) | run J, run I, runs/cts_slow_padding.rst |
+| global route | no overflow, bank channel included | 0 overflow | run I, runs/second_signoff_run.rst |
+| detailed route | no router marker | 0 after 7 iterations; 3 M3 spacing markers after the ECO round's route | run I, runs/second_signoff_run.rst |
+| reserved M7 tracks | no shape of the block | 0 of 44,519 M7 shapes on the routed database | run I, flow/checks/check_layout.tcl |
+| static IR drop | at most 3% per rail | sign-off: 3.99% VDD, 3.86% VSS with the bump feed points, over 3% only at one supply node of each of the four intermediate-buffer register files; the grid of commit db337b0 is not yet signed off | run I, runs/second_signoff_run.rst |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make coverage` |
-| DRC, LVS, setup and hold on extracted parasitics | sign-off | first whole run (run H0, no ECO): 8 deck rules fail in 236 of 1,176 windows, 6 M2 shapes missing from the GDS (LVS), setup -103.7 ps at SS, hold -11.7 ps at FF; every miss in signoff/pending | run H0, runs/first_signoff_run.rst |
+| DRC, LVS, setup and hold on extracted parasitics | sign-off | run I: LVS and hold pass; deck rules M6.W.2, V7.M7.EN.1 (power grid) and V1.S.3 fail in 236 of 1,176 windows; setup -73.2 ps at SS; every miss in signoff/pending | run I, runs/second_signoff_run.rst |
 
 ## Running it
 
@@ -72,7 +73,7 @@ It runs the installed sign-off command on the RTL and the testbench:
 | `make model` | the Murphi models of the posterior memory's ordering (outside CI) |
 | `make place` | synthesis, floorplan, macros, power grid, placement under build/ldpc_core/ |
 | `make ci-flow` | the flow through placement with its gates and `signoff run --early` |
-| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make gds` | the later stages, each with its checkpoint; `eco` repairs setup and hold on extracted parasitics (`ECO_ROUNDS` rounds) |
+| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make gds` | the later stages, each with its checkpoint; `eco` buffers bare outputs and the scan enable, adds useful skew, and repairs setup and hold at SS, TT and FF on extracted parasitics (`ECO_ROUNDS` rounds) |
 | `make bumps` | the sign-off feed points under the bumps, from the power grid (committed, generated) |
 | `make signoff` | every stage to GDS, the whole sign-off, then the project's own scripts (hours; outside CI) |
 
