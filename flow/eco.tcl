@@ -129,28 +129,46 @@ proc route_eco_nets {block stream} {
   }
 }
 
-# a buffer before each output that a flop or gate drives, since the chains' last flops drove scan_out straight (run H0)
-proc buffer_bare_outputs {block buffer_cell} {
+# A buffer between each port and the logic: the chains' last flops drove scan_out straight (run H0), and the global
+# route's setup repair took the buffers of 18 inputs away (run I). An output's buffer sits by its driver, since one
+# at the port left the flop to drive the whole distance (run I: 516 ps of slew at SS).
+proc buffer_bare_ports {block buffer_cell} {
   set core [$block getCoreArea]
   set inside [ord::microns_to_dbu 3.0]
   set count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
     set bare 0
+    set driver "NULL"
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$input && [$iterm isInputSignal] && ![regexp {^(BUF|HB)} $master]} {
         set bare 1
+      }
+      if {!$input && [$iterm isOutputSignal]} {
+        set driver $iterm
+        if {![regexp {^(BUF|INV|HB|TIE)} $master]} {
+          set bare 1
+        }
       }
     }
     if {!$bare} continue
 
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inside), [$core xMax] - $inside)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inside), [$core yMax] - $inside)}]
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_port_buffer_$count -net_name eco_port_net_$count
+    if {$input} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inside), [$core xMax] - $inside)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inside), [$core yMax] - $inside)}]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_port_buffer_$count -net_name eco_port_net_$count
+    } else {
+      set box [[$driver getInst] getBBox]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name eco_port_buffer_$count -net_name eco_port_net_$count
+    }
     puts "port buffer $count on [$bterm getName]"
     incr count
   }
@@ -224,7 +242,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
     puts $stream "port buffers on failing inputs: [buffer_failing_inputs $port_buffer_cell]"
-    puts $stream "port buffers on bare outputs: [buffer_bare_outputs $block $port_buffer_cell]"
+    puts $stream "port buffers on bare ports: [buffer_bare_ports $block $port_buffer_cell]"
+    puts $stream "port buffers kept: [keep_port_buffers]"
     repair_design
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/10_eco_electrical.txt
   }

@@ -14,6 +14,7 @@ set_routing_layers -signal $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) \
   -clock $::env(CTS_ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX)
 set_dont_use $::env(RESIZER_DONT_USE)
 set ::clock_tree_built 1
+source $::env(FLOW_DIR)/port_buffers.tcl
 set block [ord::get_db_block]
 set report $::env(REPORT_DIR)/8_global_route.txt
 set stream [open $report w]
@@ -102,6 +103,7 @@ report_bank_channel $stream $::env(REPORT_DIR)/8_congestion*.rpt
 
 # repair on routing parasitics; scan_en stays at 0, as in the mode's constraints. Repair buffers can land over
 # the check-message array, out of the legalizer's default window of 500 sites and 100 rows
+puts "port buffers kept: [keep_port_buffers]"
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}

@@ -23,3 +23,24 @@ proc buffer_failing_inputs {buffer_cell} {
   }
   return $count
 }
+
+# Buffers that meet a port stay put: the setup repair's unbuffering took the buffers of 18 inputs away in run I's
+# global route, and sign-off wants a buffer between every port and the logic
+proc keep_port_buffers {} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend kept [$iterm getInst]
+      }
+    }
+  }
+  set names [lsort -unique [lmap inst $kept {$inst getName}]]
+  if {$names ne {}} {
+    set_dont_touch [get_cells $names]
+  }
+  return [llength $names]
+}

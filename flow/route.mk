@@ -61,7 +61,7 @@ $(FLOW_BUILD)/7_cts.odb: $(HASH_DIR)/7_cts.sha
 GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE \
   ROUTING_LAYER_MIN ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN CTS_WIRE_LAYER
 $(HASH_DIR)/8_global_route.sha: $(FLOW_BUILD)/7_cts.odb FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/global_route.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_ROUTE_SETTINGS)))
+	$(call stage_hash,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_ROUTE_SETTINGS)))
 $(FLOW_BUILD)/8_global_route.odb: $(HASH_DIR)/8_global_route.sha
 	$(call openroad_stage,$(FLOW_DIR)/global_route.tcl,8_global_route)
 	@grep -A 14 'Final congestion report' $(LOG_DIR)/8_global_route.log | tail -n 15 >> $(REPORT_DIR)/8_global_route.txt
