@@ -288,3 +288,12 @@ the standard-cell area without taps and endcaps.
      - 3 deck rules fail in 236 of 1,176 windows (2 on the power grid); 3 router markers
      - 73,717
      - second_signoff_run.rst
+   * - I2: run I's route, two ECO rounds with useful skew (8 threads)
+     - whole sign-off run, both modes, SS, TT and FF
+     - -32.2
+     - -709
+     - -0.7 (SS)
+     - 0
+     - 3 deck rules fail in 236 of 1,176 windows (2 on the power grid)
+     - 76,977
+     - second_signoff_run.rst

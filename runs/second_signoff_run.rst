@@ -180,3 +180,89 @@ chains, 777 shift cycles), ``tests/latency`` (loop latency 9 cycles),
 ``flow/checks/check_layout.tcl`` (0 of 8 items failed: 1.5005 outline, 2.5%
 SLVT, no M7 shape on a reserved track, no signal above M7) and the bus
 report (runs/bus_plan.rst, generated from this database).
+
+Run I2: two ECO rounds with useful skew
+---------------------------------------
+
+Run I2 is run I's detailed route taken again through the ECO stage of
+commit ``754976e`` (useful skew in each round), with two rounds, in a build
+folder of its own (``make gds FLOW_BUILD=build/runI2 -o
+build/runI2/9_detail_route.odb ECO_ROUNDS=2 NUM_THREADS=8``, run I's
+``9_detail_route.odb`` copied in). Stage time 3,472 s. ``reports/10_eco.txt``::
+
+   before the ECO, extracted parasitics
+     slow  setup wns    -88.8 tns   -22558.2   hold wns    -11.1 tns      -27.8
+   port buffers on failing inputs: 1
+   port buffers on bare outputs: 10
+   useful skew: 366 buffers on 139 leaf nets
+   round 1: 3131 new or resized cells, 5617 nets to route again
+   after round 1, extracted parasitics
+     slow  setup wns    -31.6 tns     -530.3   hold wns      0.4 tns        0.0
+     typical setup wns     68.6 tns        0.0   hold wns      4.9 tns        0.0
+     fast  setup wns    110.4 tns        0.0   hold wns      1.4 tns        0.0
+   useful skew: 10 buffers on 7 leaf nets
+   round 2: 625 new or resized cells, 1208 nets to route again
+   after round 2, extracted parasitics
+     slow  setup wns    -25.7 tns     -459.1   hold wns     -0.7 tns       -0.7
+     typical setup wns     71.5 tns        0.0   hold wns      4.9 tns        0.0
+     fast  setup wns    114.7 tns        0.0   hold wns      3.5 tns        0.0
+   router violations 0
+
+The later clocks cost hold: the repair added 2,609 hold buffers in the first
+round and 569 in the second, against 289 in run I's round. Both routes
+converged to no marker. The final stage, which reads the SDC after its own
+extraction, gives -32.5 ps setup at SS and -0.7 ps hold at SS, with 76,977
+cells (10,603 um2, 2.3% SLVT); the ECO stage had read the port budgets once,
+before its first round.
+
+Sign-off of run I2, ``signoff run signoff/ldpc_core.toml -D build=build/runI2
+--out build/signoff/runI2 --record -j 12`` (56 minutes, beside another
+run)::
+
+   SIGNOFF FAIL ldpc_core (not signed off): 22 passed; failed: routing, slack,
+   clocks; open: ir, drc, electrical; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run I
+     - run I2
+   * - setup at SS
+     - -73.2 ps, 232 endpoints, 2.99 ns, bank write path
+     - -32.2 ps, 77 endpoints, 0.71 ns, ``rst_n`` to a check-message chip enable
+   * - hold at SS / TT / FF
+     - +8.3 / +13.8 / +8.3 ps
+     - -0.7 ps (one endpoint) / pass / pass
+   * - port skew at SS / TT (clk)
+     - 42.2 ps / 23.6 ps
+     - 60.0 ps (25 port registers over) / 44.49 ps (1 over)
+   * - slew, pins over at SS / TT / FF
+     - 16 / 3 / 5
+     - 11 / 6 / 35
+   * - router rules
+     - 3 M3 spacing markers
+     - pass
+   * - LVS
+     - pass
+     - pass
+   * - deck: M6.W.2, V7.M7.EN.1, V1.S.3
+     - 1,711, 176, 274
+     - 1,717, 183, 269
+   * - IR drop, VDD / VSS
+     - 3.99% / 3.86%
+     - 3.99% / 3.86%
+   * - cells
+     - 73,717
+     - 76,977
+
+Useful skew removed the bank write paths from the setup misses; what is left
+starts at the ``rst_n`` port, whose budget no clock skew can help. It also
+delayed leaves that hold port registers (``rotate_pointer[1]_reg`` 60 ps after
+the mean at SS), which port skew then failed: the skew step must leave port
+registers' leaves alone. The router rules pass on both ECO rounds' routes.
+The project's own scripts pass on run I2's final netlist and database
+(xprop, scan with 17 chains, latency 9 cycles, check_layout 0 of 8 items
+failed; check_layout needs ``2_floorplan.odb``, which was copied in from run
+I). The bus report was not run on run I2, so runs/bus_plan.rst is run I's.

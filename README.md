@@ -23,9 +23,12 @@ markers, two deck rules fail on the power grid's via stacks, and IR drop
 reaches 3.99% at the intermediate-buffer register files. Hold, port skew,
 LVS and the signal routing's deck rules pass. The power grid of commit
 `db337b0` removes both grid rules on the placed database and reaches every
-supply stripe of the register files, and the ECO stage of commit `754976e`
-adds useful skew; neither has been signed off yet. Every miss stands in
-[signoff/pending](signoff/pending).
+supply stripe of the register files; it has not been signed off yet. With
+the useful skew of commit `754976e` and two ECO rounds on run I's route (run
+I2), setup at SS improved to -32.2 ps (77 endpoints, from the `rst_n` port),
+while hold missed by 0.7 ps at one endpoint and port skew failed at SS,
+because the skew delayed leaves that hold port registers. Every miss stands
+in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
