@@ -297,3 +297,12 @@ the standard-cell area without taps and endcaps.
      - 3 deck rules fail in 236 of 1,176 windows (2 on the power grid)
      - 76,977
      - second_signoff_run.rst
+   * - K: the grid of commit db337b0, run J's tree script, budgets read after the parasitics (3 threads)
+     - global route, repaired
+     - -57.1
+     - -4,548
+     - 9.7 (FF)
+     - 0
+     - not run
+     - not recorded
+     - this table (reports/8_global_route.txt of build/runK)
