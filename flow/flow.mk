@@ -57,6 +57,8 @@ export PDN_VSS_TRACK := 8
 # in run F, via stacks to an M8 strap that crossed the posterior banks' pin rows left 274 router markers
 export PIN_ROW_CLEARANCE_OUTSIDE := 0.8
 export PIN_ROW_CLEARANCE_INSIDE := 0.3
+# M2 beyond the end cuts of the rails' V1 arrays; the deck needs more than 5 nm to count an end cap
+export PDN_V1_END_CAP := 0.010
 
 # placement and timing repair
 export RESIZER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
@@ -150,7 +152,7 @@ $(HASH_DIR)/3_macros.sha: $(FLOW_BUILD)/2_floorplan.odb FORCE
 $(FLOW_BUILD)/3_macros.odb: $(HASH_DIR)/3_macros.sha
 	$(call openroad_stage,$(FLOW_DIR)/macros.tcl,3_macros)
 
-PDN_SETTINGS := TAP_DISTANCE PDN_VDD_TRACK PDN_VSS_TRACK M7_RESERVED_PERIOD PIN_ROW_CLEARANCE_OUTSIDE \
+PDN_SETTINGS := PDN_V1_END_CAP TAP_DISTANCE PDN_VDD_TRACK PDN_VSS_TRACK M7_RESERVED_PERIOD PIN_ROW_CLEARANCE_OUTSIDE \
   PIN_ROW_CLEARANCE_INSIDE
 $(HASH_DIR)/4_pdn.sha: $(FLOW_BUILD)/3_macros.odb FORCE
 	$(call stage_hash,$< $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_pin_rows.tcl $(FLOW_COMMON),$(call STAGE_SETTINGS,$(PDN_SETTINGS)))

@@ -113,6 +113,39 @@ pdngen
 # no supply via or M5 strap on the turned macros' pin rows
 source $::env(FLOW_DIR)/pdn_pin_rows.tcl
 clear_pin_rows $::env(PIN_ROW_CLEARANCE_OUTSIDE) $::env(PIN_ROW_CLEARANCE_INSIDE)
+
+# M2 end caps on the rails' V1 arrays: the via rule leaves the end cuts 5 nm of M2 with the V2 pad, which the deck
+# counts as no end cap, so a router or cell V1 on the next M2 track falls under V1.S.3 (30 nm) at 27 to 28.5 nm
+# (runs I and I2: all 269 to 274 markers); with a cap the pair is judged by V1.S.4 (27 nm)
+set m2 [[ord::get_db_tech] findLayer M2]
+set v1 [[ord::get_db_tech] findLayer V1]
+set cap [ord::microns_to_dbu $::env(PDN_V1_END_CAP)]
+set capped 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      lassign [$sbox getViaXY] x y
+      set cuts {}
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $v1} {
+          lappend cuts $box
+        }
+      }
+      if {$cuts eq {}} continue
+      odb::dbSBox_create $swire $m2 [expr {$x + [tcl::mathfunc::min {*}[lmap box $cuts {$box xMin}]] - $cap}] \
+        [expr {$y + [tcl::mathfunc::min {*}[lmap box $cuts {$box yMin}]]}] \
+        [expr {$x + [tcl::mathfunc::max {*}[lmap box $cuts {$box xMax}]] + $cap}] \
+        [expr {$y + [tcl::mathfunc::max {*}[lmap box $cuts {$box yMax}]]}] [$sbox getWireShapeType]
+      incr capped
+    }
+  }
+}
+puts "supply V1 arrays with M2 end caps: $capped"
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(FLOW_BUILD)/4_pdn.odb
