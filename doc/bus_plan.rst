@@ -75,7 +75,7 @@ router uses M2 to M7.
      - 192
      - west pins ``llr_data``
      - posterior banks (256 bits after sign extension)
-     - M6 over the schedule macros
+     - M2 to M7
      - 2: beat register at the pins, bank write registers
      - as repaired
    * - hard decisions

@@ -529,9 +529,12 @@ and a die of 413.10 x 276.75 um.
   registers, the scoreboard, both rotators and the write register. R270 is not
   used there, because it reverses the bit order and would send all 512 data
   bits across the channel's midline.
-* South-west: ``llr_input`` near the west pins, the sequencer and the two
-  schedule macros. South-east: ``hd_output`` near the east pins and
-  ``axi_lite_slave`` near the south pins.
+* South-west: ``llr_input`` near the west pins.
+* East of the banks: the two schedule macros, stacked with their pins facing
+  west, between the sequencer's fetch queue in the bank channel and
+  ``axi_lite_slave``, which loads the tables from the south pins.
+* South-east: ``hd_output`` near the east pins and ``axi_lite_slave`` near the
+  south pins.
 
 Macros sit on the manufacturing grid with halos, and narrow channels carry soft
 placement blockages, as do the strips between the outer array columns and the

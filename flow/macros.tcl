@@ -139,11 +139,12 @@ foreach inst $banks {
   }
 }
 
-# schedule macros in the south-west, stacked, pins facing east
-set schedule_left [expr {$cluster_left - 36.0}]
+# schedule macros east of the banks, stacked, pins facing west: in the south-west, the sequencer's fetch queue
+# settled in the bank channel 140 um from their pins, with AXI4-Lite loading the tables from the south-east
+set schedule_left [expr {$cluster_left + 2 * $ram_width + $bank_gap + 27.0}]
 set y $lower_bottom
 foreach inst $schedule {
-  place $inst $schedule_left $y MY
+  place $inst $schedule_left $y R0
   set y [expr {$y + $schedule_height + 6.0}]
 }
 
