@@ -98,3 +98,8 @@ max = 4500
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 15
+
+# outline fixed at RTL freeze: 48% starting utilization, 3:2 core of 408.78 x 272.43 um, die 413.10 x 276.75 um
+[[goal]]
+figure = "die_area_um2"
+max = 114326
