@@ -178,9 +178,31 @@ proc buffer_bare_ports {block buffer_cell} {
 # Useful skew: the flops of a leaf net that fail setup get delay buffers ahead of their clock pins, as far as the
 # paths that they launch allow. Run I's bank write registers missed setup by 73 ps at SS after repair, while their
 # paths into the bank macros had 260 ps to spare; the hold repair that follows mends what the later clock costs.
+# flops that capture from an input port or launch to an output port; their leaves stay as built, since
+# sign-off's port skew judges their clock arrivals (run I2: 25 of 766 over the limit after skew moves)
+proc port_flops {} {
+  set flops [dict create]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk axi_clk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    dict set flops [[sta::sta_to_db_pin $pin] getInst] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    dict set flops [[sta::sta_to_db_pin $pin] getInst] 1
+  }
+  return $flops
+}
+
 proc skew_capture_leaves {block stream prefix} {
   set slow_step [expr {1.75 * $::env(CTS_DELAY_STEP)}]
   set margin $::env(ECO_SETUP_MARGIN)
+  set ports [port_flops]
   set capture [dict create]
   foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set inst [[sta::sta_to_db_pin [get_property $end endpoint]] getInst]
@@ -194,14 +216,23 @@ proc skew_capture_leaves {block stream prefix} {
   }
   set leaves 0
   set added 0
+  set skipped 0
   dict for {net capture_slack} $capture {
     set sinks {}
     set launch_slack 1e9
+    set hold_slack 1e9
+    set port_leaf 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      if {[[$inst getMaster] isBlock] || [dict exists $ports $inst]} {
+        set port_leaf 1
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[$inst getMaster] getName]]} continue
       lappend sinks [get_pins [$inst getName]/CLK]
+      foreach input {D SI} {
+        set hold_slack [expr {min($hold_slack, [get_property [get_pins [$inst getName]/$input] slack_min])}]
+      }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
@@ -209,8 +240,16 @@ proc skew_capture_leaves {block stream prefix} {
         }
       }
     }
+    if {$port_leaf} {
+      incr skipped
+      continue
+    }
+
+    # a step delays capture by about one CTS_DELAY_STEP at FF, which the flops' hold slack at every
+    # corner must cover with the ECO's hold margin to spare
     set count [expr {min(int(round(($margin - $capture_slack) / $slow_step)),
-      int(floor(($launch_slack - $margin) / $slow_step)), $::env(CTS_LEAF_PAD_MAX))}]
+      int(floor(($launch_slack - $margin) / $slow_step)),
+      int(floor(($hold_slack - $::env(ECO_HOLD_MARGIN)) / $::env(CTS_DELAY_STEP))), $::env(CTS_LEAF_PAD_MAX))}]
     if {$count <= 0 || $sinks eq {}} continue
 
     # each buffer goes in front of the last, found as the driver of the first sink's clock net, since
@@ -230,7 +269,7 @@ proc skew_capture_leaves {block stream prefix} {
     incr leaves
     incr added $count
   }
-  return "$added buffers on $leaves leaf nets"
+  return "$added buffers on $leaves leaf nets, $skipped leaf nets with port flops or macros left alone"
 }
 
 set locked {}
