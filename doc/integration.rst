@@ -30,7 +30,11 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are synchronous to ``clk`` and ``axi_clk``, active
 low, with input budgets of 445 ps and 890 ps. Either can be asserted alone, with
-the outcomes in :doc:`interface`.
+the outcomes in :doc:`interface`. ``rst_n`` passes a pin register and a
+register in each unit, so the core reset begins and ends two ``clk`` cycles
+after the pin (``llr_ready`` rises two edges after the first edge that samples
+``rst_n`` high, at the earliest). ``axi_rst_n`` acts at the first ``axi_clk``
+edge that samples it.
 
 Scan
 ----

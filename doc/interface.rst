@@ -198,8 +198,8 @@ the beat is LLR w + Wk of column c. All columns are carried, punctured and
 filler positions included as the rate dematcher sets them. ``llr_last`` marks
 the block's last beat.
 
-``llr_ready`` is high only in these cases, and never while ``rst_n`` is
-asserted:
+``llr_ready`` is high only in these cases, and never while the core is in
+reset:
 
 * The core is idle, CONTROL.enable is set, and no table access is in progress
   (from its acceptance to the cycle after the table has changed). The next
@@ -240,7 +240,7 @@ of column c is negative. ``hd_last`` is high with the status word only.
    * - 31:9
      - zero
 
-``hd_valid`` is low while ``rst_n`` is asserted. Once raised, a beat stays on
+``hd_valid`` is low while the core is in reset. Once raised, a beat stays on
 ``hd_data`` until it is accepted. Back-pressure on either stream delays the core
 and changes no result.
 
@@ -277,7 +277,8 @@ read as zero.
      - read
      - 0x00000000
      - bit 0 busy (from the first accepted beat to the accepted status word or
-       the discard); bit 1 core reset asserted
+       the discard); bit 1 core in reset (two ``clk`` cycles behind
+       ``rst_n``, see Resets)
    * - 0x0C
      - IRQ_STATUS
      - read, write 1 to clear
@@ -361,7 +362,7 @@ read of COLUMN_BANK is an ordinary register read: it returns the stored bank
 without moving the index, with OKAY at any time.
 
 These commits and fetches reach the tables only while the core is idle and out
-of reset. While the core is busy or ``rst_n`` is asserted, each of them is
+of reset. While the core is busy or in reset, each of them is
 answered with SLVERR and changes nothing: no table entry, no index and no
 staged data. Software that prepares the next block early loads its tables
 after the current block's done interrupt.
@@ -387,23 +388,33 @@ Resets
      - every register and state returns to its reset value; table contents are
        unknown until loaded
    * - ``rst_n`` alone
-     - decode aborted; ``llr_ready`` and ``hd_valid`` low while asserted; RESULT,
-       STATUS and the performance registers cleared; AXI registers, interrupt
-       bits and both tables kept; table accesses answered with SLVERR while
-       asserted
+     - the core registers take the reset two ``clk`` cycles after the pin
+       (RESET_LATENCY = 2), at as many edges as ``rst_n`` was sampled low;
+       decode aborted; ``llr_ready`` and ``hd_valid`` low while
+       the core is in reset; RESULT, STATUS and the performance registers
+       cleared; AXI registers, interrupt bits and both tables kept; table
+       accesses answered with SLVERR while the core is in reset
    * - ``axi_rst_n`` alone
      - AXI registers return to their reset values and ``irq`` falls; the AXI4-Lite
        ready and valid outputs are low while asserted and a transaction in
        progress is dropped; a running decode completes with its captured
        configuration, and its done event is lost if it falls in the reset
-   * - a handshake at the first ``clk`` edge that samples ``rst_n`` low
-     - the stream outputs are registers, so ``llr_ready`` and ``hd_valid`` fall
-       at that edge; a beat handshaken at that same edge is the last transfer
-       before the reset and is lost with the aborted block (likewise for the
-       AXI4-Lite outputs and ``axi_rst_n``)
-   * - first cycle after ``rst_n`` rises
-     - ``llr_ready`` may rise in that cycle; a beat accepted then is the first of
-       a block
+   * - ``rst_n`` falls, edge k being the first ``clk`` edge that samples it
+       low
+     - the core registers take the reset from edge k + 2 on; ``llr_ready`` and
+       ``hd_valid`` are registers, so they keep their normal behaviour at
+       edges k and k + 1 and fall at edge k + 2; a beat handshaken at edge k,
+       k + 1 or k + 2 belongs to the aborted block and is lost with it
+   * - ``rst_n`` rises, edge m being the first ``clk`` edge that samples it
+       high
+     - the core registers still take the reset at edges m and m + 1 and leave
+       it at edge m + 2; ``llr_ready`` can rise at edge m + 2 at the earliest,
+       so the first beat of a block can be handshaken at edge m + 3, and a beat
+       presented earlier is not accepted; table accesses are accepted from the
+       first ``axi_clk`` edge after edge m + 2
+   * - a handshake at the first ``axi_clk`` edge that samples ``axi_rst_n`` low
+     - the AXI4-Lite outputs are registers, so they fall at that edge; a
+       transfer handshaken at that same edge is the last before the reset
    * - first cycle after ``axi_rst_n`` rises
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` may rise in that
        cycle, and an access then is handled normally

@@ -479,11 +479,57 @@ cycles, so exactly one ``axi_clk`` edge sees them. Requests from ``axi_clk`` to
 
 Resets are synchronous and active low: ``rst_n`` for the ``clk`` domain and
 ``axi_rst_n`` for the ``axi_clk`` domain. Both are asserted together at
-power-up.
+power-up for at least 4 ``clk`` cycles.
+
+``rst_n`` is sampled by one flip-flop beside its pin (the pin register), which
+drives one flip-flop in each ``clk`` unit (the unit reset registers of
+``sequencer``, ``llr_input``, ``hd_output``, ``posterior_memory``,
+``check_message_memory`` and ``intermediate_buffer``). Every ``clk`` register
+with a synchronous reset takes it from its unit's reset register, and no logic
+in the core reads ``rst_n`` directly. The pin therefore has one load, and the
+reset reaches every unit in a full cycle. Both stages are ordinary scan
+flip-flops without a reset of their own, so they hold X after power-up until
+``rst_n`` has been low for two edges.
+
+The core reset acts two ``clk`` cycles after the pin (RESET_LATENCY = 2). In
+the table below, edge k is the first ``clk`` edge that samples ``rst_n`` low
+and edge m the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edges
+     - core registers
+     - ``llr_ready`` and ``hd_valid``
+   * - k and k + 1
+     - run on as before the reset
+     - unchanged by the reset; a beat handshaken at edge k, k + 1 or k + 2
+       belongs to the aborted block and is lost with it
+   * - k + 2 to m + 1
+     - take their reset values at every edge
+     - fall at edge k + 2 and stay low
+   * - m + 2
+     - first edge out of reset
+     - ``llr_ready`` can rise at this edge at the earliest
+   * - m + 3
+     - running
+     - the first beat can be handshaken
+
+The core reset lasts as many edges as ``rst_n`` was sampled low, and no port
+accepts a transfer while the logic behind it is in reset. ``rst_n`` must be held
+low for at least three ``clk`` cycles: after a shorter pulse ``llr_ready`` can
+still be high at edges m and m + 1, and a beat handshaken there is lost with
+the reset. The AXI side sees the
+delayed reset, not the pin: STATUS bit 1 is set, and table commits and fetches
+are answered with SLVERR, while the core registers are in reset. A table access
+is accepted again from the first ``axi_clk`` edge after edge m + 2. The level
+crosses into ``axi_clk`` like the other status bits. ``axi_rst_n`` resets only
+the ``axi_clk`` registers beside the south pins, whose input budget is 890 ps,
+and it is used directly without a pin register.
 
 * A core reset alone aborts a decode, empties both streams, clears the result
   and performance registers, and keeps the AXI registers and both tables.
-  While it is asserted ``llr_ready`` and ``hd_valid`` are low, and table
+  While the core is in reset ``llr_ready`` and ``hd_valid`` are low, and table
   accesses over AXI4-Lite are answered with SLVERR and change nothing.
 * An AXI reset alone returns the AXI registers to their defaults and clears the
   interrupt. A running decode completes with the configuration that it captured
@@ -492,8 +538,10 @@ power-up.
 
 A clock gate in front of flip-flops with a synchronous reset has the asserted
 reset ORed into its enable, because a closed gate would otherwise keep the old
-value (or X after power-up) through the reset. The enable is a register, so
-such flip-flops take the reset an edge late and hold it an edge longer.
+value (or X after power-up) through the reset. In the ``clk`` domain that reset
+is the output of the unit's reset register. The enable is a register, so such
+flip-flops take the reset an edge after the other registers of their unit and
+hold it an edge longer.
 
 The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop
 (SDFH, with an inverting output), stitched by location into 16 chains on

@@ -6,7 +6,9 @@ The units meet at the interfaces below. The decode engine (``sequencer``,
 ``check_message_memory``, ``intermediate_buffer``) is joined inside
 ``ldpc_core``, and its internal signals follow the pipeline table of
 :doc:`specification`. Names ending in ``_n`` are active low. All units but
-``axi_lite_slave`` run on ``clk``.
+``axi_lite_slave`` run on ``clk``. The ``rst_n`` input of a ``clk`` unit is
+that unit's own reset, the output of its unit reset register in ``ldpc_core``,
+two ``clk`` cycles behind the ``rst_n`` pin.
 
 Clock gate
 ----------
@@ -79,7 +81,8 @@ beat until the core is idle again.
      - 1
      - ``sequencer``
      - ``axi_lite_slave``
-     - register; ``rst_n`` was low at the last ``clk`` edge
+     - register; the sequencer's ``rst_n`` was low at the last ``clk`` edge,
+       so it is high exactly while the core registers are in reset
    * - ``core_result``
      - 32
      - ``sequencer``

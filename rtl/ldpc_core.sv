@@ -39,6 +39,31 @@ module ldpc_core (
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+  // core reset
+  logic pin_rst_n;
+  logic sequencer_rst_n;
+  logic llr_input_rst_n;
+  logic hd_output_rst_n;
+  logic posterior_memory_rst_n;
+  logic check_message_memory_rst_n;
+  logic intermediate_buffer_rst_n;
+
+  // pin register
+  always_ff @(posedge clk) begin
+    pin_rst_n <= rst_n;
+  end
+
+  // unit registers, kept apart: synthesis merges registers that share an input
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sequencer_rst_n <= pin_rst_n;
+    llr_input_rst_n <= pin_rst_n;
+    hd_output_rst_n <= pin_rst_n;
+    posterior_memory_rst_n <= pin_rst_n;
+    check_message_memory_rst_n <= pin_rst_n;
+    intermediate_buffer_rst_n <= pin_rst_n;
+  end
+
   // configuration and status
   logic        cfg_enable;
   logic        cfg_base_graph;
@@ -212,7 +237,7 @@ module ldpc_core (
 
   llr_input u_llr_input (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (llr_input_rst_n),
     .scan_en              (scan_en),
     .llr_data             (llr_data),
     .llr_valid            (llr_valid),
@@ -243,7 +268,7 @@ module ldpc_core (
 
   hd_output u_hd_output (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (hd_output_rst_n),
     .scan_en                (scan_en),
     .hd_data                (hd_data),
     .hd_valid               (hd_valid),
@@ -267,7 +292,7 @@ module ldpc_core (
 
   sequencer u_sequencer (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (sequencer_rst_n),
     .block_lift            (block_lift),
     .block_max_iterations  (block_max_iterations),
     .block_start           (block_start),
@@ -321,7 +346,7 @@ module ldpc_core (
 
   posterior_memory u_posterior_memory (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (posterior_memory_rst_n),
     .scan_en                (scan_en),
     .read_request_next      (read_request_next),
     .read_bank_next         (read_bank_next),
@@ -368,7 +393,7 @@ module ldpc_core (
 
   check_message_memory u_check_message_memory (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (check_message_memory_rst_n),
     .read          (record_read),
     .read_group    (record_read_group),
     .read_address  (record_read_address),
@@ -381,7 +406,7 @@ module ldpc_core (
 
   intermediate_buffer u_intermediate_buffer (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (intermediate_buffer_rst_n),
     .write      (buffer_write),
     .write_data (q_write),
     .read       (buffer_read),

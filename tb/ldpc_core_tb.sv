@@ -311,7 +311,6 @@ module ldpc_core_tb;
   int llr_block_tag = -1;
   int llr_beat_tag = 0;
 
-  bit core_reset_seen = 0;
   bit loading = 0;
   int load_count = 0;
   int load_block = -1;
@@ -329,24 +328,74 @@ module ldpc_core_tb;
   int beats_in = 0;
   int blocks_out = 0;
   int length_errors = 0;
-  int release_edge = 0;
   int first_beat_edge = 0;
+  int last_beat_edge = 0;
   int last_in_edge = 0;
   int decode_gap = 0;
   int done_block = -1;
   logic [31:0] last_status = '0;
   logic [1:0] irq_status_expected = '0;
 
+  // core reset as the pins see it
+  localparam int RESET_LATENCY = 2;
+
+  logic [RESET_LATENCY+1:0] reset_history = '0;
+  bit core_known = 0;
+  int reset_edge = 0;
+  int release_edge = 0;
+  int llr_ready_fall = -1;
+  int hd_valid_fall = -1;
+  int reset_beats_lost = 0;
+  int reset_last_beat_edge = 0;
+
+  task automatic check_core_reset(input int edge_number);
+    string when;
+    if (edge_number > release_edge && release_edge > reset_edge)
+      when = $sformatf("rose at edge m+%0d, m = %0d being the first edge to sample rst_n high; the earliest is m+%0d",
+                       edge_number - 1 - release_edge, release_edge, RESET_LATENCY);
+    else
+      when = $sformatf("high after edge k+%0d, k = %0d being the first edge to sample rst_n low; low from k+%0d on",
+                       edge_number - 1 - reset_edge, reset_edge, RESET_LATENCY);
+    if (llr_ready) fail({"llr_ready ", when});
+    if (hd_valid) fail({"hd_valid ", when});
+  endtask
+
+  // the pin is low, and the core's registers have not taken it yet
+  task automatic check_reset_pending(input int edge_number);
+    string when;
+    when = $sformatf("fell at edge k+%0d, k = %0d being the first edge to sample rst_n low; it holds until k+%0d",
+                     edge_number - 1 - reset_edge, reset_edge, RESET_LATENCY);
+    if (loading && !llr_ready) fail($sformatf("llr_ready %s, as %0d beats of a block are in", when, load_count));
+    if (hd_waiting && !hd_valid) fail($sformatf("hd_valid %s, as hd beat %0d waits", when, hd_index));
+  endtask
+
   task automatic check_core_side();
     int edge_number;
-    int block;
-    logic [31:0] expected;
     edge_number = cycle + 1;
 
-    if (!rst_n) begin
-      if (core_reset_seen && llr_ready) fail("llr_ready high while rst_n is asserted");
-      if (core_reset_seen && hd_valid) fail("hd_valid high while rst_n is asserted");
-      core_reset_seen = 1;
+    reset_history = {reset_history[RESET_LATENCY:0], !rst_n};
+    if (reset_history[0] && !reset_history[1]) begin
+      reset_edge = edge_number;
+      llr_ready_fall = -1;
+      hd_valid_fall = -1;
+    end
+    if (!reset_history[0] && reset_history[1]) release_edge = edge_number;
+    if (llr_ready_fall < 0 && !llr_ready && edge_number > reset_edge) llr_ready_fall = edge_number - 1 - reset_edge;
+    if (hd_valid_fall < 0 && !hd_valid && edge_number > reset_edge) hd_valid_fall = edge_number - 1 - reset_edge;
+
+    // outputs of an edge at which the core's registers took the reset
+    if (reset_history[RESET_LATENCY+1]) check_core_reset(edge_number);
+    else if (core_known) begin
+      if (reset_history[RESET_LATENCY:1] != 0) check_reset_pending(edge_number);
+      check_streams(edge_number);
+    end
+
+    if (reset_history[RESET_LATENCY]) begin
+      if (!reset_history[RESET_LATENCY+1]) begin
+        reset_beats_lost = loading ? load_count : 0;
+        reset_last_beat_edge = last_beat_edge;
+      end
+      core_known = 1;
       loading = 0;
       last_taken = 0;
       block_held = 0;
@@ -354,10 +403,12 @@ module ldpc_core_tb;
       hd_index = 0;
       hd_waiting = 0;
       out_started = 0;
-      return;
     end
-    if (core_reset_seen) release_edge = edge_number;
-    core_reset_seen = 0;
+  endtask
+
+  task automatic check_streams(input int edge_number);
+    int block;
+    logic [31:0] expected;
 
     // input stream
     if (last_taken && llr_ready) fail("llr_ready high in the cycle after the llr_last beat");
@@ -366,6 +417,7 @@ module ldpc_core_tb;
     if (block_held && llr_ready) fail("llr_ready high while a block is decoded or output");
     if (llr_valid && llr_ready) begin
       beats_in++;
+      last_beat_edge = edge_number;
       if (!loading) begin
         loading = 1;
         load_count = 0;
@@ -442,7 +494,9 @@ module ldpc_core_tb;
   // axi-side monitor
   bit write_open = 0;
   bit read_open = 0;
-  bit axi_reset_seen = 0;
+  logic [1:0] axi_reset_history = '0;
+  bit axi_known = 0;
+  int axi_release_edge = 0;
   bit b_waiting = 0;
   logic [1:0] b_waiting_response = '0;
   bit r_waiting = 0;
@@ -450,18 +504,25 @@ module ldpc_core_tb;
   logic [31:0] r_waiting_data = '0;
 
   task automatic check_axi_side();
-    if (!axi_rst_n) begin
-      if (axi_reset_seen && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-        fail($sformatf("AXI ready or valid output high while axi_rst_n is asserted (aw %0d w %0d ar %0d b %0d r %0d)",
+    axi_reset_history = {axi_reset_history[0], !axi_rst_n};
+    if (!axi_reset_history[0] && axi_reset_history[1]) axi_release_edge = cycle + 1;
+
+    // outputs of an edge that sampled axi_rst_n low
+    if (axi_reset_history[1]) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+        fail($sformatf("AXI ready or valid high after an edge sampling axi_rst_n low (aw %0d w %0d ar %0d b %0d r %0d)",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
-      if (axi_reset_seen && irq) fail("irq high while axi_rst_n is asserted");
-      axi_reset_seen = 1;
+      if (irq) fail("irq high after an edge that sampled axi_rst_n low");
+    end else if (axi_known) check_axi_transfers();
+
+    if (axi_reset_history[0]) begin
+      axi_known = 1;
       b_waiting = 0;
       r_waiting = 0;
-      return;
     end
-    axi_reset_seen = 0;
+  endtask
 
+  task automatic check_axi_transfers();
     if (b_waiting && (!s_axi_bvalid || s_axi_bresp !== b_waiting_response))
       fail("write response changed or dropped before it was accepted");
     if (r_waiting && (!s_axi_rvalid || s_axi_rresp !== r_waiting_response || s_axi_rdata !== r_waiting_data))
@@ -507,7 +568,10 @@ module ldpc_core_tb;
   logic [31:0] write_data = '0;
   logic [3:0] write_strobe = '0;
   logic [1:0] write_result = '0;
+  bit write_lost = 0;
+  bit drop_allowed = 0;
 
+  // an axi reset drops the transaction in progress, on both sides
   initial begin
     int waited;
     int latency;
@@ -516,6 +580,7 @@ module ldpc_core_tb;
     bit data_done;
     bit seen;
     bit finished;
+    bit lost;
     logic [7:0] address;
     logic [31:0] data;
     logic [3:0] strobe;
@@ -535,18 +600,20 @@ module ldpc_core_tb;
       s_axi_wvalid = 1;
       address_done = 0;
       data_done = 0;
+      lost = 0;
       waited = 0;
-      while (!(address_done && data_done)) begin
+      while (!(address_done && data_done) && !lost) begin
         axi_to_sample();
-        if (axi_rst_n && s_axi_awvalid && s_axi_awready) address_done = 1;
-        if (axi_rst_n && s_axi_wvalid && s_axi_wready) data_done = 1;
+        lost = !axi_rst_n;
+        if (!lost && s_axi_awvalid && s_axi_awready) address_done = 1;
+        if (!lost && s_axi_wvalid && s_axi_wready) data_done = 1;
         if (address_done && data_done) write_accept_edge = cycle + 1;
         axi_to_drive();
-        if (address_done) begin
+        if (address_done || lost) begin
           s_axi_awvalid = 0;
           s_axi_awaddr = 8'(random32());
         end
-        if (data_done) begin
+        if (data_done || lost) begin
           s_axi_wvalid = 0;
           s_axi_wdata = random32();
           s_axi_wstrb = 4'(random32());
@@ -556,19 +623,21 @@ module ldpc_core_tb;
 
       latency = 0;
       seen = 0;
-      finished = 0;
+      finished = lost;
       response = OKAY;
       while (!finished) begin
         s_axi_bready = ready_draw();
         axi_to_sample();
         latency++;
-        if (s_axi_bvalid && !seen) begin
+        lost = !axi_rst_n;
+        finished = lost;
+        if (!lost && s_axi_bvalid && !seen) begin
           seen = 1;
           if (latency > limit)
             fail($sformatf("write response to 0x%02h came %0d axi_clk cycles after acceptance (at most %0d)", address,
                            latency, limit));
         end
-        if (s_axi_bvalid && s_axi_bready) begin
+        if (!lost && s_axi_bvalid && s_axi_bready) begin
           response = s_axi_bresp;
           finished = 1;
           write_response_edge = cycle + 1;
@@ -579,6 +648,7 @@ module ldpc_core_tb;
       s_axi_bready = 0;
       write_open = 0;
       write_result = response;
+      write_lost = lost;
       write_request = 0;
       -> write_done;
     end
@@ -593,6 +663,7 @@ module ldpc_core_tb;
     write_request = 1;
     @(write_done);
     response = write_result;
+    if (write_lost && !drop_allowed) fail($sformatf("write of %08h to 0x%02h dropped by an AXI reset", data, address));
   endtask
 
   bit read_request = 0;
@@ -600,6 +671,7 @@ module ldpc_core_tb;
   logic [7:0] read_address = '0;
   logic [31:0] read_data = '0;
   logic [1:0] read_result = '0;
+  bit read_lost = 0;
 
   initial begin
     int waited;
@@ -607,6 +679,7 @@ module ldpc_core_tb;
     int limit;
     bit seen;
     bit finished;
+    bit lost;
     logic [7:0] address;
     logic [31:0] data;
     logic [1:0] response;
@@ -618,13 +691,15 @@ module ldpc_core_tb;
       read_open = 1;
       s_axi_araddr = address;
       s_axi_arvalid = 1;
+      lost = 0;
       waited = 0;
       while (s_axi_arvalid) begin
         axi_to_sample();
-        finished = axi_rst_n && s_axi_arready;
+        lost = !axi_rst_n;
+        finished = !lost && s_axi_arready;
         if (finished) read_accept_edge = cycle + 1;
         axi_to_drive();
-        if (finished) begin
+        if (finished || lost) begin
           s_axi_arvalid = 0;
           s_axi_araddr = 8'(random32());
         end
@@ -633,20 +708,22 @@ module ldpc_core_tb;
 
       latency = 0;
       seen = 0;
-      finished = 0;
+      finished = lost;
       data = '0;
       response = OKAY;
       while (!finished) begin
         s_axi_rready = ready_draw();
         axi_to_sample();
         latency++;
-        if (s_axi_rvalid && !seen) begin
+        lost = !axi_rst_n;
+        finished = lost;
+        if (!lost && s_axi_rvalid && !seen) begin
           seen = 1;
           if (latency > limit)
             fail($sformatf("read response from 0x%02h came %0d axi_clk cycles after acceptance (at most %0d)", address,
                            latency, limit));
         end
-        if (s_axi_rvalid && s_axi_rready) begin
+        if (!lost && s_axi_rvalid && s_axi_rready) begin
           data = s_axi_rdata;
           response = s_axi_rresp;
           finished = 1;
@@ -658,6 +735,7 @@ module ldpc_core_tb;
       read_open = 0;
       read_data = data;
       read_result = response;
+      read_lost = lost;
       read_request = 0;
       -> read_done;
     end
@@ -670,6 +748,7 @@ module ldpc_core_tb;
     @(read_done);
     data = read_data;
     response = read_result;
+    if (read_lost && !drop_allowed) fail($sformatf("read of 0x%02h dropped by an AXI reset", address));
   endtask
 
   // register access
@@ -857,7 +936,7 @@ module ldpc_core_tb;
           llr_beat_tag = beat;
         end
         to_sample();
-        accepted = llr_valid && llr_ready && rst_n;
+        accepted = llr_valid && llr_ready;
         to_drive();
         if (accepted) beat++;
       end
@@ -1023,8 +1102,86 @@ module ldpc_core_tb;
   endtask
 
   // resets
+  // the slave decides a table access two axi_clk cycles after accepting it
+  localparam int TABLE_DECISION_CYCLES = 4;
+
+  int table_accept_cycles = 0;
+
+  function automatic string answer_name(input logic [1:0] response);
+    if (response === OKAY) return "OKAY";
+    if (response === SLVERR) return "SLVERR";
+    return $sformatf("%b", response);
+  endfunction
+
+  task automatic check_first_beat(input string what);
+    $display("first beat after the core reset %s accepted %0d cycles after release", what,
+             first_beat_edge - release_edge);
+    if (first_beat_edge - release_edge != RESET_LATENCY + 1)
+      fail($sformatf("first beat after the core reset %s accepted at edge m+%0d with llr_valid high from m, not m+%0d",
+                     what, first_beat_edge - release_edge, RESET_LATENCY + 1));
+  endtask
+
+  task automatic measure_table_accept();
+    int start;
+    write_register(ADDR_SCHED_INDEX, 32'd39);
+    write_register(ADDR_SCHED_LO, schedule_mem[39][31:0]);
+    wait_cycles(12);
+    axi_align();
+    start = cycle;
+    write_expect(ADDR_SCHED_HI, {30'h0, schedule_mem[39][33:32]}, 4'b1111, OKAY);
+    table_accept_cycles = write_accept_edge - start;
+  endtask
+
+  // a schedule commit decided a given number of edges after rst_n changes
+  task automatic commit_near_reset(input bit at_release, input int distance);
+    int index;
+    int offset;
+    int measured;
+    bit accept;
+    logic [33:0] entry;
+    logic [1:0] response;
+    string edge_name;
+    index = (at_release ? 40 : 50) + distance;
+    entry = schedule_mem[index][33:0];
+    accept = at_release ? distance > RESET_LATENCY : distance <= RESET_LATENCY;
+    write_register(ADDR_SCHED_INDEX, index);
+    write_register(ADDR_SCHED_LO, accept ? entry[31:0] : ~entry[31:0]);
+    clk_align();
+    rst_n = !at_release;
+    wait_cycles(12);
+
+    axi_align();
+    offset = table_accept_cycles + TABLE_DECISION_CYCLES - 1 - distance;
+    if (offset < 0) fail($sformatf("bench error: no offset puts a commit %0d edges after rst_n changes", distance));
+    fork
+      axi_write(ADDR_SCHED_HI, {30'h0, accept ? entry[33:32] : ~entry[33:32]}, 4'b1111, response);
+      begin
+        repeat (offset) to_drive();
+        rst_n = at_release;
+      end
+    join
+    measured = write_accept_edge + TABLE_DECISION_CYCLES - (at_release ? release_edge : reset_edge);
+    edge_name = at_release ? $sformatf("m+%0d after", measured) : $sformatf("k+%0d of", measured);
+    $display("table commit decided at edge %s a core reset: %s", edge_name, answer_name(response));
+    if (measured != distance)
+      fail($sformatf("bench timing: commit decided at edge %s a core reset, %0d planned", edge_name, distance));
+    if (response !== (accept ? OKAY : SLVERR))
+      fail($sformatf("commit decided at edge %s a core reset answered %s; the core is in reset from k+%0d to m+%0d",
+                     edge_name, answer_name(response), RESET_LATENCY, RESET_LATENCY - 1));
+    if (!at_release) begin
+      wait_cycles(8);
+      rst_n = 1;
+    end
+    wait_cycles(RESET_LATENCY + 2);
+    check_register(ADDR_SCHED_INDEX, accept ? index + 1 : index, "SCHED_INDEX after a commit next to a core reset");
+    check_schedule_entry(index, entry, "schedule after a commit next to a core reset");
+  endtask
+
   task automatic test_resets();
     int count;
+    int base;
+    logic [31:0] value;
+    logic [1:0] response;
     bring_up("small");
     require_case(case_graph == 1 && case_lift == 1 && case_blocks == 3, "base graph 2, Z = 64, three blocks");
 
@@ -1046,18 +1203,34 @@ module ldpc_core_tb;
       end
     join
     wait_cycles(4);
+    $display("core reset while loading: llr_ready fell at edge k+%0d, last beat accepted at edge k+%0d, %0d beats lost",
+             llr_ready_fall, reset_last_beat_edge - reset_edge, reset_beats_lost);
     if (length_errors != count + 1) fail("the rest of a block cut by a core reset was not taken as a short block");
-    $display("first beat after the core reset accepted %0d cycles after release", first_beat_edge - release_edge);
+    check_first_beat("while loading");
     send_block(0, 0);
     wait_block(1);
     check_block(0);
 
-    // core reset while decoding
+    // core reset while decoding, table accesses during it
+    write_register(ADDR_SCHED_INDEX, 32'd7);
+    write_register(ADDR_COLUMN_INDEX, 32'd9);
+    write_register(ADDR_SCHED_LO, ~schedule_mem[7][31:0]);
     send_block(1, 0);
     wait_cycles(100);
     check_register(ADDR_STATUS, 32'h1, "STATUS while decoding");
     if (blocks_out != 1) fail("bench timing: the block finished before the core reset");
-    core_reset(3);
+    fork
+      core_reset(80);
+      begin
+        wait_cycles(6);
+        check_register(ADDR_STATUS, 32'h2, "STATUS during a core reset");
+        write_expect(ADDR_SCHED_HI, {30'h0, ~schedule_mem[7][33:32]}, 4'b1111, SLVERR);
+        write_expect(ADDR_COLUMN_BANK, {30'h0, ~column_mem[9][1:0]}, 4'b1111, SLVERR);
+        read_refused(ADDR_SCHED_LO, "schedule fetch during a core reset");
+        read_column_busy(column_mem[9][1:0], "column read during a core reset");
+        if (rst_n) fail("bench timing: the core reset ended before the table accesses");
+      end
+    join
     wait_cycles(2);
     check_register(ADDR_RESULT, 32'h0, "RESULT after a core reset");
     check_register(ADDR_ITERATION_CYCLES, 32'h0, "ITERATION_CYCLES after a core reset");
@@ -1066,15 +1239,18 @@ module ldpc_core_tb;
     check_register(ADDR_STATUS, 32'h0, "STATUS after a core reset");
     check_register(ADDR_CONFIG, case_config(), "CONFIG after a core reset");
     check_register(ADDR_CONTROL, 32'h1, "CONTROL after a core reset");
-    check_register(ADDR_SCHED_INDEX, case_entries, "SCHED_INDEX after a core reset");
+    check_register(ADDR_SCHED_INDEX, 32'd7, "SCHED_INDEX after commits during a core reset");
+    check_register(ADDR_COLUMN_INDEX, 32'd9, "COLUMN_INDEX after commits during a core reset");
     check_register(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS kept through a core reset");
     write_register(ADDR_IRQ_STATUS, 32'h2);
+    check_schedule_entry(7, schedule_mem[7][33:0], "schedule after commits during a core reset");
+    check_column_entry(9, column_mem[9][1:0], "columns after commits during a core reset");
     wait_cycles(300);
     send_block(1, 0);
     wait_block(2);
     check_block(1);
 
-    // core reset while sending hard decisions
+    // core reset while a hard decision waits
     hd_ready_percent = 60;
     fork
       begin
@@ -1083,16 +1259,41 @@ module ldpc_core_tb;
       end
       begin
         while (!(block_held && hd_index >= 8)) @(core_sampled);
+        hd_ready_percent = 0;
+        wait_cycles(3);
+        if (!hd_valid) fail("bench timing: no hard decision waiting at the core reset");
         core_reset(4);
+        hd_ready_percent = 60;
+        wait_cycles(RESET_LATENCY + 2);
+        $display("core reset while sending hard decisions: hd_valid fell at edge k+%0d", hd_valid_fall);
       end
     join
     wait_block(3);
     check_block(0);
-    $display("first beat after the core reset accepted %0d cycles after release", first_beat_edge - release_edge);
+    check_first_beat("while sending hard decisions");
     hd_ready_percent = 100;
+
+    // first beat from the release
+    core_reset(6);
+    send_block(1, 0);
+    check_first_beat("from idle");
+    wait_block(4);
+    check_block(1);
+    core_reset(RESET_LATENCY + 1);
+    send_block(2, 0);
+    check_first_beat("of three cycles");
+    wait_block(5);
+    check_block(2);
+
+    // table commits next to both edges of a core reset
+    measure_table_accept();
+    for (int distance = 1; distance <= 4; distance++) commit_near_reset(1, distance);
+    for (int distance = 1; distance <= 4; distance++) commit_near_reset(0, distance);
 
     // axi reset while decoding
     write_register(ADDR_IRQ_ENABLE, 32'h3);
+    read_register(ADDR_RESULT, value);
+    base = blocks_out;
     send_block(1, 0);
     wait_cycles(50);
     axi_reset(4);
@@ -1103,10 +1304,10 @@ module ldpc_core_tb;
     check_register(ADDR_SCHED_INDEX, 32'h0, "SCHED_INDEX after an AXI reset");
     check_register(ADDR_SCHED_HI, 32'h0, "SCHED_HI after an AXI reset");
     check_register(ADDR_COLUMN_INDEX, 32'h0, "COLUMN_INDEX after an AXI reset");
-    check_register(ADDR_RESULT, last_status, "RESULT after an AXI reset");
+    check_register(ADDR_RESULT, value, "RESULT after an AXI reset");
     check_register(ADDR_STATUS, 32'h1, "STATUS after an AXI reset, decode running");
-    if (blocks_out != 3) fail("bench timing: the block finished before the AXI reset checks");
-    wait_block(4);
+    if (blocks_out != base) fail("bench timing: the block finished before the AXI reset checks");
+    wait_block(base + 1);
     wait_cycles(12);
     check_irq("done after an AXI reset, interrupts disabled");
     check_register(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after a decode across an AXI reset");
@@ -1123,8 +1324,33 @@ module ldpc_core_tb;
         configure();
       end
     join
-    wait_block(5);
+    wait_block(base + 2);
     check_block(2);
+
+    // axi reset with a response waiting
+    write_register(ADDR_IRQ_ENABLE, 32'h2);
+    axi_ready_percent = 0;
+    drop_allowed = 1;
+    fork
+      axi_write(ADDR_CONFIG, 32'h0A0C0501, 4'b1111, response);
+      begin
+        while (!s_axi_bvalid) @(core_sampled);
+        wait_cycles(4);
+        axi_reset(3);
+      end
+    join
+    fork
+      axi_read(ADDR_IRQ_ENABLE, value, response);
+      begin
+        while (!s_axi_rvalid) @(core_sampled);
+        wait_cycles(4);
+        axi_reset(3);
+      end
+    join
+    drop_allowed = 0;
+    axi_ready_percent = 100;
+    check_register(ADDR_CONFIG, CONFIG_DEFAULT, "CONFIG after an AXI reset in the middle of its write");
+    check_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after an AXI reset in the middle of its read");
 
     // register writes then an axi reset
     write_config(32'h0A0C0501);
@@ -1137,12 +1363,19 @@ module ldpc_core_tb;
     write_register(ADDR_CONTROL, 32'h1);
     axi_reset(2);
     write_register(ADDR_SCHED_INDEX, 32'd9);
+    $display("first AXI write after the AXI reset accepted %0d axi_clk cycles after release",
+             (write_accept_edge - axi_release_edge) / 2);
     check_register(ADDR_SCHED_INDEX, 32'd9, "SCHED_INDEX written in the first cycle after an AXI reset");
     check_register(ADDR_CONFIG, CONFIG_DEFAULT, "CONFIG after an AXI reset");
     check_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after an AXI reset");
     check_register(ADDR_CONTROL, 32'h0, "CONTROL after an AXI reset");
     check_register(ADDR_COLUMN_INDEX, 32'h0, "COLUMN_INDEX after an AXI reset");
     check_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after an AXI reset");
+    write_register(ADDR_COLUMN_INDEX, 32'd12);
+    axi_reset(2);
+    check_register(ADDR_COLUMN_INDEX, 32'h0, "COLUMN_INDEX read in the first cycle after an AXI reset");
+    $display("first AXI read after the AXI reset accepted %0d axi_clk cycles after release",
+             (read_accept_edge - axi_release_edge) / 2);
 
     // the core follows the reset configuration
     write_register(ADDR_CONTROL, 32'h1);
@@ -1154,7 +1387,7 @@ module ldpc_core_tb;
     write_register(ADDR_IRQ_STATUS, 32'h2);
     configure();
     send_block(2, 0);
-    wait_block(6);
+    wait_block(base + 3);
     check_block(2);
   endtask
 

@@ -105,10 +105,17 @@ module xprop_tb;
   endtask
 
   // reset edges seen by each domain
-  integer core_reset_edges = 0;
   integer axi_reset_edges = 0;
 
-  always @(posedge clk) core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+
+  // the core's registers take rst_n two clk edges after the pin, and as many edges as it was sampled low
+  reg [1:0] core_reset_pipe = 2'b00;
+  reg       core_reset_taken = 1'b0;
+
+  always @(posedge clk) begin
+    core_reset_pipe <= {core_reset_pipe[0], ~rst_n};
+    core_reset_taken <= core_reset_pipe[1];
+  end
   always @(posedge axi_clk) axi_reset_edges <= axi_rst_n ? 0 : axi_reset_edges + 1;
 
   // output monitor, in the middle of every clk cycle
@@ -149,7 +156,7 @@ module xprop_tb;
         known(s_axi_rresp[0], "s_axi_rresp[0]");
       end
 
-      if (core_reset_edges > 0) begin
+      if (core_reset_taken) begin
         low(llr_ready, "llr_ready", "rst_n");
         low(hd_valid, "hd_valid", "rst_n");
         low(hd_last, "hd_last", "rst_n");
