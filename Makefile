@@ -33,8 +33,9 @@ model:
 
 include flow/flow.mk
 -include flow/route.mk
+include flow/handoff.mk
 
-# the whole sign-off: every stage to GDS, the sign-off command, then the project's own scripts
+# the whole sign-off: every stage to GDS, the sign-off command, the project's own scripts, then the integration views
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb flow/write_netlist.tcl
 	openroad -no_init -no_splash -exit flow/write_netlist.tcl > $(LOG_DIR)/final_netlist.log 2>&1
 
@@ -52,6 +53,7 @@ signoff: gds $(FLOW_BUILD)/final.v bumps
 	LAYOUT_DB=$(FLOW_BUILD)/final.odb timeout 1800 openroad -no_init -no_splash -exit $(FLOW_DIR)/checks/check_layout.tcl \
 	  || status=1; \
 	$(MAKE) buses || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # the bus plan's measured figures, from the routed database and its extracted parasitics

@@ -78,7 +78,8 @@ It runs the installed sign-off command on the RTL and the testbench:
 | `make ci-flow` | the flow through placement with its gates and `signoff run --early` |
 | `make cts`, `make global_route`, `make detail_route`, `make eco`, `make gds` | the later stages, each with its checkpoint; `eco` buffers bare outputs and the scan enable, adds useful skew, and repairs setup and hold at SS, TT and FF on extracted parasitics (`ECO_ROUNDS` rounds) |
 | `make bumps` | the sign-off feed points under the bumps, from the power grid (committed, generated) |
-| `make signoff` | every stage to GDS, the whole sign-off, then the project's own scripts (hours; outside CI) |
+| `make signoff` | every stage to GDS, the whole sign-off, the project's own scripts, then `make handoff` (hours; outside CI) |
+| `make handoff` | the views for chip integration from the final database, under `build/ldpc_core/handoff/` (doc/integration.rst) |
 
 `make signoff` runs, after the sign-off command, these scripts of the
 project's own on the final database and netlist:
@@ -89,6 +90,7 @@ project's own on the final database and netlist:
 | tests/scan/run.sh | every scan chain traced and a pattern shifted through it |
 | tests/latency/run.sh | the workload on the final netlist, loop latency at most 15 cycles |
 | flow/checks/check_layout.tcl | utilization, 3:2 outline, SLVT share, no shape on the reserved M7 tracks, no signal above M7 |
+| flow/checks/check_abstract.py | the LEF abstract of `make handoff`: reserved M7 tracks open, every other M7 track obstructed, pins on their edges and layers |
 | flow/reports/buses.tcl | the bus plan with routed lengths and stage slacks (runs/bus_plan.rst) |
 
 Tools that the project needs: the `signoff` command installed on the machine,
@@ -107,7 +109,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, rumur
 | model/ | the Python reference model, the case generator, the Murphi models |
 | mapping/ | the offline mapping script and its schedule tables (generated) |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | Yosys and OpenROAD scripts, one per stage, the macro views, the floorplan and layout checks, the bus report and the bump generator |
+| flow/ | Yosys and OpenROAD scripts, one per stage, the macro views, the floorplan, layout and abstract checks, the integration views, the bus report and the bump generator |
 | signoff/ | sign-off configuration, the locked limits, the bump feed points and the open items |
 | doc/ | specification, interface, integration notes, bus plan, design review, model checking |
 | runs/ | the run table and the records of runs that decided something |
