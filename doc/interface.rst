@@ -177,13 +177,13 @@ Ports
      - 17
      - in
      -
-     - north
+     - north, chain 16 south
      - scan chain inputs; chain 16 is on ``axi_clk``
    * - ``scan_out``
      - 17
      - out
      -
-     - north
+     - north, chain 16 south
      - scan chain outputs
 
 ``scan_en`` is low in functional operation. The RTL ties ``scan_out`` low; the

@@ -169,16 +169,18 @@ soft_blockage [expr {$cluster_left + $ram_width}] $lower_bottom \
 soft_blockage $schedule_left [expr {$lower_bottom + $schedule_height}] \
   [expr {$schedule_left + $schedule_width}] [expr {$lower_bottom + $schedule_height + 6.0}]
 
-# pins by edge: streams low on their sides near their units, axi south-east, scan north between array columns
+# pins by edge: streams low on their sides near their units, axi south-east with the axi_clk scan chain, the other
+# scan chains north between array columns
 set stream_top [expr {$core_bottom + $upper_bottom + $ram_height}]
 set_io_pin_constraint -pin_names [get_ports {llr_*}] -region left:[expr {$core_bottom + 5}]-$stream_top
 set_io_pin_constraint -pin_names [get_ports {hd_*}] -region right:[expr {$core_bottom + 5}]-$stream_top
-set_io_pin_constraint -pin_names [get_ports {s_axi_* irq axi_rst_n}] \
+set_io_pin_constraint -pin_names [get_ports {s_axi_* irq axi_rst_n scan_in[16] scan_out[16]}] \
   -region bottom:[expr {$core_left + $core_width * 0.70}]-[expr {$core_left + $core_width * 0.95}]
 set_io_pin_constraint -pin_names [get_ports {clk axi_clk rst_n}] \
   -region bottom:[expr {$core_left + $core_width * 0.45}]-[expr {$core_left + $core_width * 0.55}]
 set gap_center [expr {$core_left + 2 * $column_pitch}]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region top:[expr {$gap_center - 8}]-[expr {$gap_center + 8}]
+set_io_pin_constraint -pin_names [get_ports -regexp {scan_en|scan_(in|out)\[([0-9]|1[0-5])\]}] \
+  -region top:[expr {$gap_center - 8}]-[expr {$gap_center + 8}]
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
 
 write_db $::env(FLOW_BUILD)/3_macros.odb

@@ -4,7 +4,8 @@ import re
 import sys
 
 # planned edge of each port (Interface, Ports), first match wins
-EDGES = [("llr_*", "west"), ("hd_*", "east"), ("scan_*", "north"), ("*", "south")]
+EDGES = [("llr_*", "west"), ("hd_*", "east"), ("scan_in[[]16[]]", "south"), ("scan_out[[]16[]]", "south"),
+         ("scan_*", "north"), ("*", "south")]
 
 failures = []
 
