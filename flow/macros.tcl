@@ -179,7 +179,11 @@ set_io_pin_constraint -pin_names [get_ports {s_axi_* irq axi_rst_n scan_in[16] s
 set_io_pin_constraint -pin_names [get_ports {clk axi_clk rst_n}] \
   -region bottom:[expr {$core_left + $core_width * 0.45}]-[expr {$core_left + $core_width * 0.55}]
 set gap_center [expr {$core_left + 2 * $column_pitch}]
-set_io_pin_constraint -pin_names [get_ports -regexp {scan_en|scan_(in|out)\[([0-9]|1[0-5])\]}] \
+set north_scan [get_ports scan_en]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend north_scan {*}[get_ports "scan_in\[$chain\] scan_out\[$chain\]"]
+}
+set_io_pin_constraint -pin_names $north_scan \
   -region top:[expr {$gap_center - 8}]-[expr {$gap_center + 8}]
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
 

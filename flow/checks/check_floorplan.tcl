@@ -172,7 +172,7 @@ if {[catch {
 
   # pins by edge
   set sides {llr_* west hd_* east s_axi_* south irq south clk south axi_clk south rst_n south axi_rst_n south
-    scan_in\[16\] south scan_out\[16\] south scan_* north}
+    {scan_in\[16\]} south {scan_out\[16\]} south scan_* north}
   set misplaced {}
   set pins 0
   foreach bterm [$block getBTerms] {
