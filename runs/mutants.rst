@@ -59,3 +59,9 @@ mutant set aside by the tool.
 A mutated copy with the first fault passed all ten runs, as the reasoning
 predicts. The tool cannot prove either equivalence, since its proof lets the
 table contents be anything, so both stay listed as survivors.
+
+After the reset change (commit ``3c62490``, runs/reset_distribution.rst) sign-off's
+mutant check ran again on the changed RTL with three threads: 29 of 30 and 19 of
+20 caught (96.7% and 95%), with the same two survivors as the third run above.
+Its coverage check gave 99.8% of lines (913 of 915) and 99.7% of branches (348 of
+349); the lines not reached are ``sequencer.sv`` lines 90 and 91, as before.
