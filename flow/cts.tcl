@@ -81,9 +81,95 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins: [llength $macro_clock_pins]"
 
+# clock gates cloned for each cluster of their flops and placed at it, so that a gated flop sits one
+# gate behind the register tree like an ungated flop behind its leaf buffer; a gate that served its
+# flops through a subtree of its own came 3 to 4 levels later than the ungated flops (run K)
+proc cluster_sinks {sinks count} {
+  set sorted [lsort -real -index 0 $sinks]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [lrange [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]] 0 1]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set members [lrepeat $count {}]
+    foreach sink $sinks {
+      lassign $sink x y
+      set best 0
+      set nearest Inf
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set best $index
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $sink]]
+    }
+    set members [lsearch -all -inline -not -exact $members {}]
+    set centres [lmap group $members {
+      list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group])}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+    }]
+    set count [llength $centres]
+  }
+  return [lmap group $members centre $centres {list $centre $group}]
+}
+
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set gates 0
+set clones 0
+foreach inst [$block getInsts] {
+  if {$::env(CTS_GATE_SINKS) == 0 || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+  }
+  set count [expr {int(ceil([llength $sinks] / double($::env(CTS_GATE_SINKS))))}]
+  set groups [cluster_sinks $sinks $count]
+  incr gates
+  $inst swapMaster $gate_master
+  set index 0
+  foreach group $groups {
+    lassign $group centre members
+    lassign $centre x y
+    if {$index == 0} {
+      set gate $inst
+      set net $output
+    } else {
+      set gate [odb::dbInst_create $block $gate_master "[$inst getName]_clone$index"]
+      set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach sink $members {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: $gates, clones added: $clones"
+
 # register trees
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
-  -repair_clock_nets -apply_ndr none
+if {$clones > 0} {
+  clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+    -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
+    -balance_levels -repair_clock_nets -apply_ndr none
+} else {
+  clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+    -repair_clock_nets -apply_ndr none
+}
 
 # buffers placed by hand; detailed placement legalizes them later
 proc add_buffer {name master input x y} {
@@ -423,24 +509,20 @@ proc leaf_members {leaves} {
   return $members
 }
 
-# clk leaves in vertical strips of about equal flop count, each strip down and up
-set chains {}
-set members [lsort -real -index 0 [leaf_members [dict get $leaves clk]]]
-set strips [expr {$::env(SCAN_CHAINS) - 1}]
-set total [tcl::mathop::+ {*}[lmap member $members {llength [lindex $member 2]}]]
-set strip {}
-set filled 0
-foreach member $members {
-  lappend strip $member
-  incr filled [llength [lindex $member 2]]
-  if {$filled >= $total * ([llength $chains] + 1) / $strips && [llength $chains] < $strips - 1} {
-    lappend chains $strip
-    set strip {}
+# clk leaves in sectors around the scan pins, and chain 16 on axi_clk out and back from its own pins
+proc scan_pins {chain} {
+  set block [ord::get_db_block]
+  set apex {0 0}
+  foreach name {scan_in scan_out} {
+    set box [[$block findBTerm "$name\[$chain\]"] getBBox]
+    set apex [list [expr {[lindex $apex 0] + [ord::dbu_to_microns [$box xMin]] / 2.0}] \
+      [expr {[lindex $apex 1] + [ord::dbu_to_microns [$box yMin]] / 2.0}]]
   }
+  return $apex
 }
-lappend chains $strip
-lappend chains [leaf_members [dict get $leaves axi_clk]]
-stitch_chains [lmap chain $chains {concat {*}[lmap member [down_and_up $chain] {lindex $member 2}]}]
+set chains [sector_chains [leaf_members [dict get $leaves clk]] [scan_pins 0] [expr {$::env(SCAN_CHAINS) - 1}]]
+lappend chains [lindex [sector_chains [leaf_members [dict get $leaves axi_clk]] [scan_pins 16] 1] 0]
+stitch_chains [lmap chain $chains {concat {*}[lmap member $chain {lindex $member 2}]}]
 
 # buffers left driving nothing, once shift links moved
 for {set round 0} {$round < 4} {incr round} {
@@ -483,6 +565,13 @@ proc report_timing_figures {stream title} {
   flush $stream
 }
 report_timing_figures $figures "before repair"
+if {[info exists ::env(CTS_STOP_BEFORE_REPAIR)]} {
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -digits 1 >> $timing
+  report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1 >> $timing
+  close $figures
+  write_db $::env(FLOW_BUILD)/7_cts_before_repair.odb
+  exit
+}
 
 # a buffer beside each input port with a failing path, since the resizer does not rebuffer a net that a port
 # drives (run F: scan_in[0] reached its chain's first flop 320 um away over 349 ps of port net)

@@ -65,3 +65,31 @@ proc stitch_chains {chains} {
     incr index
   }
 }
+
+# members {x y item} in sectors of about equal flop count around the scan pins, each sector out and
+# back, so that every chain starts and ends beside its pins; the flop count of a member is its item's length
+proc sector_chains {members apex count} {
+  lassign $apex px py
+  set angled [lsort -real -index 3 [lmap member $members {
+    lassign $member x y
+    concat $member [expr {atan2($py - $y, $x - $px)}] [expr {abs($x - $px) + abs($y - $py)}]
+  }]]
+  set total [tcl::mathop::+ {*}[lmap member $angled {llength [lindex $member 2]}]]
+  set sectors {}
+  set sector {}
+  set filled 0
+  foreach member $angled {
+    lappend sector $member
+    incr filled [llength [lindex $member 2]]
+    if {$filled >= $total * ([llength $sectors] + 1) / $count && [llength $sectors] < $count - 1} {
+      lappend sectors $sector
+      set sector {}
+    }
+  }
+  lappend sectors $sector
+  return [lmap sector $sectors {
+    set half [expr {[llength $sector] / 2}]
+    concat [lsort -real -index 4 [lrange $sector 0 [expr {$half - 1}]]] \
+      [lsort -real -decreasing -index 4 [lrange $sector $half end]]
+  }]
+}
