@@ -617,7 +617,13 @@ reached by an M5 wire from outside (where an M8 strap crossed a pin row, its via
 stacks took the pins' tracks); M6 and M8 straps pass over it.
 
 For IR analysis the macros draw 6 mW (256x256), 2 mW (64x64) and 1 mW (256x34),
-106 mW in all, and the logic about 40 mW. The supply is fed from the
+106 mW in all, and the logic about 40 mW. Sign-off adds to each macro's figure
+the internal energy that its Liberty view gives for the workload's accesses,
+which this estimate left out. In run I2 that came to 84.4 mW more (3.3 mW for
+each 256x256, 6.3 mW for each register file and 3.2 mW for each schedule
+macro), so the block drew 233.7 mW with 43.3 mW of logic, against 146 mW here.
+Each register file then draws about 8.3 mW, which is why the drop peaks at the
+register files. The supply is fed from the
 processor's bumps, a 50 um grid for each rail with VDD and VSS offset by half a
 pitch, each bump a 16 um pad given to sign-off as points along the M9 straps
 beneath it. Static drop is at most 3% per rail.
@@ -634,11 +640,48 @@ met with few buffers and their read paths gain the lead. Every macro input and
 clock-gate enable is driven straight from a flip-flop, since the lead comes off
 every path into a macro.
 
-The tree builder balances gated and ungated branches only coarsely. After it,
+The clock tree's targets follow from these budgets. OCV takes 5% of the
+launch and capture insertion below their common point, so at about 300 ps of
+uncommon insertion on each side a path at SS loses about 30 ps. At FF the
+shortest register-to-register path (clock to output of an SDFH and a short
+wire, about 35 ps) covers the 8 ps hold uncertainty and the flip-flop's hold
+time only while the two leaves are less than about 25 ps apart, and every
+pair further apart needs hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - register insertion at SS
+     - at most 650 ps from the ``clk`` pin
+     - OCV on the uncommon part at most about 30 ps of a stage
+   * - register spread at FF
+     - at most 25 ps
+     - short paths meet hold without buffers
+   * - register spread at SS
+     - at most 88 ps, and port registers within 44.45 ps of the mean at every
+       corner
+     - sign-off's port-register window (5% of the period)
+   * - macro lead at FF
+     - at least 55 ps at every macro pin
+     - the macros' 50 ps input hold with the 10% derate
+   * - hold buffers in the final database
+     - fewer than 3,000
+     - scan links between leaves and the few short paths left over
+
+Every clock gate is cloned for each cluster of about 20 of its flip-flops and
+placed at it, so that a gated flip-flop sits one gate below the tree, as an
+ungated one sits below its leaf buffer. The tree builder still balances gated
+and ungated branches only coarsely. After it,
 each leaf net is padded with delay buffers towards the 95th percentile of the
 leaf arrivals at the fast corner, and where the farthest macro pin would lead by
 less than 80 ps the register tree is delayed as a whole. The other macro pins
-are then padded to that lead. Port registers sit at
+are then padded to that lead. A leaf that is more than 22 ps early at SS, half
+of the port-register window, gets the pads that best balance it at both
+corners, and the tree stage reports the port registers' offsets from their
+clock's mean at each corner. Port registers sit at
 their pins; an input port whose path fails after the tree gets a buffer beside
 it before timing repair, because the resizer does not rebuffer a net that a
 port drives. Setup and hold are repaired after the tree and after global

@@ -443,7 +443,7 @@ report_tree $stream "balanced tree"
 
 # leaves early at the slow corner: wire delay is the same at SS while cell delay grows by about 1.7, so a branch
 # with long wires, balanced at FF, comes early at SS (the llr beat gate's port registers: 60 ps of wire, 71 ps early
-# in run H0). A leaf over 25 ps early at SS gets the pad count that best balances its offsets at both corners, in
+# in run H0). A leaf more than CTS_SLOW_EARLY early at SS gets the pad count that best balances its offsets at both corners, in
 # two rounds, since the first pad ahead of a leaf buffer on a slow edge sharpens it and adds well under a step.
 for {set round 0} {$round < 2} {incr round} {
   set latency [register_latency clk]
@@ -456,7 +456,7 @@ for {set round 0} {$round < 2} {incr round} {
   set added 0
   dict for {net slow} $slow_means {
     set slow_offset [expr {$slow - $slow_mean}]
-    if {$slow_offset >= -25.0} continue
+    if {$slow_offset >= -$::env(CTS_SLOW_EARLY)} continue
     set fast_offset [expr {[dict get $fast_means $net] - $fast_mean}]
     set count 0
     set worst [expr {max(-$slow_offset, abs($fast_offset))}]
@@ -607,6 +607,36 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
 report_tree $stream "after repair"
+
+# port registers against the mean arrival of their clock, the window that sign-off's port skew judges
+set port_registers {}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk axi_clk scan_en}} {
+    lappend inputs $port
+  }
+}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} continue
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[$inst findITerm CLK] ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    dict set port_registers $inst 1
+  }
+}
+foreach corner {slow fast} {
+  set means [dict create clk [lindex [dict get [register_latency clk] $corner] 0] \
+    axi_clk [lindex [dict get [register_latency axi_clk] $corner] 0]]
+  set early 0.0
+  set late 0.0
+  foreach inst [dict keys $port_registers] {
+    set iterm [$inst findITerm CLK]
+    set offset [expr {[pin_arrival $iterm $corner] - [dict get $means [clock_port [$iterm getNet]]]}]
+    set early [expr {min($early, $offset)}]
+    set late [expr {max($late, $offset)}]
+  }
+  puts $stream [format "  %-6s port registers %d, %.1f to +%.1f ps from their clock's mean" $corner \
+    [dict size $port_registers] $early $late]
+}
 puts $stream "hold buffers $hold_buffers"
 close $stream
 puts [exec cat $report]

@@ -19,17 +19,23 @@ export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP := 11
 export CTS_LEAF_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_LEAF_PAD_MAX := 10
+# half of sign-off's window for port registers at SS (5% of 889 ps), the other half being left to late leaves
+export CTS_SLOW_EARLY := 22
 export CTS_GATE_CELL := ICGx2_ASAP7_75t_L
 export CTS_GATE_SINKS := 20
 export CTS_GATE_CLUSTER_SIZE := 10
 export CTS_GATE_CLUSTER_DIAMETER := 50
 export MACRO_TREE_SPAN := 60
 export MACRO_CLOCK_LEAD := 80
+# hold at FF fell by 24 to 25 ps at the worst endpoint from global route to the routed block (runs I and K: +11.7 to
+# -13.0 and +9.7 to -13.9 ps), so the tree and global route repair to 15 ps and leave the rest to the ECO stage
 export HOLD_SLACK_MARGIN := 15
 export PORT_BUFFER_CELL := BUFx4f_ASAP7_75t_L
 
 # global and detailed routing
 export GRT_LAYER_ADJUSTMENT := 0.25
+export GRT_MAX_WIRE_LENGTH := 100
+export CTS_NDR_LENGTH := 30
 # the router stops at no marker; run F's count stood still from iteration 5 to 30 (about 280), so 24 bounds a route that
 # does not converge
 export DETAIL_ROUTE_ITERATIONS := 24
@@ -54,7 +60,7 @@ gds: $(FLOW_BUILD)/final.gds
 
 # clock tree and timing repair
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_ROUTING_LAYER_MIN CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_LEAF_BUFFER \
-  CTS_LEAF_PAD_MAX CTS_GATE_CELL CTS_GATE_SINKS CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER PORT_BUFFER_CELL \
+  CTS_LEAF_PAD_MAX CTS_SLOW_EARLY CTS_GATE_CELL CTS_GATE_SINKS CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER PORT_BUFFER_CELL \
   MACRO_TREE_SPAN MACRO_CLOCK_LEAD HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE ROUTING_LAYER_MIN ROUTING_LAYER_MAX
 $(HASH_DIR)/7_cts.sha: $(FLOW_BUILD)/6_detail_place.odb $(ROUTE_LIBS) FORCE
 	$(call stage_hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(CTS_SETTINGS)))
@@ -62,7 +68,7 @@ $(FLOW_BUILD)/7_cts.odb: $(HASH_DIR)/7_cts.sha
 	$(call openroad_stage,$(FLOW_DIR)/cts.tcl,7_cts)
 
 # global routing, repair on its parasitics
-GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE \
+GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT GRT_MAX_WIRE_LENGTH CTS_NDR_LENGTH HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE \
   ROUTING_LAYER_MIN ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN CTS_WIRE_LAYER
 $(HASH_DIR)/8_global_route.sha: $(FLOW_BUILD)/7_cts.odb FORCE
 	$(call stage_hash,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_ROUTE_SETTINGS)))
@@ -82,7 +88,8 @@ $(FLOW_BUILD)/9_detail_route.odb: $(HASH_DIR)/9_detail_route.sha
 # the whole block (run H: more than 20 minutes on 12 threads), so one round is the default
 export ECO_ROUNDS := 1
 export ECO_SETUP_MARGIN := 5
-export ECO_HOLD_MARGIN := 10
+# the ECO's own extraction and sign-off agreed on hold at FF in run I (+8.3 ps both), so its margin only rounds up
+export ECO_HOLD_MARGIN := 3
 ECO_SETTINGS := PORT_BUFFER_CELL ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETAIL_ROUTE_ITERATIONS RESIZER_DONT_USE ROUTING_LAYER_MIN \
   CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_LEAF_PAD_MAX \
   ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN
