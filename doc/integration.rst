@@ -4,16 +4,183 @@ Integration notes
 ``ldpc_core`` is hardened once and placed 32 times in a row of the baseband
 processor. Its ports, registers and streams are specified in :doc:`interface`.
 
+Every figure below names the run that produced it. The closing run, the
+``make signoff`` run whose final database gives the hand-off views, will replace
+each figure that comes from an earlier run. The runs quoted are listed under
+Runs.
+
 Clocks
 ------
 
 ``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` the
 processor's divide-by-two of ``clk``, rising together with every other ``clk``
-edge. The block times every path between the two clocks as synchronous and
-allows at most 30 ps of skew between the two clock pins, early or late, on top
-of the 25 ps setup and 8 ps hold uncertainty. Integration must keep the pin
-skew within that allowance at every corner; the block cannot repair a crossing
-once hardened.
+edge. Both clock pins are on the south edge, on M5, about 20 um apart (positions
+under Pins). The block times every path between the two clocks as synchronous
+and allows at most 30 ps of skew between the two clock pins, early or late, on
+top of the 25 ps setup and 8 ps hold uncertainty. The constraints of both modes
+(``constraints/ldpc_core_func.sdc`` and ``constraints/ldpc_core_shift.sdc``)
+charge that skew as extra clock uncertainty on the paths from either clock to
+the other.
+
+.. list-table:: Clock uncertainty in both modes
+   :header-rows: 1
+
+   * - check
+     - within ``clk`` or ``axi_clk``
+     - between ``clk`` and ``axi_clk``, either direction
+   * - setup
+     - 25 ps
+     - 55 ps
+   * - hold
+     - 8 ps
+     - 38 ps
+
+Integration must keep the pin skew within 30 ps at every corner, because the
+block cannot repair a crossing once hardened.
+
+The port budgets are counted from the mean clock arrival at the block's
+registers. The top-level clock tree must therefore balance each core's clock
+pins as sinks with the block's insertion delay, which is the mean register
+arrival from the pin and is given below. Run L's figures come from the clock tree stage's report
+after repair and rest on placement parasitics. Run I2's come from sign-off on
+the routed and extracted block, whose tree was built by the previous tree stage
+on the RTL before the registered core reset. The closing run's sign-off figures
+will replace both.
+
+.. list-table:: Clock insertion delay, mean register arrival from the pin (ps)
+   :header-rows: 1
+
+   * - run
+     - corner
+     - ``clk`` registers
+     - ``axi_clk`` registers
+   * - run L
+     - SS
+     - 632.6 (608.1 to 669.7)
+     - 661.4 (654.9 to 667.4)
+   * - run L
+     - FF
+     - 361.8 (351.5 to 403.0)
+     - 365.3 (360.0 to 369.6)
+   * - run I2
+     - SS
+     - 644.8
+     - 660.0
+   * - run I2
+     - TT
+     - 472.9
+     - 476.4
+   * - run I2
+     - FF
+     - 374.5
+     - 369.5
+
+The ranges in parentheses are the earliest and latest arrivals over run L's
+11,274 ``clk`` and 131 ``axi_clk`` registers.
+
+Pins
+----
+
+Signal pins are on M4 at the west and east edges and on M5 at the south and
+north edges. The table gives the pin centres along each edge, from the die's
+south-west corner, as placed by the flow's macro and pin stage of commit
+``d0a4057`` (``make ci-flow``), and the range that the flow's pin constraints
+allow. The closing run's database gives the final positions.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 9 7 38 7 20 19
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - placed (um)
+     - allowed (um)
+   * - west
+     - M4
+     - ``llr_data[191:0]``, ``llr_valid``, ``llr_last``, ``llr_ready``
+     - 195
+     - y 84.300 to 102.924
+     - y 7.16 to 102.98
+   * - east
+     - M4
+     - ``hd_data[31:0]``, ``hd_valid``, ``hd_last``, ``hd_ready``
+     - 35
+     - y 99.660 to 102.924
+     - y 7.16 to 102.98
+   * - south
+     - M5
+     - ``clk`` (x 186.156), ``rst_n`` (x 206.508), ``axi_clk`` (x 206.604)
+     - 3
+     - x 186.156 to 206.604
+     - x 186.11 to 226.99
+   * - south
+     - M5
+     - ``s_axi_*``, ``irq``, ``axi_rst_n``, and chain 16's ``scan_out[16]``
+       (x 297.708) and ``scan_in[16]`` (x 298.092) at the east end of the group
+     - 102
+     - x 288.396 to 298.092
+     - x 288.31 to 390.50
+   * - north
+     - M5
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - x 205.740 to 214.476
+     - x 198.55 to 214.55
+
+Every input is timed with a ``BUFx2_ASAP7_75t_L`` driving it, and every output
+with a 5 fF load. The minimum delay is 0 ps on every port. An input budget is
+the latest arrival at the pin after the clock edge at the block's registers,
+and an output budget is the time that the top level needs after the pin, its
+capture register's setup included.
+
+.. list-table:: Port budgets in functional mode
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input (ps)
+     - output (ps)
+   * - LLR stream
+     - ``llr_data``, ``llr_valid``, ``llr_last`` in, ``llr_ready`` out
+     - ``clk``
+     - 360
+     - 360
+   * - hard-decision stream
+     - ``hd_ready`` in, ``hd_data``, ``hd_valid``, ``hd_last`` out
+     - ``clk``
+     - 400
+     - 400
+   * - core reset
+     - ``rst_n``
+     - ``clk``
+     - 445
+     -
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 890
+     - 890
+   * - interrupt
+     - ``irq``
+     - ``axi_clk``
+     -
+     - 890
+   * - AXI reset
+     - ``axi_rst_n``
+     - ``axi_clk``
+     - 890
+     -
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 445
+     - 445
+
+``scan_en`` is held low in functional mode and has no budget there. The budgets
+of shift mode are given under Scan.
 
 LLR scaling
 -----------
@@ -28,13 +195,67 @@ positions at the largest positive value.
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are synchronous to ``clk`` and ``axi_clk``, active
-low, with input budgets of 445 ps and 890 ps. Either can be asserted alone, with
-the outcomes in :doc:`interface`. ``rst_n`` passes a pin register and a
-register in each unit, so the core reset begins and ends two ``clk`` cycles
-after the pin (``llr_ready`` rises two edges after the first edge that samples
-``rst_n`` high, at the earliest). ``axi_rst_n`` acts at the first ``axi_clk``
-edge that samples it.
+``rst_n`` and ``axi_rst_n`` are synchronous to ``clk`` and ``axi_clk`` and
+active low, with the input budgets given under Pins. At power-up both must be
+asserted together for at least 4 ``clk`` cycles. Afterwards either can be
+asserted alone, with the outcomes in :doc:`interface`.
+
+``rst_n`` passes a pin register and a register in each unit, so the core reset
+begins and ends two ``clk`` cycles after the pin (RESET_LATENCY = 2), and it
+lasts as many edges as ``rst_n`` was sampled low. ``llr_ready`` rises two edges
+after the first edge that samples ``rst_n`` high, at the earliest. The
+specification requires that "``rst_n`` must be held low for at least three
+``clk`` cycles", because after a shorter pulse ``llr_ready`` can still be high
+at edges m and m + 1, and a beat handshaken there is lost with the reset. In
+the table, edge k is the first ``clk`` edge that samples ``rst_n`` low and edge
+m the first that samples it high again.
+
+.. list-table:: Core reset
+   :header-rows: 1
+
+   * - ``clk`` edges
+     - core registers
+     - ``llr_ready`` and ``hd_valid``
+   * - k and k + 1
+     - run on as before the reset
+     - unchanged by the reset, and a beat handshaken at edge k, k + 1 or
+       k + 2 belongs to the aborted block and is lost with it
+   * - k + 2 to m + 1
+     - take their reset values at every edge
+     - fall at edge k + 2 and stay low
+   * - m + 2
+     - first edge out of reset
+     - ``llr_ready`` can rise at this edge at the earliest
+   * - m + 3
+     - running
+     - the first beat can be handshaken
+
+In the words of the specification, "no port accepts a transfer while the logic
+behind it is in reset". The AXI side sees the delayed reset, not the pin. While
+the core registers are in reset, STATUS bit 1 is set and table commits and
+fetches are answered with SLVERR and change nothing. The level crosses into
+``axi_clk`` like the other status bits, and a table access is accepted again
+from the first ``axi_clk`` edge after edge m + 2.
+
+A core reset alone aborts a decode, empties both streams, clears RESULT, STATUS
+and the performance registers, and keeps the AXI registers, the interrupt bits
+and both tables. A core reset in the middle of a block loses that block, and
+the beats that the source still sends up to its ``llr_last`` arrive as a short
+block, which is discarded with a length error.
+
+``axi_rst_n`` is used directly, without a pin register, and acts at the first
+``axi_clk`` edge that samples it. The AXI4-Lite outputs are registers, so they
+fall at that edge and stay low while the reset is asserted. A transfer
+handshaken at that same edge is the last before the reset, and a transaction in
+progress is dropped. The AXI registers return to their reset values and ``irq``
+falls. A running decode completes with the configuration that it captured at
+its first beat, and its done event is lost if it falls in the reset.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` may rise in the first
+cycle after ``axi_rst_n`` rises, and an access then is handled normally.
+
+Software must load both tables after power-up and after the two resets have
+been asserted together, because :doc:`interface` gives their contents as
+unknown then. Either reset alone keeps them.
 
 Scan
 ----
@@ -48,11 +269,178 @@ flip-flop it holds.
 Routing and power
 -----------------
 
-The block uses M1 to M7 for signals and M8 and M9 for power. On M7, tracks 16 to
-23 of every 24, counted from the first M7 track at the block's west edge, stay
-free for the top level's LLR distribution across the decoder row. The block's
-supply pins are its M9 straps. The static IR-drop limit of 3% per rail is the
-block's own share; the levels above add theirs.
+The block uses M1 to M7 for signals and M8 and M9 for power. Part of M7 is left
+to the top level for its LLR distribution across the decoder row.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+M7 is vertical, with a 64 nm pitch and 32 nm wires. The first M7 track is
+centred 0.016 um east of the die's west edge, so track i (counted from 0) is
+centred at x = 0.016 + 0.064 i um. Tracks 16 to 23 of every 24 are reserved for
+the top level. The first reserved group has its centres at x = 1.040 to
+1.488 um, and every following group lies 1.536 um further east. The die holds
+6,455 M7 tracks and 269 reserved groups. The last group (tracks 6,448 to 6,454,
+x = 412.688 to 413.072 um) has only seven tracks, because the die ends there.
+These positions were read from the floorplan check and the track grid of
+``make ci-flow`` at commit ``b27cdcc``. Each core must be placed so that its M7
+tracks lie on the top level's M7 track grid.
+
+The block has no shape on a reserved track. ``flow/checks/check_layout.tcl``
+found none of run I's 44,519 M7 shapes on one in the routed final database. The
+placed databases agree (0 of 31,874 M7 shapes in ``make ci-flow`` at
+``b27cdcc``, 0 of 31,954 in run K), and the abstract check passed on run I's
+views with 2,151 reserved tracks open and the other 4,304 M7 tracks obstructed.
+``make signoff`` runs ``check_layout.tcl`` on its final database, so the closing
+run repeats the check.
+
+Supply pins and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's supply pins are its M9 straps. They are 1.6 um wide and run
+vertically over the core's height, 38 for each rail at a pitch of 10.8 um, with
+VDD centred at x = 4.86 + 10.8 n um and VSS at x = 10.26 + 10.8 n um
+(n = 0 to 37). These positions were read from the power-grid database of
+``make ci-flow`` at commit ``b27cdcc`` (``flow/pdn.tcl``).
+
+Sign-off's IR analysis feeds the grid at the points in
+``signoff/ldpc_core.bumps.toml``, which ``flow/power/bumps.py`` derives from a
+power-grid database. Each rail has a 50 um bump grid, with a VDD bump at the
+die's centre (206.55, 138.375 um) and the VSS grid offset by half a pitch in
+both directions.
+Each bump is a 16 um pad, given to sign-off as 1.6 um squares along the M9
+straps of its rail beneath the pad, all supplied ideally.
+
+.. list-table:: Feed points
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - first bump centre (um)
+     - points
+   * - VDD
+     - 45 (9 x 5)
+     - (6.55, 38.375)
+     - 650
+   * - VSS
+     - 48 (8 x 6)
+     - (31.55, 13.375)
+     - 660
+
+Every point lies on a strap of its own rail in the power grid of ``make
+ci-flow`` at ``b27cdcc``. The block's drop holds for a supply that reaches its
+straps at these points, from a bump grid centred on the core. In a row of cores
+the chip's bump grid falls on each core differently unless the row pitch is a
+multiple of 50 um and the grid is centred on a core, so the top-level analysis
+must feed each core through its M9 straps from the chip's own bump positions.
+
+IR drop
+~~~~~~~
+
+The block's limit is a static drop of 3% per rail (21 mV of 0.7 V), measured
+from its feed points. The drops of the levels above add to it, so the chip's IR
+budget must leave the block at least 3% on each rail. The block has not met its
+limit yet. Run I2's grid is the one before commit ``db337b0``, and run K, the
+new grid on the same RTL, has no IR figure yet. Until the closing run gives the
+block's figure, run I2's 4.0% is the figure to plan with.
+
+.. list-table:: Static IR drop at the feed points
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - worst node
+   * - run I2
+     - 3.99% (28.0 mV)
+     - 3.86% (27 mV)
+     - register files of the intermediate buffer, group 0 at
+       (53.112, 148.66 um) for VDD and group 1 at (156.024, 148.66 um) for
+       VSS
+   * - run K
+     - not yet available
+     - not yet available
+     -
+
+Macro power
+~~~~~~~~~~~
+
+For IR analysis the locked limits give each macro instance a fixed power
+(``[power.macro_mw]`` in ``signoff/ldpc_core.limits.toml``). Sign-off adds to it
+the internal energy that the macro's Liberty view gives for the workload's
+accesses, as the Power grid section of :doc:`specification` explains. In run I2
+that came to 84.4 mW more, so the macros drew 190.4 mW and the block 233.7 mW at
+TT on the bench's workload.
+
+.. list-table:: Macro power (mW per instance)
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - limits
+     - sign-off, run I2
+   * - ``fakeram7_256x256``
+     - 16
+     - 6
+     - 9.3
+   * - ``fakeregfile_64x64``
+     - 4
+     - 2
+     - 8.3
+   * - ``fakeram7_256x34``
+     - 2
+     - 1
+     - 4.2
+
+The SRAMs and register files have a typical view only, with a 10% derate on
+their delays and checks. These figures rest on that view and are estimates:
+
+* every path through a macro at SS and at FF, in the block's own timing and in
+  the hand-off timing models
+* the macros' power, and with it the block's power and its IR drop
+
+Schedule tables
+---------------
+
+The schedule and column tables are made offline by ``mapping/map_schedule.py``
+for both base graphs at every supported Z (32 to 384 in steps of 32) and are
+loaded over AXI4-Lite as described in :doc:`interface`. ``make tables`` writes
+them to ``mapping/tables/`` together with ``mapping/report.txt``. Each table is
+a pair of files, for example ``bg1_z384.hex`` with one 34-bit schedule entry per
+line (316 entries for base graph 1 and 197 for base graph 2) and
+``bg1_z384_columns.hex`` with the base bank of each of the 68 columns. The
+script evaluates each table over three iterations from an empty pipeline and
+fails if base graph 1 at Z = 384 needs 4,500 cycles or more, or a table needs
+more than four collision registers or 32 scoreboard entries. The committed
+report passes, and the bench measures the same 3,833 cycles per iteration for
+base graph 1 at Z = 384 (run I2's sign-off).
+
+.. list-table:: Summary of mapping/report.txt over Z = 32 to 384
+   :header-rows: 1
+
+   * - figure
+     - base graph 1
+     - base graph 2
+   * - cycles per iteration
+     - 532 to 3,833
+     - 387 to 2,395
+   * - reads held by an in-flight window (cycles)
+     - 0 to 175
+     - 0 to 159
+   * - reads held by full collision registers (cycles)
+     - 0
+     - 0
+   * - reads held by a full scoreboard (cycles)
+     - 0
+     - 0
+   * - peak collision registers
+     - 1 to 4
+     - 1 to 3
+   * - peak scoreboard occupancy
+     - 26 to 27
+     - 13 to 18
+
+The most cycles are at Z = 384 and the most in-flight stalls at Z = 32.
 
 Hand-off views
 --------------
@@ -136,3 +524,27 @@ one and the same extraction, given under both names. The two SDC files source
 sign-off's ``sdc.tcl`` and count port budgets from the mean clock arrival at the
 block's registers, so they time the flat block with its netlist and parasitics,
 not the models.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - run I
+     - the frozen RTL from an empty build folder through ``make signoff``,
+       routed and extracted, with the clock tree of the previous tree stage
+       (run J's)
+   * - run I2
+     - run I's route with two ECO rounds, through the whole sign-off
+   * - run K
+     - the power grid of commit ``db337b0`` on the RTL of runs I and I2
+   * - run L
+     - the RTL with the registered core reset, placed, with the clock tree
+       stage of commit ``2b6d77a`` and placement parasitics
+   * - ``make ci-flow``
+     - the floorplan, pins and power grid of commit ``d0a4057``, through
+       placement
