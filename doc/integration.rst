@@ -283,13 +283,13 @@ the top level. The first reserved group has its centres at x = 1.040 to
 6,455 M7 tracks and 269 reserved groups. The last group (tracks 6,448 to 6,454,
 x = 412.688 to 413.072 um) has only seven tracks, because the die ends there.
 These positions were read from the floorplan check and the track grid of
-``make ci-flow`` at commit ``b27cdcc``. Each core must be placed so that its M7
+``make ci-flow`` at commit ``d0a4057``. Each core must be placed so that its M7
 tracks lie on the top level's M7 track grid.
 
 The block has no shape on a reserved track. ``flow/checks/check_layout.tcl``
 found none of run I's 44,519 M7 shapes on one in the routed final database. The
 placed databases agree (0 of 31,874 M7 shapes in ``make ci-flow`` at
-``b27cdcc``, 0 of 31,954 in run K), and the abstract check passed on run I's
+``d0a4057``, 0 of 31,954 in run K), and the abstract check passed on run I's
 views with 2,151 reserved tracks open and the other 4,304 M7 tracks obstructed.
 ``make signoff`` runs ``check_layout.tcl`` on its final database, so the closing
 run repeats the check.
@@ -301,7 +301,7 @@ The block's supply pins are its M9 straps. They are 1.6 um wide and run
 vertically over the core's height, 38 for each rail at a pitch of 10.8 um, with
 VDD centred at x = 4.86 + 10.8 n um and VSS at x = 10.26 + 10.8 n um
 (n = 0 to 37). These positions were read from the power-grid database of
-``make ci-flow`` at commit ``b27cdcc`` (``flow/pdn.tcl``).
+``make ci-flow`` at commit ``d0a4057`` (``flow/pdn.tcl``).
 
 Sign-off's IR analysis feeds the grid at the points in
 ``signoff/ldpc_core.bumps.toml``, which ``flow/power/bumps.py`` derives from a
@@ -328,7 +328,7 @@ straps of its rail beneath the pad, all supplied ideally.
      - 660
 
 Every point lies on a strap of its own rail in the power grid of ``make
-ci-flow`` at ``b27cdcc``. The block's drop holds for a supply that reaches its
+ci-flow`` at ``d0a4057``. The block's drop holds for a supply that reaches its
 straps at these points, from a bump grid centred on the core. In a row of cores
 the chip's bump grid falls on each core differently unless the row pitch is a
 multiple of 50 um and the grid is centred on a core, so the top-level analysis
