@@ -40,7 +40,8 @@
       "+test=maxiter",
       "+test=resets",
       "+test=backpressure",
-      "+test=tables"
+      "+test=tables",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

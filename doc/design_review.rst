@@ -40,8 +40,10 @@ run that covers the finding and whether it has been run.
      - ``axi_rst_n`` alone behind a closed configuration clock gate keeps the
        old value; after power-up the flops stay X and ``irq`` can be unknown.
      - serious
-     - Every gate in front of reset flops has the asserted reset ORed into its
-       enable.
+     - Every gate in front of flip-flops with a reset has the asserted reset
+       ORed into its registered enable (SCHED_LO, SCHED_INDEX and
+       COLUMN_INDEX in ``axi_lite_slave``); every other gate's enable resets
+       to 0 and its flip-flops hold data only.
      - the four-state simulation (no control output unknown after reset), and
        the bench run ``resets`` (configuration written, AXI reset alone,
        defaults read back).
@@ -144,3 +146,153 @@ run that covers the finding and whether it has been run.
        hold.
      - the SDC's inter-clock uncertainty, timed by ``signoff run --early`` in CI
        and by sign-off's slack check.
+
+Closure
+-------
+
+The first whole sign-off runs (runs I and I2) gave the findings below. Each
+was traced to its cause in the reports and fixed there. The last column names
+the run or test that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Run I's worst setup path loses 113 ps to clock skew: its launch sits
+       behind the posterior memory's write gate and four leaf pads. Registers
+       spread 48.0 ps at FF and 64.6 ps at SS, with 10,096 hold buffers.
+     - serious
+     - Tree targets in the specification; every clock gate cloned for each
+       cluster of about 20 flip-flops and placed at it.
+     - run L's tree: 51.5 ps at FF, 61.6 ps at SS, 7,609 hold buffers
+       (runs/clock_distribution.rst). The 25 ps target is missed after three
+       attempts and stays open.
+   * - C2
+     - Run I2: setup -32.2 ps at SS on 77 endpoints, all from the ``rst_n``
+       port straight to registers across the block.
+     - serious
+     - ``rst_n`` registered at its pin and again in each unit
+       (RESET_LATENCY = 2).
+     - bench runs ``resets`` and ``tables``; run L's placement has no
+       ``rst_n`` path among its worst (runs/reset_distribution.rst).
+   * - C3
+     - Run I's global route: -76.3 ps from the lower schedule macro to the
+       sequencer's fetch queue, 140 um away.
+     - serious
+     - Schedule macros east of the banks, pins facing west. A fence for the
+       sequencer stopped global placement (RSZ-2008).
+     - placement trial P2 and run L (runs/schedule_fetch.rst).
+   * - C4
+     - Run K: -57.1 ps at global route, -99.4 ps routed. The router saw no
+       clock net, gated branches arrived 17 to 28 ps late and long bank write
+       nets came out 32 to 37% slower, from coupling.
+     - serious
+     - SDC read before the first routing, clock nets of 30 um or more at
+       double width and spacing, repeaters on nets over 100 um before
+       routing.
+     - run L's global and detailed routes (runs/runs.rst).
+   * - C5
+     - Run I2: useful skew delayed leaves of port registers (port skew 60.0
+       ps at SS) and cost a -0.7 ps hold miss.
+     - serious
+     - Leaves of port registers and macros are left alone, and a move is
+       bounded by the flip-flops' hold slack at every corner.
+     - run L's ECO stage and sign-off.
+   * - C6
+     - Runs I and I2: slew misses at the ``scan_out`` port buffers, fed from
+       chains ending across the block; 18 inputs left unbuffered.
+     - minor
+     - Chains in sectors ending beside their pins, chain 16's pins beside
+       the AXI4-Lite pins; port buffers kept from the tree on.
+     - run L's sign-off (electrical).
+   * - C7
+     - Run I2: M6.W.2, V7.M7.EN.1 and V1.S.3 on the grid, and 3.99% of drop
+       at the register files.
+     - serious
+     - Via stacks of 8 rows, straps between the register files' stripes, M2
+       end caps on the rails' V1 arrays.
+     - run K: no M6.W.2 or V7.M7.EN.1 marker, 2.05% and 2.52% of drop; V1.S.3
+       open until a routed run with the end caps (runs/power_grid_closure.rst).
+
+Reset change
+------------
+
+The registered core reset (C2) changes the reset architecture, so the changed
+specification was reviewed against the requirements in the same way. The
+findings below held for the documents. Where the RTL behaved as the finding
+said, the RTL was fixed; where it did not, the documents were corrected to say
+what the RTL does. Bench run ``reset_edges`` works every case through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A beat or a status word handshaken at edge k + 2, the edge at which
+       its unit takes the reset; an AXI4-Lite commit handshaken at the first
+       edge of an AXI reset is dropped unanswered.
+     - serious
+     - ``llr_ready``, ``hd_valid`` and ``hd_last`` also reset from the pin
+       register, so they fall at k + 1. The AXI case stays: refusing it needs
+       890 + 890 ps in a 1,778 ps period; the master must be reset with
+       ``axi_rst_n``, as the documents now say.
+     - ``reset_edges``: beats at k + 1 and k + 2, status word from k - 1 to
+       k + 2, commit at edge a.
+   * - T2
+     - Clock-gated registers leaving reset load their data input.
+     - serious
+     - Not so in the RTL: ``clk`` gates' enables reset to 0 and their
+       flip-flops hold data only; the AXI gated registers take their defaults
+       through a registered reset. The documents were corrected.
+     - ``reset_edges``: AXI registers read right after a reset with
+       ``s_axi_wdata`` held at a non-default value.
+   * - T3
+     - A done event near a core reset lasts one ``clk`` cycle and is lost in
+       one ``axi_clk`` phase.
+     - serious
+     - An event that has begun keeps its second cycle through the reset; no
+       event begins while ``rst_n`` is low.
+     - ``reset_edges``: status word and ``llr_last`` at k - 1 to k + 2, in
+       both phases.
+   * - T4
+     - Table access decisions and STATUS bit 1 disagree by one edge at the
+       end of a core reset.
+     - minor
+     - Not so in the RTL: both use one sample, set for ``axi_clk`` edges
+       k + 3 to m + 2; the documents now give the window.
+     - ``reset_edges``: commit, fetch and STATUS read at every edge from
+       k - 6 to k + 6 and m - 6 to m + 6.
+   * - T5
+     - A first beat during an AXI reset takes an undecided configuration.
+     - minor
+     - Documented: at ``clk`` edge a + 1 it takes the CONFIG defaults.
+     - ``reset_edges``: first beat from a - 1 to a + 2.
+   * - T6
+     - A core reset cuts the hard-decision stream without a marker.
+     - minor
+     - Documented: the sink is reset with ``rst_n``.
+     - ``reset_edges``: reset during the output.
+   * - T7
+     - The rest of a block cut by a core reset, under a CONFIG written during
+       its load, can match the new length and be decoded.
+     - minor
+     - Documented as the source's duty: the source is reset with ``rst_n``.
+     - ``reset_edges``: 52 beats with CONFIG changed to 52 during the load.
+   * - T8 to T11
+     - STATUS during a core reset, units without a reset register, the
+       ``rst_n`` budget, and the tables after both resets, unstated or
+       stated twice differently.
+     - minor
+     - Stated once in the specification and the interface.
+     - ``reset_edges``: STATUS and the tables after each reset.

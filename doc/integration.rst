@@ -200,62 +200,31 @@ active low, with the input budgets given under Pins. At power-up both must be
 asserted together for at least 4 ``clk`` cycles. Afterwards either can be
 asserted alone, with the outcomes in :doc:`interface`.
 
-``rst_n`` passes a pin register and a register in each unit, so the core reset
-begins and ends two ``clk`` cycles after the pin (RESET_LATENCY = 2), and it
-lasts as many edges as ``rst_n`` was sampled low. ``llr_ready`` rises two edges
-after the first edge that samples ``rst_n`` high, at the earliest. The
-specification requires that "``rst_n`` must be held low for at least three
-``clk`` cycles", because after a shorter pulse ``llr_ready`` can still be high
-at edges m and m + 1, and a beat handshaken there is lost with the reset. In
-the table, edge k is the first ``clk`` edge that samples ``rst_n`` low and edge
-m the first that samples it high again.
+``rst_n`` passes a pin register and a register in each unit. With edge k the
+first ``clk`` edge that samples ``rst_n`` low and edge m the first that samples
+it high again, ``llr_ready``, ``hd_valid`` and ``hd_last`` fall at edge k + 1,
+the core registers take the reset from edge k + 2 to edge m + 1
+(RESET_LATENCY = 2), ``llr_ready`` can rise at edge m + 2, and the first beat
+of a block can be handshaken at edge m + 3. A pulse of one cycle is enough. The
+last transfers of both streams are handshaken at edge k + 1 and are lost with
+the aborted block, and a core reset cuts both streams without a marker, so the
+LLR source and the hard-decision sink should be reset with ``rst_n``. The AXI
+side sees the delayed reset: a table access decided while the core registers
+are in reset is answered with SLVERR and changes nothing, and STATUS bit 1
+reads 1 then. The specification (Clocks, resets and modes) gives the exact
+edges.
 
-.. list-table:: Core reset
-   :header-rows: 1
+``axi_rst_n`` is used directly and acts at the first ``axi_clk`` edge that
+samples it (edge a). The AXI4-Lite outputs fall at that edge, and a transfer
+still handshaken there is dropped without a response, because refusing it would
+need a path from the reset pin to the ready outputs that the 890 ps budgets do
+not leave. The AXI4-Lite master must therefore be reset with ``axi_rst_n``. A
+running decode completes with the configuration that it captured at its first
+beat. An access in the first cycle after ``axi_rst_n`` rises is handled
+normally.
 
-   * - ``clk`` edges
-     - core registers
-     - ``llr_ready`` and ``hd_valid``
-   * - k and k + 1
-     - run on as before the reset
-     - unchanged by the reset, and a beat handshaken at edge k, k + 1 or
-       k + 2 belongs to the aborted block and is lost with it
-   * - k + 2 to m + 1
-     - take their reset values at every edge
-     - fall at edge k + 2 and stay low
-   * - m + 2
-     - first edge out of reset
-     - ``llr_ready`` can rise at this edge at the earliest
-   * - m + 3
-     - running
-     - the first beat can be handshaken
-
-In the words of the specification, "no port accepts a transfer while the logic
-behind it is in reset". The AXI side sees the delayed reset, not the pin. While
-the core registers are in reset, STATUS bit 1 is set and table commits and
-fetches are answered with SLVERR and change nothing. The level crosses into
-``axi_clk`` like the other status bits, and a table access is accepted again
-from the first ``axi_clk`` edge after edge m + 2.
-
-A core reset alone aborts a decode, empties both streams, clears RESULT, STATUS
-and the performance registers, and keeps the AXI registers, the interrupt bits
-and both tables. A core reset in the middle of a block loses that block, and
-the beats that the source still sends up to its ``llr_last`` arrive as a short
-block, which is discarded with a length error.
-
-``axi_rst_n`` is used directly, without a pin register, and acts at the first
-``axi_clk`` edge that samples it. The AXI4-Lite outputs are registers, so they
-fall at that edge and stay low while the reset is asserted. A transfer
-handshaken at that same edge is the last before the reset, and a transaction in
-progress is dropped. The AXI registers return to their reset values and ``irq``
-falls. A running decode completes with the configuration that it captured at
-its first beat, and its done event is lost if it falls in the reset.
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` may rise in the first
-cycle after ``axi_rst_n`` rises, and an access then is handled normally.
-
-Software must load both tables after power-up and after the two resets have
-been asserted together, because :doc:`interface` gives their contents as
-unknown then. Either reset alone keeps them.
+Both tables are kept through either reset and through both together. Their
+contents are unknown only after power-up, when software must load them.
 
 Scan
 ----

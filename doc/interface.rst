@@ -198,11 +198,12 @@ the beat is LLR w + Wk of column c. All columns are carried, punctured and
 filler positions included as the rate dematcher sets them. ``llr_last`` marks
 the block's last beat.
 
-``llr_ready`` is high only in these cases, and never while the core is in
-reset:
+``llr_ready`` is high only in these cases, and never from the ``clk`` edge
+after ``rst_n`` is first sampled low until the core has left reset (see
+Resets):
 
-* The core is idle, CONTROL.enable is set, and no table access is in progress
-  (from its acceptance to the cycle after the table has changed). The next
+* The core is idle, CONTROL.enable is set, and no table access holds it off
+  (see Table access). The next
   accepted beat is the first of a block, and the configuration is captured from
   CONFIG as it stood in the cycle before.
 * The core is loading a block. Every beat up to and including the one with
@@ -216,6 +217,12 @@ past the configured count are accepted and dropped. A core reset in the middle
 of a block therefore loses that block, and the remaining beats up to its
 ``llr_last`` arrive as a short block, which is discarded in the same way. The
 next block is decoded normally.
+
+The remainder is discarded only because its count differs from the configured
+count. If CONFIG is written while the aborted block is loading, the remainder
+can match the new count, and it is then decoded as a block of the new
+configuration. The source should therefore be reset together with ``rst_n``,
+or CONFIG left unchanged until the remainder has been discarded.
 
 Hard-decision stream
 --------------------
@@ -240,9 +247,11 @@ of column c is negative. ``hd_last`` is high with the status word only.
    * - 31:9
      - zero
 
-``hd_valid`` is low while the core is in reset. Once raised, a beat stays on
-``hd_data`` until it is accepted. Back-pressure on either stream delays the core
-and changes no result.
+Once raised, a beat stays on ``hd_data`` until it is accepted. Back-pressure on
+either stream delays the core and changes no result. ``hd_valid`` is low while
+the core is in reset. A core reset during the output withdraws ``hd_valid``
+without an ``hd_last``, and nothing in the stream marks the cut, so the sink
+must be reset together with ``rst_n`` or drop the partial block.
 
 Registers
 ---------
@@ -275,10 +284,10 @@ read as zero.
    * - 0x08
      - STATUS
      - read
-     - 0x00000000
+     - 0x00000000, bit 1 set while the core is in reset
      - bit 0 busy (from the first accepted beat to the accepted status word or
-       the discard); bit 1 core in reset (two ``clk`` cycles behind
-       ``rst_n``, see Resets)
+       the discard); bit 1 core in reset (seen set by the ``axi_clk`` edges
+       from k + 3 to m + 2, see Resets)
    * - 0x0C
      - IRQ_STATUS
      - read, write 1 to clear
@@ -361,17 +370,21 @@ the bank of the column at COLUMN_INDEX, which then increments (67 wraps to 0); a
 read of COLUMN_BANK is an ordinary register read: it returns the stored bank
 without moving the index, with OKAY at any time.
 
-These commits and fetches reach the tables only while the core is idle and out
-of reset. While the core is busy or in reset, each of them is
-answered with SLVERR and changes nothing: no table entry, no index and no
-staged data. Software that prepares the next block early loads its tables
-after the current block's done interrupt.
+These commits and fetches are decided at the ``axi_clk`` edge two ``axi_clk``
+cycles after their handshake, and reach the tables only if the core is then
+idle and out of reset. Otherwise each of them is answered with SLVERR and
+changes nothing: no table entry, no index and no staged data. An access
+decided OKAY is carried out in full, even if a core reset begins after the
+decision. Software that prepares the next block early loads its tables after
+the current block's done interrupt.
 
 Where a table access and the first beat of a block can meet, the table access
-wins. ``llr_ready`` is held low from the acceptance of the access's address
-until the cycle after the table has changed, and the access is decided with
-the busy state of the core at that point. A decode therefore always runs on the
-tables as they stood at its first beat.
+wins. ``llr_ready`` is held low from the ``clk`` edge after the slave first sees
+the access until the ``clk`` edge after the access ends, which is its decision
+edge when it is refused and the end of its commit or fetch pulse when it is
+carried out. The access is decided with the busy state of the core at its
+decision edge. A decode therefore always runs on the tables as they stood at
+its first beat.
 
 Writes to CONFIG and CONTROL are allowed at any time. A running block keeps the
 configuration that it captured; CONTROL.enable only holds off the next block.
@@ -379,42 +392,56 @@ configuration that it captured; CONTROL.enable only holds off the next block.
 Resets
 ------
 
+The specification (Clocks, resets and modes) gives the reset paths and the
+reasons for these edges. Edge k is the first ``clk`` edge that samples
+``rst_n`` low and edge m the first that samples it high again. Edge a is the
+first ``axi_clk`` edge that samples ``axi_rst_n`` low and edge a' the first
+that samples it high again.
+
 .. list-table::
    :header-rows: 1
 
    * - event
      - outcome
    * - ``rst_n`` and ``axi_rst_n`` together
-     - every register and state returns to its reset value; table contents are
-       unknown until loaded
+     - every register and state returns to its reset value; the tables keep
+       their contents, which are unknown after power-up until loaded
    * - ``rst_n`` alone
-     - the core registers take the reset two ``clk`` cycles after the pin
-       (RESET_LATENCY = 2), at as many edges as ``rst_n`` was sampled low;
-       decode aborted; ``llr_ready`` and ``hd_valid`` low while
-       the core is in reset; RESULT, STATUS and the performance registers
-       cleared; AXI registers, interrupt bits and both tables kept; table
-       accesses answered with SLVERR while the core is in reset
+     - decode aborted and both streams emptied; RESULT, STATUS and the
+       performance registers cleared; AXI registers, interrupt bits and both
+       tables kept; table accesses decided while STATUS bit 1 is set answered
+       with SLVERR
    * - ``axi_rst_n`` alone
-     - AXI registers return to their reset values and ``irq`` falls; the AXI4-Lite
-       ready and valid outputs are low while asserted and a transaction in
-       progress is dropped; a running decode completes with its captured
-       configuration, and its done event is lost if it falls in the reset
-   * - ``rst_n`` falls, edge k being the first ``clk`` edge that samples it
-       low
-     - the core registers take the reset from edge k + 2 on; ``llr_ready`` and
-       ``hd_valid`` are registers, so they keep their normal behaviour at
-       edges k and k + 1 and fall at edge k + 2; a beat handshaken at edge k,
-       k + 1 or k + 2 belongs to the aborted block and is lost with it
-   * - ``rst_n`` rises, edge m being the first ``clk`` edge that samples it
-       high
+     - AXI registers return to their reset values and ``irq`` falls; the
+       AXI4-Lite ready and valid outputs are low while asserted and a
+       transaction in progress is dropped; a running decode completes with its
+       captured configuration, and its done event is lost if it falls in the
+       reset
+   * - ``rst_n`` falls (edge k)
+     - ``llr_ready``, ``hd_valid`` and ``hd_last`` fall at edge k + 1, and the
+       core registers take the reset from edge k + 2 on; a beat handshaken at
+       edge k or k + 1 is lost with the aborted block; a status word accepted
+       at edge k or earlier raises the done event, and one accepted at edge
+       k + 1 completes the stream without a done event; an ``llr_last`` beat
+       of the wrong count accepted at edge k or earlier raises the length-error
+       event, and one accepted at edge k + 1 none; an event that has begun
+       lasts its two ``clk`` cycles; RESULT is cleared at edge k + 2
+   * - ``rst_n`` rises (edge m)
      - the core registers still take the reset at edges m and m + 1 and leave
        it at edge m + 2; ``llr_ready`` can rise at edge m + 2 at the earliest,
-       so the first beat of a block can be handshaken at edge m + 3, and a beat
-       presented earlier is not accepted; table accesses are accepted from the
-       first ``axi_clk`` edge after edge m + 2
-   * - a handshake at the first ``axi_clk`` edge that samples ``axi_rst_n`` low
-     - the AXI4-Lite outputs are registers, so they fall at that edge; a
-       transfer handshaken at that same edge is the last before the reset
+       so the first beat of a block can be handshaken at edge m + 3; STATUS
+       bit 1 is seen set up to the ``axi_clk`` edge at m + 2, and a table
+       access decided at a later edge is answered normally
+   * - a transfer handshaken at edge a
+     - the ready outputs were set before edge a, so the handshake takes place;
+       the transfer is dropped without a response and changes no register or
+       table, so the master must be reset with ``axi_rst_n``; a table access
+       whose commit or fetch pulse was raised before edge a is carried out
+       without a response
+   * - a first beat near edge a
+     - a first beat handshaken at ``clk`` edge a takes CONFIG as written, and
+       one handshaken at ``clk`` edge a + 1 (``llr_ready`` still high from the
+       old CONTROL.enable) takes the CONFIG defaults
    * - first cycle after ``axi_rst_n`` rises
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` may rise in that
        cycle, and an access then is handled normally

@@ -479,69 +479,133 @@ cycles, so exactly one ``axi_clk`` edge sees them. Requests from ``axi_clk`` to
 
 Resets are synchronous and active low: ``rst_n`` for the ``clk`` domain and
 ``axi_rst_n`` for the ``axi_clk`` domain. Both are asserted together at
-power-up for at least 4 ``clk`` cycles.
+power-up for at least 4 ``clk`` cycles. Either can also be asserted alone.
 
-``rst_n`` is sampled by one flip-flop beside its pin (the pin register), which
-drives one flip-flop in each ``clk`` unit (the unit reset registers of
-``sequencer``, ``llr_input``, ``hd_output``, ``posterior_memory``,
+* A core reset alone aborts a decode, empties both streams, clears the result
+  and performance registers, and keeps the AXI registers and both tables.
+  While the core is in reset ``llr_ready`` and ``hd_valid`` are low, and table
+  accesses over AXI4-Lite that are decided then are answered with SLVERR and
+  change nothing.
+* An AXI reset alone returns the AXI registers to their defaults and clears the
+  interrupt. A running decode completes with the configuration that it captured
+  at its first beat. While it is asserted the AXI4-Lite ready and valid outputs
+  are low.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` has an input budget of 445 ps, too little to reach registers across
+the block. It is sampled by one flip-flop beside its pin (the pin register),
+which drives one flip-flop in each ``clk`` unit with a reset (the unit reset
+registers of ``sequencer``, ``llr_input``, ``hd_output``, ``posterior_memory``,
 ``check_message_memory`` and ``intermediate_buffer``). Every ``clk`` register
-with a synchronous reset takes it from its unit's reset register, and no logic
-in the core reads ``rst_n`` directly. The pin therefore has one load, and the
-reset reaches every unit in a full cycle. Both stages are ordinary scan
-flip-flops without a reset of their own, so they hold X after power-up until
-``rst_n`` has been low for two edges.
+with a synchronous reset takes it from its unit's reset register. The stream
+port registers ``llr_ready``, ``hd_valid`` and ``hd_last`` are in addition held
+in reset while the pin register is low. No logic reads ``rst_n`` directly, so
+the pin has one load and each stage has a full cycle to reach its loads. Both
+stages are ordinary scan flip-flops without a reset of their own, so they hold
+X after power-up until ``rst_n`` has been low for two edges.
 
-The core reset acts two ``clk`` cycles after the pin (RESET_LATENCY = 2). In
-the table below, edge k is the first ``clk`` edge that samples ``rst_n`` low
-and edge m the first that samples it high again.
+``schedule_store``, ``barrel_shifter`` and ``check_node_lane`` have no unit
+reset register, because they hold nothing that a reset must clear. The barrel
+shifter is combinational, and the lanes hold data only, loaded through gates
+whose enables come from the sequencer. ``schedule_store`` holds the tables,
+which both resets keep, and its access registers are loaded in every cycle from
+the table pulses of ``axi_lite_slave`` and the sequencer's fetch, which are
+reset in their own units.
+
+Edge k is the first ``clk`` edge that samples ``rst_n`` low and edge m the
+first that samples it high again. The stream ports close one cycle after the
+pin, and the core reset acts two cycles after it (RESET_LATENCY = 2). The core
+registers take the reset at as many edges as ``rst_n`` was sampled low, so a
+pulse of one cycle is enough.
 
 .. list-table::
    :header-rows: 1
 
    * - ``clk`` edges
      - core registers
-     - ``llr_ready`` and ``hd_valid``
-   * - k and k + 1
-     - run on as before the reset
-     - unchanged by the reset; a beat handshaken at edge k, k + 1 or k + 2
-       belongs to the aborted block and is lost with it
+     - ``llr_ready``, ``hd_valid`` and ``hd_last``
+   * - k
+     - run on
+     - run on
+   * - k + 1
+     - run on
+     - fall
    * - k + 2 to m + 1
-     - take their reset values at every edge
-     - fall at edge k + 2 and stay low
+     - take their reset values
+     - held low
    * - m + 2
      - first edge out of reset
-     - ``llr_ready`` can rise at this edge at the earliest
+     - ``llr_ready`` can rise
    * - m + 3
      - running
      - the first beat can be handshaken
 
-The core reset lasts as many edges as ``rst_n`` was sampled low, and no port
-accepts a transfer while the logic behind it is in reset. ``rst_n`` must be held
-low for at least three ``clk`` cycles: after a shorter pulse ``llr_ready`` can
-still be high at edges m and m + 1, and a beat handshaken there is lost with
-the reset. The AXI side sees the
-delayed reset, not the pin: STATUS bit 1 is set, and table commits and fetches
-are answered with SLVERR, while the core registers are in reset. A table access
-is accepted again from the first ``axi_clk`` edge after edge m + 2. The level
-crosses into ``axi_clk`` like the other status bits. ``axi_rst_n`` resets only
-the ``axi_clk`` registers beside the south pins, whose input budget is 890 ps,
-and it is used directly without a pin register.
+Neither stream takes a transfer at an edge at which its unit takes the reset.
+The last transfers are handshaken at edge k + 1, with these outcomes:
 
-* A core reset alone aborts a decode, empties both streams, clears the result
-  and performance registers, and keeps the AXI registers and both tables.
-  While the core is in reset ``llr_ready`` and ``hd_valid`` are low, and table
-  accesses over AXI4-Lite are answered with SLVERR and change nothing.
-* An AXI reset alone returns the AXI registers to their defaults and clears the
-  interrupt. A running decode completes with the configuration that it captured
-  at its first beat. While it is asserted the AXI4-Lite ready and valid outputs
-  are low.
+* A beat handshaken at edge k or k + 1 is taken by ``llr_input`` and lost with
+  the block that the reset aborts.
+* A status word accepted at edge k or earlier raises the done event. One
+  accepted at edge k + 1 completes the hard-decision stream, but the sequencer
+  takes the reset at the next edge and raises no done event.
+* A block discarded by an ``llr_last`` beat accepted at edge k or earlier
+  raises the length-error event. One discarded at edge k + 1 raises none.
 
-A clock gate in front of flip-flops with a synchronous reset has the asserted
-reset ORed into its enable, because a closed gate would otherwise keep the old
-value (or X after power-up) through the reset. In the ``clk`` domain that reset
-is the output of the unit's reset register. The enable is a register, so such
-flip-flops take the reset an edge after the other registers of their unit and
-hold it an edge longer.
+An event from ``clk`` to ``axi_clk`` that has begun is not cut short. Its second
+cycle is not cleared by the reset, so exactly one ``axi_clk`` edge sees it.
+RESULT is written at the edge at which the done event begins and is cleared at
+edge k + 2 with the other core registers, so the done event of a status word
+accepted at edge k finds RESULT already cleared.
+
+STATUS bit 1 (core in reset) is a register in the sequencer that is set at edge
+k + 2 and cleared at edge m + 2. An ``axi_clk`` edge E therefore sees it set
+when k + 3 <= E <= m + 2. A table commit or fetch is decided at the
+``axi_clk`` edge two ``axi_clk`` cycles after its handshake, on the same
+sample, so it is answered with SLVERR exactly when a STATUS read handshaken at
+that edge would read bit 1 set. An access decided OKAY is carried out in full,
+even when its macro write falls inside the core reset, because the tables have
+no reset.
+
+AXI reset
+~~~~~~~~~
+
+``axi_rst_n`` resets only the ``axi_clk`` registers beside the south pins,
+whose input budget is 890 ps, and it is used directly without a pin register.
+Edge a is the first ``axi_clk`` edge that samples it low and edge a' the first
+that samples it high again. The AXI4-Lite ready and valid outputs are
+registers, so they fall at edge a, and a transfer can still be handshaken at
+edge a. Such a transfer is dropped. It gets no response and changes no register
+or table, and the master must therefore be reset with ``axi_rst_n``. Refusing
+it would need a path from ``axi_rst_n`` to the ready outputs, for which the
+890 ps input and 890 ps output budgets leave no time in the 1,778 ps
+``axi_clk`` period. A table access whose commit or fetch pulse was raised
+before edge a is carried out, but its response is lost.
+
+CONTROL and CONFIG take their defaults at edge a. ``llr_ready`` samples
+CONTROL.enable before that edge, so a first beat can still be handshaken at
+``clk`` edge a + 1, and its block takes the CONFIG defaults. A first beat
+handshaken at edge a takes CONFIG as it was written. A write that clears
+CONTROL.enable acts one ``clk`` edge late in the same way.
+
+Clock gates
+~~~~~~~~~~~
+
+In the ``clk`` domain every clock-gate enable is a register with the reset
+value 0, so every gate is closed while the core is in reset. The flip-flops
+behind these gates hold data only and have no reset. In ``axi_lite_slave`` the
+gates in front of SCHED_LO, SCHED_INDEX and COLUMN_INDEX have the asserted
+reset ORed into their registered enable, because a closed gate would otherwise
+keep the old value (or X after power-up) through the reset. These registers
+take their reset values from a registered copy of the reset. They take the
+reset at the ``axi_clk`` edges from the one after edge a up to edge a', one
+edge after the other AXI registers and one edge longer, and after edge a' they
+load only for an access. CONFIG loads through enable multiplexers instead, to
+take its defaults at edge a.
+
+Modes
+~~~~~
 
 The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop
 (SDFH, with an inverting output), stitched by location into 16 chains on

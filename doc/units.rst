@@ -8,7 +8,9 @@ The units meet at the interfaces below. The decode engine (``sequencer``,
 :doc:`specification`. Names ending in ``_n`` are active low. All units but
 ``axi_lite_slave`` run on ``clk``. The ``rst_n`` input of a ``clk`` unit is
 that unit's own reset, the output of its unit reset register in ``ldpc_core``,
-two ``clk`` cycles behind the ``rst_n`` pin.
+two ``clk`` cycles behind the ``rst_n`` pin. The ``pin_rst_n`` input of
+``llr_input`` and ``hd_output`` is the pin register's output, one cycle behind
+the pin, and resets their port registers as well.
 
 Clock gate
 ----------
@@ -17,7 +19,7 @@ Clock gate
 
    module clock_gate (
      input  logic clk,
-     input  logic enable,       // already ORed with the asserted reset by the user
+     input  logic enable,       // a register; in axi_lite_slave ORed with the asserted reset
      input  logic test_enable,  // scan_en
      output logic gated_clk
    );
@@ -82,7 +84,8 @@ beat until the core is idle again.
      - ``sequencer``
      - ``axi_lite_slave``
      - register; the sequencer's ``rst_n`` was low at the last ``clk`` edge,
-       so it is high exactly while the core registers are in reset
+       so it is set at edge k + 2 and cleared at edge m + 2 (edges as in
+       the specification), one edge behind the core registers' reset
    * - ``core_result``
      - 32
      - ``sequencer``
@@ -98,7 +101,8 @@ beat until the core is idle again.
      - ``sequencer``
      - ``axi_lite_slave``
      - high for exactly two ``clk`` cycles, so that one ``axi_clk`` edge sees
-       each event; cleared by ``rst_n``
+       each event; none begins while ``rst_n`` is low, and one that has begun
+       is not cut short
 
 Table access
 ------------
@@ -201,6 +205,7 @@ Streams and banks
    module llr_input (
      input  logic         clk,
      input  logic         rst_n,
+     input  logic         pin_rst_n,            // llr_ready only
      input  logic         scan_en,
      input  logic [191:0] llr_data,
      input  logic         llr_valid,
@@ -232,6 +237,7 @@ Streams and banks
    module hd_output (
      input  logic        clk,
      input  logic        rst_n,
+     input  logic        pin_rst_n,          // hd_valid and hd_last only
      input  logic        scan_en,
      output logic [31:0] hd_data,
      output logic        hd_valid,

@@ -1,6 +1,7 @@
 module hd_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        scan_en,
   output logic [31:0] hd_data,
   output logic        hd_valid,
@@ -205,8 +206,10 @@ module hd_output (
   assign load_last = fifo_empty ? status_delay[3] : fifo_head[32];
   assign load_data = fifo_empty ? bank_read_sign : fifo_head[31:0];
 
+  // the port registers also take the pin register's reset, an edge ahead of
+  // the unit, so that no beat leaves at an edge at which the unit resets
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n || !pin_rst_n) begin
       hd_valid <= 1'b0;
       hd_last  <= 1'b0;
     end else if (output_free) begin

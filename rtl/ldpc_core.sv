@@ -238,6 +238,7 @@ module ldpc_core (
   llr_input u_llr_input (
     .clk                  (clk),
     .rst_n                (llr_input_rst_n),
+    .pin_rst_n            (pin_rst_n),
     .scan_en              (scan_en),
     .llr_data             (llr_data),
     .llr_valid            (llr_valid),
@@ -269,6 +270,7 @@ module ldpc_core (
   hd_output u_hd_output (
     .clk                    (clk),
     .rst_n                  (hd_output_rst_n),
+    .pin_rst_n              (pin_rst_n),
     .scan_en                (scan_en),
     .hd_data                (hd_data),
     .hd_valid               (hd_valid),

@@ -1,6 +1,7 @@
 module llr_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
   input  logic [191:0] llr_data,
   input  logic         llr_valid,
@@ -76,9 +77,16 @@ module llr_input (
   assign loading_next    = accept ? ~llr_last : loading;
   assign bank_write_next = accept & ~past_count;
 
+  // llr_ready also takes the pin register's reset, an edge ahead of the rest
+  // of the unit, so that no beat is taken at an edge at which the unit resets
+  always_ff @(posedge clk)
+    if (!rst_n || !pin_rst_n)
+      llr_ready <= 1'b0;
+    else
+      llr_ready <= ready_next;
+
   always_ff @(posedge clk)
     if (!rst_n) begin
-      llr_ready     <= 1'b0;
       loading       <= 1'b0;
       complete      <= 1'b0;
       bank_write    <= 1'b0;
@@ -87,7 +95,6 @@ module llr_input (
       block_discard <= 1'b0;
       config_open   <= 1'b0;
     end else begin
-      llr_ready     <= ready_next;
       loading       <= loading_next;
       bank_write    <= bank_write_next;
       block_start   <= first_beat;

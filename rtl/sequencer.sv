@@ -109,19 +109,24 @@ module sequencer (
       core_busy <= 1'b0;
       output_start <= 1'b0;
       done_first <= 1'b0;
-      event_done <= 1'b0;
       length_error_first <= 1'b0;
-      event_length_error <= 1'b0;
     end else begin
       state <= state_next;
       core_idle <= state_next == IDLE;
       core_busy <= state_next != IDLE;
       output_start <= state == FLUSH && state_next == OUTPUT;
       done_first <= state == OUTPUT && output_done;
-      event_done <= (state == OUTPUT && output_done) || done_first;
       length_error_first <= block_discard;
-      event_length_error <= block_discard || length_error_first;
     end
+  end
+
+  // events to axi_clk
+  // the second cycle of an event is not cleared by the reset, so that an event
+  // begun at the edge before the reset still lasts two cycles and is seen by
+  // exactly one axi_clk edge; no event begins while rst_n is low
+  always_ff @(posedge clk) begin
+    event_done <= (rst_n && state == OUTPUT && output_done) || done_first;
+    event_length_error <= (rst_n && block_discard) || length_error_first;
   end
 
   // configuration of the block

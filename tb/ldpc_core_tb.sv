@@ -197,6 +197,33 @@ module ldpc_core_tb;
     if ($realtime != axi_drive_time) axi_to_drive();
   endtask
 
+  // absolute edges
+  int axi_edge_cycle = 0;
+
+  initial begin
+    forever begin
+      @(posedge axi_clk);
+      axi_edge_cycle = cycle;
+    end
+  end
+
+  function automatic bit is_axi_edge(input int edge_number);
+    return (edge_number - axi_edge_cycle) % 2 == 0;
+  endfunction
+
+  task automatic drive_after(input int edge_number);
+    clk_align();
+    if (cycle > edge_number) fail($sformatf("bench timing: edge %0d has passed", edge_number));
+    while (cycle < edge_number) to_drive();
+  endtask
+
+  task automatic axi_drive_after(input int edge_number);
+    if (!is_axi_edge(edge_number)) fail($sformatf("bench error: edge %0d is no axi_clk edge", edge_number));
+    axi_align();
+    if (cycle > edge_number) fail($sformatf("bench timing: axi_clk edge %0d has passed", edge_number));
+    while (cycle < edge_number) axi_to_drive();
+  endtask
+
   // case files
   logic [39:0] meta_mem [0:8];
   logic [39:0] schedule_mem [0:512];
@@ -308,6 +335,7 @@ module ldpc_core_tb;
   // core-side monitor
   event core_sampled;
   int cfg_beats = DEFAULT_BEATS;
+  int cfg_out_beats = 22 * 12 + 1;
   int llr_block_tag = -1;
   int llr_beat_tag = 0;
 
@@ -316,6 +344,7 @@ module ldpc_core_tb;
   int load_block = -1;
   int load_first_beat = 0;
   int load_beats_expected = 0;
+  int load_out_beats = 0;
   bit last_taken = 0;
   bit block_held = 0;
   int expected_blocks[$];
@@ -335,9 +364,18 @@ module ldpc_core_tb;
   int done_block = -1;
   logic [31:0] last_status = '0;
   logic [1:0] irq_status_expected = '0;
+  int status_edge = 0;
+  int llr_ready_rise = 0;
+  bit llr_ready_before = 0;
+
+  // a block that no case holds, such as the rest of a block cut by a core reset
+  bit foreign_allowed = 0;
+  int foreign_out_beats = 0;
+  int foreign_blocks = 0;
 
   // core reset as the pins see it
   localparam int RESET_LATENCY = 2;
+  localparam int PORT_LATENCY = 1;
 
   logic [RESET_LATENCY+1:0] reset_history = '0;
   bit core_known = 0;
@@ -347,6 +385,7 @@ module ldpc_core_tb;
   int hd_valid_fall = -1;
   int reset_beats_lost = 0;
   int reset_last_beat_edge = 0;
+  int reset_hd_beats = 0;
 
   task automatic check_core_reset(input int edge_number);
     string when;
@@ -355,16 +394,17 @@ module ldpc_core_tb;
                        edge_number - 1 - release_edge, release_edge, RESET_LATENCY);
     else
       when = $sformatf("high after edge k+%0d, k = %0d being the first edge to sample rst_n low; low from k+%0d on",
-                       edge_number - 1 - reset_edge, reset_edge, RESET_LATENCY);
+                       edge_number - 1 - reset_edge, reset_edge, PORT_LATENCY);
     if (llr_ready) fail({"llr_ready ", when});
     if (hd_valid) fail({"hd_valid ", when});
+    if (hd_last) fail({"hd_last ", when});
   endtask
 
-  // the pin is low, and the core's registers have not taken it yet
+  // the pin is low, and the stream ports have not taken it yet
   task automatic check_reset_pending(input int edge_number);
     string when;
     when = $sformatf("fell at edge k+%0d, k = %0d being the first edge to sample rst_n low; it holds until k+%0d",
-                     edge_number - 1 - reset_edge, reset_edge, RESET_LATENCY);
+                     edge_number - 1 - reset_edge, reset_edge, PORT_LATENCY);
     if (loading && !llr_ready) fail($sformatf("llr_ready %s, as %0d beats of a block are in", when, load_count));
     if (hd_waiting && !hd_valid) fail($sformatf("hd_valid %s, as hd beat %0d waits", when, hd_index));
   endtask
@@ -382,11 +422,13 @@ module ldpc_core_tb;
     if (!reset_history[0] && reset_history[1]) release_edge = edge_number;
     if (llr_ready_fall < 0 && !llr_ready && edge_number > reset_edge) llr_ready_fall = edge_number - 1 - reset_edge;
     if (hd_valid_fall < 0 && !hd_valid && edge_number > reset_edge) hd_valid_fall = edge_number - 1 - reset_edge;
+    if (llr_ready && !llr_ready_before) llr_ready_rise = edge_number - 1;
+    llr_ready_before = llr_ready;
 
-    // outputs of an edge at which the core's registers took the reset
-    if (reset_history[RESET_LATENCY+1]) check_core_reset(edge_number);
+    // ports of an edge after which they are held in reset
+    if (reset_history[PORT_LATENCY+1] || reset_history[RESET_LATENCY+1]) check_core_reset(edge_number);
     else if (core_known) begin
-      if (reset_history[RESET_LATENCY:1] != 0) check_reset_pending(edge_number);
+      if (reset_history[PORT_LATENCY:1] != 0) check_reset_pending(edge_number);
       check_streams(edge_number);
     end
 
@@ -394,6 +436,7 @@ module ldpc_core_tb;
       if (!reset_history[RESET_LATENCY+1]) begin
         reset_beats_lost = loading ? load_count : 0;
         reset_last_beat_edge = last_beat_edge;
+        reset_hd_beats = out_started ? hd_index : 0;
       end
       core_known = 1;
       loading = 0;
@@ -408,6 +451,7 @@ module ldpc_core_tb;
 
   task automatic check_streams(input int edge_number);
     int block;
+    int beats;
     logic [31:0] expected;
 
     // input stream
@@ -424,6 +468,7 @@ module ldpc_core_tb;
         load_block = llr_block_tag;
         load_first_beat = llr_beat_tag;
         load_beats_expected = cfg_beats;
+        load_out_beats = cfg_out_beats;
         first_beat_edge = edge_number;
       end
       if (llr_block_tag != load_block) load_block = -1;
@@ -432,7 +477,12 @@ module ldpc_core_tb;
         loading = 0;
         last_taken = 1;
         if (load_count == load_beats_expected) begin
-          if (load_block < 0 || load_first_beat != 0) fail("bench error: a block of the configured length is not a case block");
+          if (load_block < 0 || load_first_beat != 0) begin
+            if (!foreign_allowed) fail("bench error: a block of the configured length is not a case block");
+            load_block = -1;
+            foreign_out_beats = load_out_beats;
+            foreign_blocks++;
+          end
           expected_blocks.push_back(load_block);
           block_held = 1;
           out_started = 0;
@@ -452,21 +502,25 @@ module ldpc_core_tb;
     if (hd_valid) begin
       if (!block_held || expected_blocks.size() == 0) fail("hd_valid high with no decoded block to output");
       block = expected_blocks[0];
+      beats = block < 0 ? foreign_out_beats : out_beats;
       if (!out_started) begin
         out_started = 1;
         decode_gap = edge_number - last_in_edge;
       end
-      if (hd_last !== (hd_index == out_beats - 1))
-        fail($sformatf("hd_last is %0d on beat %0d of block %0d (%0d beats)", hd_last, hd_index, block, out_beats));
+      if (hd_last !== (hd_index == beats - 1))
+        fail($sformatf("hd_last is %0d on beat %0d of block %0d (%0d beats)", hd_last, hd_index, block, beats));
       if (hd_ready) begin
-        expected = hd_mem[block * out_beats + hd_index][31:0];
-        if (hd_data !== expected && hd_index == out_beats - 1)
-          fail($sformatf("block %0d status word: got %08h, expected %08h", block, hd_data, expected));
-        if (hd_data !== expected)
-          fail($sformatf("block %0d hd beat %0d (column %0d window %0d): got %08h, expected %08h", block, hd_index,
-                         hd_index / (case_lift + 1), hd_index % (case_lift + 1), hd_data, expected));
+        if (block >= 0) begin
+          expected = hd_mem[block * out_beats + hd_index][31:0];
+          if (hd_data !== expected && hd_index == out_beats - 1)
+            fail($sformatf("block %0d status word: got %08h, expected %08h", block, hd_data, expected));
+          if (hd_data !== expected)
+            fail($sformatf("block %0d hd beat %0d (column %0d window %0d): got %08h, expected %08h", block, hd_index,
+                           hd_index / (case_lift + 1), hd_index % (case_lift + 1), hd_data, expected));
+        end
         hd_index++;
-        if (hd_index == out_beats) begin
+        if (hd_index == beats) begin
+          status_edge = edge_number;
           hd_index = 0;
           void'(expected_blocks.pop_front());
           block_held = 0;
@@ -812,6 +866,7 @@ module ldpc_core_tb;
     logic [31:0] stored;
     stored = config_stored(word);
     cfg_beats = (stored[0] ? 52 : 68) * (int'(stored[11:8]) + 1);
+    cfg_out_beats = (stored[0] ? 10 : 22) * (int'(stored[11:8]) + 1) + 1;
   endtask
 
   task automatic write_config(input logic [31:0] word);
@@ -845,7 +900,7 @@ module ldpc_core_tb;
     axi_rst_n = 1;
     irq_status_expected = '0;
     irq_enable_expected = '0;
-    cfg_beats = DEFAULT_BEATS;
+    note_config(CONFIG_DEFAULT);
   endtask
 
   task automatic core_reset(input int length);
@@ -862,7 +917,7 @@ module ldpc_core_tb;
     axi_rst_n = 1;
     irq_status_expected = '0;
     irq_enable_expected = '0;
-    cfg_beats = DEFAULT_BEATS;
+    note_config(CONFIG_DEFAULT);
   endtask
 
   // tables
@@ -1703,6 +1758,626 @@ module ldpc_core_tb;
     check_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS at the end");
   endtask
 
+  // reset edges
+  localparam int ACCESS_COMMIT = 0;
+  localparam int ACCESS_FETCH = 1;
+  localparam int ACCESS_STATUS = 2;
+  localparam int SPARE_ENTRY = 320;
+  localparam int FETCH_ENTRY = 500;
+  localparam logic [31:0] CONFIG_ONE_WINDOW = 32'h01020001;
+  localparam logic [31:0] CONFIG_THREE_WINDOWS = 32'h01080201;
+  localparam logic [31:0] WDATA_HELD = 32'hF5EAF6FF;
+
+  int access_accept_cycles = 0;
+
+  // a caller already at the sample point before the edge waits a cycle too long
+  task automatic sample_before(input int edge_number);
+    if (cycle + 1 > edge_number) fail($sformatf("bench timing: edge %0d has passed", edge_number));
+    do @(core_sampled); while (cycle + 1 < edge_number);
+  endtask
+
+  // string literals of unequal length in a ?: are padded as vectors
+  function automatic string choose(input bit condition, input string chosen, input string other);
+    return condition ? chosen : other;
+  endfunction
+
+  function automatic string edge_name(input string base, input int offset);
+    return offset < 0 ? $sformatf("%s%0d", base, offset) : $sformatf("%s+%0d", base, offset);
+  endfunction
+
+  function automatic string access_name(input int kind, input bit plural = 0);
+    if (kind == ACCESS_COMMIT) return plural ? "schedule commits" : "schedule commit";
+    if (kind == ACCESS_FETCH) return plural ? "schedule fetches" : "schedule fetch";
+    return plural ? "STATUS reads" : "STATUS read";
+  endfunction
+
+  task automatic commit_entry(input int index, input logic [33:0] entry);
+    write_register(ADDR_SCHED_INDEX, index);
+    write_register(ADDR_SCHED_LO, entry[31:0]);
+    write_register(ADDR_SCHED_HI, {30'h0, entry[33:32]});
+  endtask
+
+  task automatic read_entry(input int index, output logic [33:0] entry);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_register(ADDR_SCHED_INDEX, index);
+    read_register(ADDR_SCHED_LO, low);
+    read_register(ADDR_SCHED_HI, high);
+    entry = {high[1:0], low};
+  endtask
+
+  task automatic count_table_changes(output int changed);
+    logic [33:0] entry;
+    logic [31:0] value;
+    changed = 0;
+    for (int i = 0; i < case_entries; i++) begin
+      read_entry(i, entry);
+      if (entry !== schedule_mem[i][33:0]) changed++;
+    end
+    for (int c = 0; c < 68; c++) begin
+      write_register(ADDR_COLUMN_INDEX, c);
+      read_register(ADDR_COLUMN_BANK, value);
+      if (value !== {30'h0, column_mem[c][1:0]}) changed++;
+    end
+  endtask
+
+  task automatic measure_access_accept();
+    int start;
+    int read_accept;
+    logic [31:0] value;
+    axi_align();
+    start = cycle;
+    read_register(ADDR_STATUS, value);
+    read_accept = read_accept_edge - start;
+    axi_align();
+    start = cycle;
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    access_accept_cycles = write_accept_edge - start;
+    if (read_accept != access_accept_cycles)
+      fail($sformatf("bench error: a read is accepted %0d cycles after it is offered, a write %0d", read_accept,
+                     access_accept_cycles));
+  endtask
+
+  // beats offered at edges k+1 and k+2 with the core idle
+  task automatic beats_at_reset(input bit on_axi_edge, input int length, input int block);
+    int k;
+    int base;
+    bit [1:2] taken;
+    string phase;
+    phase = choose(on_axi_edge, "on", "off");
+    base = blocks_out;
+    clk_align();
+    if (!llr_ready) fail("bench timing: llr_ready low with the core idle and enabled");
+    k = cycle + 3;
+    if (is_axi_edge(k) != on_axi_edge) k++;
+    drive_after(k - 1);
+    rst_n = 0;
+    drive_after(k);
+    if (length == 1) rst_n = 1;
+    llr_block_tag = block;
+    llr_beat_tag = 0;
+    llr_data = llr_mem[block * in_beats][191:0];
+    llr_last = 0;
+    llr_valid = 1;
+    to_sample();
+    taken[1] = llr_ready;
+    to_drive();
+    if (taken[1]) begin
+      llr_beat_tag = 1;
+      llr_data = llr_mem[block * in_beats + 1][191:0];
+    end
+    to_sample();
+    taken[2] = llr_ready;
+    to_drive();
+    llr_valid = 0;
+    llr_data = random192();
+    if (length > 1) begin
+      drive_after(k + length - 1);
+      rst_n = 1;
+    end
+    if (cycle < k + length) drive_after(k + length);
+    if (reset_edge != k || release_edge != k + length)
+      fail($sformatf("bench timing: core reset from edge %0d to %0d, planned %0d to %0d", reset_edge, release_edge, k,
+                     k + length));
+    $display("beats offered at edges k+1 and k+2 of a core reset of %0d cycle%s, k %s an axi_clk edge: accepted at k+1 %0d, at k+2 %0d",
+             length, choose(length == 1, "", "s"), phase, taken[1], taken[2]);
+    if (taken != 2'b10)
+      fail($sformatf("beats offered at edges k+1 and k+2 of a core reset: accepted at k+1 %0d, at k+2 %0d; llr_ready falls at edge k+%0d, so only the beat at k+1 is taken",
+                     taken[1], taken[2], PORT_LATENCY));
+
+    send_block(block, 0);
+    check_first_beat($sformatf("of %0d cycle%s that cut a beat", length, choose(length == 1, "", "s")));
+    wait_block(base + 1);
+    check_block(block);
+  endtask
+
+  // the status word offered from edge k+offset
+  task automatic status_at_reset(input int offset, input bit on_axi_edge, input int block);
+    int k;
+    int base;
+    bit accepted;
+    logic [31:0] value;
+    string phase;
+    phase = choose(on_axi_edge, "on", "off");
+    base = blocks_out;
+    send_block(block, 0);
+    while (!(block_held && out_started && hd_index == out_beats - 1)) @(core_sampled);
+    hd_ready_percent = 0;
+    while (!(hd_valid && hd_last)) @(core_sampled);
+    k = cycle + 4;
+    if (is_axi_edge(k) != on_axi_edge) k++;
+    fork
+      begin
+        drive_after(k - 1);
+        rst_n = 0;
+        drive_after(k + 5);
+        rst_n = 1;
+      end
+      begin
+        sample_before(k + offset - 1);
+        hd_ready_percent = 100;
+        @(core_sampled);
+        accepted = hd_valid && hd_last && hd_ready;
+      end
+    join
+    wait_cycles(RESET_LATENCY + 2);
+    if (accepted && (blocks_out != base + 1 || status_edge != k + offset))
+      fail($sformatf("bench timing: status word of block %0d accepted at edge %s, planned %s", block,
+                     edge_name("k", status_edge - k), edge_name("k", offset)));
+
+    // the event reaches IRQ_STATUS within four axi_clk cycles
+    wait_cycles(12);
+    read_register(ADDR_IRQ_STATUS, value);
+    $display("status word offered from edge %s of a core reset, k %s an axi_clk edge: %s, IRQ_STATUS.done %0d",
+             edge_name("k", offset), phase, choose(accepted, "accepted", "not accepted"), value[0]);
+    if (accepted != (offset <= PORT_LATENCY))
+      fail($sformatf("status word offered from edge %s of a core reset %s; hd_valid falls at edge k+%0d",
+                     edge_name("k", offset), choose(accepted, "accepted", "not accepted"), PORT_LATENCY));
+    if (value[0] != (offset <= 0))
+      fail($sformatf("status word offered from edge %s of a core reset, k %s an axi_clk edge: IRQ_STATUS.done %0d; a status word accepted at edge k or earlier raises the done event, one at k+1 none",
+                     edge_name("k", offset), phase, value[0]));
+    check_register(ADDR_RESULT, 32'h0, $sformatf("RESULT after a status word offered from edge %s of a core reset",
+                                                  edge_name("k", offset)));
+    write_register(ADDR_IRQ_STATUS, 32'h3);
+    irq_status_expected = '0;
+  endtask
+
+  // the llr_last beat of a short block offered from edge k+offset
+  task automatic length_error_at_reset(input int offset, input bit on_axi_edge);
+    int k;
+    bit accepted;
+    logic [31:0] value;
+    string phase;
+    phase = choose(on_axi_edge, "on", "off");
+    send_beats(0, 0, 3, 0, 0);
+    clk_align();
+    k = cycle + 4;
+    if (is_axi_edge(k) != on_axi_edge) k++;
+    fork
+      begin
+        drive_after(k - 1);
+        rst_n = 0;
+        drive_after(k + 5);
+        rst_n = 1;
+      end
+      begin
+        drive_after(k + offset - 1);
+        llr_beat_tag = 4;
+        llr_data = llr_mem[4][191:0];
+        llr_last = 1;
+        llr_valid = 1;
+        to_sample();
+        accepted = llr_ready;
+        to_drive();
+        llr_valid = 0;
+        llr_last = 0;
+        llr_data = random192();
+      end
+    join
+    wait_cycles(RESET_LATENCY + 14);
+    read_register(ADDR_IRQ_STATUS, value);
+    $display("llr_last of a short block offered at edge %s of a core reset, k %s an axi_clk edge: %s, IRQ_STATUS.length_error %0d",
+             edge_name("k", offset), phase, choose(accepted, "accepted", "not accepted"), value[1]);
+    if (accepted != (offset <= PORT_LATENCY))
+      fail($sformatf("llr_last beat offered at edge %s of a core reset %s; llr_ready falls at edge k+%0d",
+                     edge_name("k", offset), choose(accepted, "accepted", "not accepted"), PORT_LATENCY));
+    if (value[1] != (offset <= 0))
+      fail($sformatf("llr_last of a short block at edge %s of a core reset, k %s an axi_clk edge: IRQ_STATUS.length_error %0d; a discard at edge k or earlier raises the event, one at k+1 none",
+                     edge_name("k", offset), phase, value[1]));
+    write_register(ADDR_IRQ_STATUS, 32'h3);
+    irq_status_expected = '0;
+  endtask
+
+  // one table access or STATUS read handshaken at an edge near a core reset
+  task automatic access_near_reset(input int kind, input bit at_release, input int offset, output string outcome);
+    int index;
+    int start;
+    int change_edge;
+    int accept_edge;
+    int decision;
+    int rise;
+    bit refused;
+    bit in_reset;
+    logic [33:0] previous;
+    logic [33:0] entry;
+    logic [33:0] stored;
+    logic [31:0] value;
+    logic [1:0] response;
+    string what;
+    string where;
+    string base;
+
+    base = choose(at_release, "m", "k");
+    index = FETCH_ENTRY + 1;
+    previous = '0;
+    entry = '0;
+    if (kind == ACCESS_COMMIT) begin
+      index = SPARE_ENTRY + (at_release ? 20 : 0) + offset + 8;
+      previous = {random32(), random32()};
+      entry = ~previous;
+      commit_entry(index, previous);
+      write_register(ADDR_SCHED_INDEX, index);
+      write_register(ADDR_SCHED_LO, entry[31:0]);
+    end else if (kind == ACCESS_FETCH) begin
+      write_register(ADDR_SCHED_INDEX, FETCH_ENTRY);
+      read_register(ADDR_SCHED_LO, value);
+      write_register(ADDR_SCHED_INDEX, index);
+    end
+    if (at_release) begin
+      clk_align();
+      rst_n = 0;
+      wait_cycles(12);
+    end
+
+    axi_align();
+    start = cycle + 8 + (offset > 0 ? offset : 0);
+    if (!is_axi_edge(start)) start++;
+    change_edge = start + access_accept_cycles - offset;
+    fork
+      begin
+        axi_drive_after(start);
+        case (kind)
+          ACCESS_COMMIT: axi_write(ADDR_SCHED_HI, {30'h0, entry[33:32]}, 4'b1111, response);
+          ACCESS_FETCH: axi_read(ADDR_SCHED_LO, value, response);
+          default: axi_read(ADDR_STATUS, value, response);
+        endcase
+      end
+      begin
+        drive_after(change_edge - 1);
+        rst_n = at_release;
+      end
+    join
+    if (cycle < change_edge) drive_after(change_edge);
+    accept_edge = kind == ACCESS_COMMIT ? write_accept_edge : read_accept_edge;
+    what = access_name(kind);
+    where = edge_name(base, accept_edge - change_edge);
+    if (accept_edge - change_edge != offset || (at_release ? release_edge : reset_edge) != change_edge)
+      fail($sformatf("bench timing: %s handshaken at edge %s, planned %s", what, where, edge_name(base, offset)));
+    if (!at_release) begin
+      wait_cycles(16);
+      rst_n = 1;
+      wait_cycles(RESET_LATENCY + 3);
+    end else if (cycle < release_edge + RESET_LATENCY + 2) begin
+      drive_after(release_edge + RESET_LATENCY + 2);
+    end
+
+    // STATUS bit 1 is seen by the axi_clk edges from k+3 to m+2, decisions come two axi_clk cycles after the handshake
+    decision = kind == ACCESS_STATUS ? accept_edge : accept_edge + TABLE_DECISION_CYCLES;
+    in_reset = at_release ? decision <= change_edge + RESET_LATENCY : decision > change_edge + RESET_LATENCY;
+    refused = kind != ACCESS_STATUS && in_reset;
+    outcome = kind == ACCESS_STATUS ? $sformatf("%s %0d", where, value[1]) : $sformatf("%s %s", where,
+                                                                                       answer_name(response));
+    case (kind)
+      ACCESS_COMMIT, ACCESS_FETCH: begin
+        if (response !== (refused ? SLVERR : OKAY))
+          fail($sformatf("%s handshaken at edge %s answered %s; decided at edge %s, where STATUS bit 1 is %0d",
+                         what, where, answer_name(response), edge_name(base, decision - change_edge), in_reset));
+        if (kind == ACCESS_COMMIT) begin
+          check_register(ADDR_SCHED_INDEX, response == OKAY ? index + 1 : index,
+                         $sformatf("SCHED_INDEX after a commit handshaken at edge %s, answered %s", where,
+                                   answer_name(response)));
+        end else begin
+          check_register(ADDR_SCHED_INDEX, index, $sformatf("SCHED_INDEX after a fetch handshaken at edge %s", where));
+          check_register(ADDR_SCHED_HI, response == OKAY ? 32'h2 : 32'h1,
+                         $sformatf("SCHED_HI after a fetch handshaken at edge %s, answered %s", where,
+                                   answer_name(response)));
+          if (response == OKAY && value !== ~32'(index))
+            fail($sformatf("fetch handshaken at edge %s returned %08h, entry %0d holds %08h", where, value, index,
+                           ~32'(index)));
+        end
+      end
+      default:
+        if (response !== OKAY || value[31:2] != 0 || value[0] || value[1] != in_reset)
+          fail($sformatf("STATUS read handshaken at edge %s: %08h answered %s; bit 1 is seen set by the axi_clk edges from k+3 to m+2",
+                         where, value, answer_name(response)));
+    endcase
+
+    // llr_ready is held off until the edge after the access ends, at its decision or the end of its pulse
+    rise = release_edge + RESET_LATENCY;
+    if (kind != ACCESS_STATUS && decision + (refused ? 1 : 3) > rise) rise = decision + (refused ? 1 : 3);
+    if (llr_ready_rise != rise)
+      fail($sformatf("llr_ready rose at edge %s after a %s handshaken at edge %s and answered %s, expected at %s",
+                     edge_name("m", llr_ready_rise - release_edge), what, where, answer_name(response),
+                     edge_name("m", rise - release_edge)));
+    if (kind == ACCESS_COMMIT) begin
+      read_entry(index, stored);
+      if (stored !== (response == OKAY ? entry : previous))
+        fail($sformatf("schedule entry %0d reads %09h after a commit handshaken at edge %s, answered %s (previous %09h, committed %09h)",
+                       index, stored, where, answer_name(response), previous, entry));
+    end
+  endtask
+
+  task automatic accesses_near_reset(input int kind, input bit at_release);
+    string outcome;
+    string line;
+    line = "";
+    for (int offset = -6; offset <= 6; offset++) begin
+      access_near_reset(kind, at_release, offset, outcome);
+      line = offset > -6 ? {line, ", ", outcome} : outcome;
+    end
+    $display("%s handshaken near a core reset: %s", access_name(kind, 1), line);
+  endtask
+
+  // a first beat offered from edge a+offset of an axi reset, CONTROL.enable set before it
+  task automatic first_beat_at_axi_reset(input int offset, input int block);
+    int a;
+    int count;
+    int base;
+    int taken;
+    bit accepted;
+    configure();
+    axi_align();
+    a = cycle + 8;
+    count = beats_in;
+    base = blocks_out;
+    accepted = 0;
+    fork
+      begin
+        drive_after(a + offset - 1);
+        send_block(block, 0);
+      end
+      begin
+        drive_after(a - 1);
+        axi_rst_n = 0;
+        drive_after(a);
+        note_config(CONFIG_DEFAULT);
+        axi_reset(3);
+        wait_cycles(40);
+        accepted = beats_in != count;
+        if (!accepted) configure();
+      end
+    join
+    taken = first_beat_edge - a;
+    $display("first beat offered from edge %s of an AXI reset: %s", edge_name("a", offset),
+             choose(accepted, $sformatf("accepted at edge %s", edge_name("a", taken)),
+                    "not accepted before CONTROL was written again"));
+    if (accepted != (offset <= 1) || (accepted && taken != offset))
+      fail($sformatf("first beat offered from edge %s of an AXI reset %s; llr_ready samples CONTROL.enable before edge a, which clears it",
+                     edge_name("a", offset), choose(accepted, $sformatf("accepted at edge %s", edge_name("a", taken)),
+                                                    "not accepted")));
+    if (accepted && taken == 1) begin
+      wait_cycles(12);
+      check_register(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after a block with its first beat at edge a+1 of an AXI reset, under the CONFIG defaults");
+      write_register(ADDR_IRQ_STATUS, 32'h2);
+    end else begin
+      wait_block(base + 1);
+      check_block(block);
+    end
+  endtask
+
+  task automatic test_reset_edges();
+    int count;
+    int base;
+    int a;
+    logic [33:0] entry;
+    logic [33:0] stored;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit handshake;
+    bring_up("small");
+    require_case(case_graph == 1 && case_lift == 1 && case_blocks == 3, "base graph 2, Z = 64, three blocks");
+    measure_access_accept();
+
+    // beats at the first edges
+    beats_at_reset(1, 6, 0);
+    beats_at_reset(0, 6, 1);
+    beats_at_reset(0, 1, 2);
+
+    // events at the first edges
+    for (int offset = -1; offset <= RESET_LATENCY; offset++) begin
+      status_at_reset(offset, 1, (offset + 3) % 3);
+      status_at_reset(offset, 0, (offset + 4) % 3);
+    end
+    for (int offset = -1; offset <= RESET_LATENCY; offset++) begin
+      length_error_at_reset(offset, 1);
+      length_error_at_reset(offset, 0);
+    end
+
+    // hard decisions cut
+    base = blocks_out;
+    send_block(1, 0);
+    while (!(block_held && out_started && hd_index >= 8)) @(core_sampled);
+    core_reset(4);
+    wait_cycles(RESET_LATENCY + 2);
+    $display("core reset during the hard decisions: hd_valid fell at edge k+%0d, the sink took %0d of the %0d beats of block 1, none with hd_last",
+             hd_valid_fall, reset_hd_beats, out_beats);
+    send_block(1, 0);
+    wait_block(base + 1);
+    check_block(1);
+
+    // rest of a block under a new configuration
+    base = blocks_out;
+    count = foreign_blocks;
+    send_beats(2, 0, 51, 0, 0);
+    write_config(CONFIG_ONE_WINDOW);
+    core_reset(4);
+    foreign_allowed = 1;
+    send_beats(2, 52, 103, 1, 0);
+    for (int i = 0; i < 4000 && blocks_out == base; i++) wait_cycles(1);
+    if (blocks_out == base) begin
+      read_register(ADDR_IRQ_STATUS, value);
+      fail($sformatf("rest of a block cut by a core reset, 52 beats under a CONFIG of 52 written during its load, not decoded within 4,000 cycles (IRQ_STATUS %08h); it matches the new count and is decoded",
+                     value));
+    end
+    if (foreign_blocks != count + 1) fail("bench error: foreign block count");
+    $display("rest of a block cut by a core reset, 52 beats under a CONFIG of 52: decoded, status word %08h",
+             last_status);
+    if (last_status[31:9] != 0 || last_status[7:6] != 0 || last_status[5:0] == 0 || last_status[5:0] > 2)
+      fail($sformatf("status word %08h of a block decoded with at most 2 iterations", last_status));
+    foreign_allowed = 0;
+    wait_cycles(12);
+    write_register(ADDR_IRQ_STATUS, 32'h3);
+    irq_status_expected = '0;
+    write_config(case_config());
+
+    // gated registers across a core reset
+    base = blocks_out;
+    send_block(2, 0);
+    wait_cycles(300);
+    if (!block_held || out_started) fail("bench timing: block 2 not decoding at the core reset");
+    core_reset(1);
+    send_block(0, 0);
+    check_first_beat("of one cycle in the middle of a decode");
+    wait_block(base + 1);
+    check_block(0);
+
+    fork
+      core_reset(24);
+      begin
+        wait_cycles(4);
+        write_config(CONFIG_THREE_WINDOWS);
+      end
+    join
+    if (!rst_n) fail("bench timing: CONFIG written after the core reset");
+    send_block(0, 0);
+    wait_cycles(12);
+    check_register(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after a block under the CONFIG written during a core reset");
+    write_register(ADDR_IRQ_STATUS, 32'h2);
+    write_config(case_config());
+
+    // status during and after a core reset
+    fork
+      core_reset(40);
+      begin
+        wait_cycles(RESET_LATENCY + 2);
+        check_register(ADDR_STATUS, 32'h2, "STATUS during a core reset of an idle core");
+      end
+    join
+    wait_cycles(RESET_LATENCY + 1);
+    check_register(ADDR_STATUS, 32'h0, "STATUS right after a core reset");
+
+    // table accesses near both edges
+    commit_entry(FETCH_ENTRY, {2'b01, ~32'(FETCH_ENTRY)});
+    commit_entry(FETCH_ENTRY + 1, {2'b10, ~32'(FETCH_ENTRY + 1)});
+    for (int at_release = 0; at_release < 2; at_release++)
+      for (int kind = ACCESS_COMMIT; kind <= ACCESS_STATUS; kind++) accesses_near_reset(kind, at_release);
+
+    // tables after each reset
+    core_reset(8);
+    wait_cycles(RESET_LATENCY + 2);
+    check_tables("tables after a core reset");
+    axi_reset(3);
+    check_tables("tables after an AXI reset");
+    power_up();
+    count_table_changes(count);
+    $display("both resets together: %0d of the %0d table entries changed", count, case_entries + 68);
+    if (count != 0) fail($sformatf("%0d table entries changed by both resets together, which keep the tables", count));
+    configure();
+    base = blocks_out;
+    send_block(0, 0);
+    wait_block(base + 1);
+    check_block(0);
+
+    // first beat against an axi reset
+    for (int offset = -1; offset <= 2; offset++) first_beat_at_axi_reset(offset, (offset + 1) % 3);
+
+    // gated registers across an axi reset
+    configure();
+    write_register(ADDR_SCHED_INDEX, FETCH_ENTRY);
+    read_register(ADDR_SCHED_LO, value);
+    write_register(ADDR_SCHED_LO, 32'h5A5A5A5A);
+    write_register(ADDR_IRQ_ENABLE, 32'h2);
+    write_register(ADDR_SCHED_INDEX, 32'd33);
+    write_register(ADDR_COLUMN_INDEX, 32'd7);
+    write_config(32'h0A0C0501);
+    axi_align();
+    s_axi_awaddr = ADDR_CONFIG;
+    s_axi_wdata = WDATA_HELD;
+    s_axi_wstrb = 4'hF;
+    axi_reset(3);
+    check_register(ADDR_CONFIG, CONFIG_DEFAULT, "CONFIG right after an AXI reset with s_axi_wdata held");
+    check_register(ADDR_CONTROL, 32'h0, "CONTROL right after an AXI reset with s_axi_wdata held");
+    check_register(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE right after an AXI reset with s_axi_wdata held");
+    check_register(ADDR_SCHED_INDEX, 32'h0, "SCHED_INDEX right after an AXI reset with s_axi_wdata held");
+    check_register(ADDR_COLUMN_INDEX, 32'h0, "COLUMN_INDEX right after an AXI reset with s_axi_wdata held");
+    check_register(ADDR_SCHED_HI, 32'h0, "SCHED_HI right after an AXI reset with s_axi_wdata held");
+    if (s_axi_wdata !== WDATA_HELD) fail("bench error: s_axi_wdata moved during the register reads");
+    write_register(ADDR_SCHED_INDEX, SPARE_ENTRY + 60);
+    write_register(ADDR_SCHED_HI, 32'h3);
+    check_schedule_entry(SPARE_ENTRY + 60, {2'b11, 32'h0},
+                         "commit after an AXI reset with s_axi_wdata held, SCHED_LO at its reset value");
+
+    // commit at the first edge of an axi reset
+    entry = {random32(), random32()};
+    commit_entry(SPARE_ENTRY + 61, ~entry);
+    write_register(ADDR_SCHED_INDEX, SPARE_ENTRY + 61);
+    write_register(ADDR_SCHED_LO, entry[31:0]);
+    drop_allowed = 1;
+    axi_align();
+    fork
+      axi_write(ADDR_SCHED_HI, {30'h0, entry[33:32]}, 4'b1111, response);
+      begin
+        axi_to_drive();
+        axi_rst_n = 0;
+        axi_to_sample();
+        handshake = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+        axi_to_drive();
+        axi_reset(3);
+      end
+    join
+    drop_allowed = 0;
+    if (!handshake) fail("bench timing: commit not handshaken at the first edge of the AXI reset");
+    if (!write_lost) fail("commit handshaken at the first edge of an AXI reset was answered");
+    wait_cycles(8);
+    check_register(ADDR_SCHED_INDEX, 32'h0, "SCHED_INDEX after a commit handshaken at the first edge of an AXI reset");
+    read_entry(SPARE_ENTRY + 61, stored);
+    $display("commit handshaken at the first axi_clk edge of an AXI reset: no response, entry %s",
+             choose(stored === entry, "written", choose(stored === ~entry, "kept", "corrupted")));
+    if (stored !== ~entry) fail("commit handshaken at the first edge of an AXI reset changed its entry");
+
+    // commit whose pulse rises just before an axi reset
+    entry = {random32(), random32()};
+    commit_entry(SPARE_ENTRY + 62, ~entry);
+    write_register(ADDR_SCHED_INDEX, SPARE_ENTRY + 62);
+    write_register(ADDR_SCHED_LO, entry[31:0]);
+    drop_allowed = 1;
+    axi_align();
+    a = cycle + access_accept_cycles + TABLE_DECISION_CYCLES + 2;
+    fork
+      axi_write(ADDR_SCHED_HI, {30'h0, entry[33:32]}, 4'b1111, response);
+      begin
+        axi_drive_after(a - 2);
+        axi_reset(3);
+      end
+    join
+    drop_allowed = 0;
+    if (write_accept_edge + TABLE_DECISION_CYCLES != a - 2)
+      fail($sformatf("bench timing: commit decided at edge %s of an AXI reset, planned a-2",
+                     edge_name("a", write_accept_edge + TABLE_DECISION_CYCLES - a)));
+    if (!write_lost) fail("commit whose pulse rose at the axi_clk edge before an AXI reset was answered");
+    read_entry(SPARE_ENTRY + 62, stored);
+    $display("commit decided at the axi_clk edge before an AXI reset: no response, entry %s",
+             choose(stored === entry, "written", choose(stored === ~entry, "kept", "corrupted")));
+    if (stored !== entry) fail("commit whose pulse rose at the axi_clk edge before an AXI reset was not carried out");
+
+    // one more block after it all
+    configure();
+    base = blocks_out;
+    send_block(1, 0);
+    wait_block(base + 1);
+    check_block(1);
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
@@ -1713,6 +2388,7 @@ module ldpc_core_tb;
     case (test_name)
       "workload": cycle_limit = 200000;
       "tables": cycle_limit = 120000;
+      "reset_edges": cycle_limit = 150000;
       default: cycle_limit = 60000;
     endcase
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
@@ -1725,6 +2401,7 @@ module ldpc_core_tb;
       "resets": test_resets();
       "backpressure": test_backpressure();
       "tables": test_tables();
+      "reset_edges": test_reset_edges();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_pass();
