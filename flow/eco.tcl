@@ -290,7 +290,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$setup_wns < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
   }
+  release_port_buffers
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  keep_port_buffers
 
   # only new and resized cells move
   set changed {}

@@ -84,6 +84,38 @@ proc report_bank_channel {stream pattern} {
 # pin access first, so that an unreachable macro or cell pin stops the run here
 pin_access
 
+# The port budgets count from the mean clock arrival when the SDC is read, so it is read on placement parasitics,
+# as after the tree; read on the bare database, they came out about 100 ps early at FF. It is read before the first
+# routing so that the router knows the clock nets (run K: none, GRT-0019, and 12% of the clock wire on M2 and M3),
+# and only once, since a second read_sdc in one session was followed by a crash in the timer's update
+estimate_parasitics -placement
+read_sdc constraints/$::env(DESIGN)_func.sdc
+
+# clock nets from CTS_NDR_LENGTH up at double width and spacing: routed, the gated branches of run K arrived 17 to
+# 28 ps later than the estimate said, from coupling on their long nets (50 to 70% of their capacitance)
+create_ndr -name clock_wide -spacing {M4 *2 M5 *2 M6 *2 M7 *2} -width {M4 *2 M5 *2 M6 *2 M7 *2}
+set clock_wide [$block findNonDefaultRule clock_wide]
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![sta::is_clock [sta::find_pin [$driver getName]]]} continue
+  }
+  set box [$net getTermBBox]
+  if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < $::env(CTS_NDR_LENGTH)} continue
+  $net setNonDefaultRule $clock_wide
+  incr wide_nets
+}
+puts "clock nets at double width and spacing: $wide_nets"
+
+# nets over GRT_MAX_WIRE_LENGTH get repeaters ahead of the first routing: routed, such nets of the bank write bus came
+# out 32 to 37% slower than estimated (run K), and they carried 91% of the added data net delay. On routing
+# parasitics every repeater reroutes its nets, which took repair_design over 20 minutes without a first report. It
+# runs before the port buffers are kept, since repair_design stops on a long net with a dont_touch load (RSZ-3006)
+repair_design -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+
 # first routing
 set_global_routing_layer_adjustment $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) $::env(GRT_LAYER_ADJUSTMENT)
 file delete {*}[glob -nocomplain $::env(REPORT_DIR)/8_congestion*.rpt]
@@ -92,11 +124,6 @@ file delete {*}[glob -nocomplain $::env(REPORT_DIR)/8_congestion*.rpt]
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORT_DIR)/8_congestion.rpt \
   -congestion_report_iter_step 10 -verbose -resistance_aware
 estimate_parasitics -global_routing
-
-# The port budgets count from the mean clock arrival when the SDC is read, so it is read once the routes give the
-# tree its wire delays; read on the bare database, they came out about 100 ps early at FF. It is read only once,
-# since a second read_sdc in one session was followed by a crash in the timer's update
-read_sdc constraints/$::env(DESIGN)_func.sdc
 report_timing_figures $stream "after first routing"
 write_db $::env(FLOW_BUILD)/8_global_route_first.odb
 report_bank_channel $stream $::env(REPORT_DIR)/8_congestion*.rpt
@@ -110,7 +137,9 @@ detailed_placement -max_displacement {2000 400}
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+release_port_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+keep_port_buffers
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/8_congestion_repair.rpt

@@ -38,9 +38,17 @@ proc keep_port_buffers {} {
       }
     }
   }
-  set names [lsort -unique [lmap inst $kept {$inst getName}]]
-  if {$names ne {}} {
-    set_dont_touch [get_cells $names]
+  set ::port_buffer_names [lsort -unique [lmap inst $kept {$inst getName}]]
+  if {$::port_buffer_names ne {}} {
+    set_dont_touch [get_cells $::port_buffer_names]
   }
-  return [llength $names]
+  return [llength $::port_buffer_names]
+}
+
+# Hold repair may buffer behind a kept buffer, but with the buffer dont_touch it finds no load to buffer on the
+# port's net and stops (RSZ-3009 on scan_in[16] in run L's global route), so the buffers are released for it
+proc release_port_buffers {} {
+  if {[info exists ::port_buffer_names] && $::port_buffer_names ne {}} {
+    unset_dont_touch [get_cells $::port_buffer_names]
+  }
 }
