@@ -304,5 +304,95 @@ the standard-cell area without taps and endcaps.
      - 9.7 (FF)
      - 0
      - not run
+     - 73,309
+     - power_grid_closure.rst
+   * - K: detailed route (4 threads)
+     - detailed route, extracted parasitics
+     - -99.4
+     - -31,805
+     - -13.9 (FF)
+     - 0
+     - 2 router markers
+     - 73,309
+     - power_grid_closure.rst
+   * - K: one ECO round, drc, ir and routing by sign-off (4 threads)
+     - ECO round, final database
+     - -75.5 (flow)
+     - -5,125 (flow)
+     - -21.1 (FF, flow)
+     - 0
+     - no M6.W.2 or V7.M7.EN.1; V1.S.3 265; 2 router markers; drop 2.05% VDD, 2.52% VSS
      - not recorded
-     - this table (reports/8_global_route.txt of build/runK)
+     - power_grid_closure.rst
+   * - P1: run K's netlist, sequencer fenced beside the schedule macros (3 threads)
+     - stopped in global placement (RSZ-2008)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+     - schedule_fetch.rst
+   * - P2: run K's netlist, schedule macros east, M2 end caps (3 threads)
+     - detailed placement
+     - -4.8
+     - -5.7
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - schedule_fetch.rst
+   * - L: registered core reset, schedule macros east, M2 end caps (4 threads)
+     - detailed placement
+     - -1.3
+     - -1.7
+     - not run
+     - not run
+     - not run
+     - 55,039
+     - reset_distribution.rst
+   * - X1: run K's placement, clock gates cloned (4 threads)
+     - clock tree, before repair
+     - -358.5
+     - -358,843
+     - -62.5 (FF)
+     - not run
+     - not run
+     - not recorded
+     - clock_distribution.rst
+   * - L: stock tree on run L's placement (6 threads)
+     - clock tree, stopped in setup repair
+     - -323.7 before repair
+     - -224,270
+     - -60.7 (FF) before repair
+     - not run
+     - not run
+     - not reached
+     - clock_distribution.rst
+   * - L: clock gates cloned (6 threads)
+     - clock tree, repaired
+     - -72.5
+     - -2,215
+     - 14.5 (FF)
+     - not run
+     - not run
+     - 67,953
+     - clock_distribution.rst
+   * - L: late leaves moved up the register tree (4 threads)
+     - clock tree, as built
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+     - clock_distribution.rst
+   * - L: SDC before routing, wide clock nets, repeaters over 100 um (8 threads)
+     - global route, first routing
+     - -55.2
+     - -13,489
+     - -10.2 (FF)
+     - 0
+     - not run
+     - not recorded
+     - this table
