@@ -27,6 +27,8 @@ proc buffer_failing_inputs {buffer_cell} {
 # Buffers that meet a port stay put: the setup repair's unbuffering took the buffers of 18 inputs away in run I's
 # global route, and sign-off wants a buffer between every port and the logic
 proc keep_port_buffers {} {
+  # global_connect skips dont_touch cells (ODB-0383), so new buffers get their supplies first
+  global_connect
   set block [ord::get_db_block]
   set kept {}
   foreach bterm [$block getBTerms] {
