@@ -65,3 +65,8 @@ mutant check ran again on the changed RTL with three threads: 29 of 30 and 19 of
 20 caught (96.7% and 95%), with the same two survivors as the third run above.
 Its coverage check gave 99.8% of lines (913 of 915) and 99.7% of branches (348 of
 349); the lines not reached are ``sequencer.sv`` lines 90 and 91, as before.
+
+After the stream ports' reset and the events' second cycle were changed
+(commit ``1b9023c``, design review T1 and T3), both checks ran again: mutants
+29 of 30 and 19 of 20 with the same two survivors, coverage 99.8% of lines and
+99.7% of branches.
