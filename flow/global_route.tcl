@@ -91,9 +91,11 @@ pin_access
 estimate_parasitics -placement
 read_sdc constraints/$::env(DESIGN)_func.sdc
 
-# clock nets from CTS_NDR_LENGTH up at double width and spacing: routed, the gated branches of run K arrived 17 to
-# 28 ps later than the estimate said, from coupling on their long nets (50 to 70% of their capacitance)
-create_ndr -name clock_wide -spacing {M4 *2 M5 *2 M6 *2 M7 *2} -width {M4 *2 M5 *2 M6 *2 M7 *2}
+# clock nets from CTS_NDR_LENGTH up at double spacing: routed, the gated branches of run K arrived 17 to 28 ps later
+# than the estimate said, from coupling on their long nets (50 to 70% of their capacitance). At double width as
+# well, their M5 jogs broke the kit's rectangles-only rule, and run L's detailed route stood at 4,175 markers after
+# five iterations, 4,012 of them Rect Only on clock nets
+create_ndr -name clock_wide -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set clock_wide [$block findNonDefaultRule clock_wide]
 set wide_nets 0
 foreach net [$block getNets] {
@@ -106,7 +108,7 @@ foreach net [$block getNets] {
   $net setNonDefaultRule $clock_wide
   incr wide_nets
 }
-puts "clock nets at double width and spacing: $wide_nets"
+puts "clock nets at double spacing: $wide_nets"
 
 # nets over GRT_MAX_WIRE_LENGTH get repeaters ahead of the first routing: routed, such nets of the bank write bus came
 # out 32 to 37% slower than estimated (run K), and they carried 91% of the added data net delay. On routing
