@@ -336,7 +336,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts $stream "round $round: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
   global_route -end_incremental
   route_eco_nets $block $stream
+  release_port_buffers
   global_connect
+  keep_port_buffers
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
   }

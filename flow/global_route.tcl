@@ -160,5 +160,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 close $stream
 puts [exec cat $report]
 
+release_port_buffers
 global_connect
+keep_port_buffers
 write_db $::env(FLOW_BUILD)/8_global_route.odb

@@ -27,8 +27,6 @@ proc buffer_failing_inputs {buffer_cell} {
 # Buffers that meet a port stay put: the setup repair's unbuffering took the buffers of 18 inputs away in run I's
 # global route, and sign-off wants a buffer between every port and the logic
 proc keep_port_buffers {} {
-  # global_connect skips dont_touch cells (ODB-0383), so new buffers get their supplies first
-  global_connect
   set block [ord::get_db_block]
   set kept {}
   foreach bterm [$block getBTerms] {
@@ -48,7 +46,8 @@ proc keep_port_buffers {} {
 }
 
 # Hold repair may buffer behind a kept buffer, but with the buffer dont_touch it finds no load to buffer on the
-# port's net and stops (RSZ-3009 on scan_in[16] in run L's global route), so the buffers are released for it
+# port's net and stops (RSZ-3009 on scan_in[16] in run L's global route), and global_connect skips dont_touch cells
+# (ODB-0383), so the buffers are released for both
 proc release_port_buffers {} {
   if {[info exists ::port_buffer_names] && $::port_buffer_names ne {}} {
     unset_dont_touch [get_cells $::port_buffer_names]
