@@ -396,3 +396,39 @@ the standard-cell area without taps and endcaps.
      - not run
      - not recorded
      - this table
+   * - L: the same, resumed from the first routing after RSZ-3009 (4 threads)
+     - global route, repaired
+     - -16.1
+     - -199
+     - 14.3 (FF)
+     - 0
+     - not run
+     - 72,464
+     - global_route_vs_routed.rst
+   * - L: detailed route with double-width clock nets (12 threads)
+     - detailed route, stopped after 5 iterations
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 4,175 router markers (4,012 Rect Only on M5)
+     - 72,464
+     - global_route_vs_routed.rst
+   * - L2: run L's tree, clock nets at double spacing only (12 threads, resumed after EST-0104)
+     - global route, repaired
+     - -24.2
+     - -787
+     - 15.0 (FF), 11.3 (SS)
+     - 0
+     - not run
+     - 72,141
+     - global_route_vs_routed.rst
+   * - M: the RTL of commit 1b9023c and the flow of commit 2c36902 (3 threads)
+     - clock tree, repaired
+     - -72.4
+     - -2,960
+     - 14.6 (FF)
+     - not run
+     - not run
+     - 68,726
+     - this table (7,502 hold buffers, spread 55.9 ps at FF)

@@ -8,27 +8,26 @@ own Yosys and OpenROAD scripts. The design is specified in
 [doc/specification.rst](doc/specification.rst), and its ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![ldpc_core after detailed routing and the ECO round, run I](runs/ldpc_core_routed.png)
+![ldpc_core floorplan after placement, run L: the check-message array at the north edge, the four register files above the lane row, the posterior banks around their channel in the south centre, the schedule macros east of them, and the standard cells](runs/ldpc_core_floorplan.png)
 
-The block is not signed off. The RTL is frozen. Run I took the frozen RTL
-from an empty build folder through `make signoff` (runs/second_signoff_run.rst):
-the clock tree (R12 met at every macro pin), a global route with no overflow,
-a detailed route with no router marker, one ECO round on the extracted
-database, the GDS, the whole sign-off in both modes at SS, TT and FF, and the
-project's own scripts, which all pass. Sign-off ended SIGNOFF FAIL: setup
-misses by 73.2 ps at SS on the posterior memory's bank write path (232
-endpoints), 16 pins exceed the slew limit at the ECO's scan_out port
-buffers, 18 input ports have lost their buffers, the router's rules find 3
-markers, two deck rules fail on the power grid's via stacks, and IR drop
-reaches 3.99% at the intermediate-buffer register files. Hold, port skew,
-LVS and the signal routing's deck rules pass. The power grid of commit
-`db337b0` removes both grid rules on the placed database and reaches every
-supply stripe of the register files; it has not been signed off yet. With
-the useful skew of commit `754976e` and two ECO rounds on run I's route (run
-I2), setup at SS improved to -32.2 ps (77 endpoints, from the `rst_n` port),
-while hold missed by 0.7 ps at one endpoint and port skew failed at SS,
-because the skew delayed leaves that hold port registers. Every miss stands
-in [signoff/pending](signoff/pending).
+The block is not signed off. The last whole sign-off run, run I2 on the
+frozen RTL (runs/second_signoff_run.rst), ended SIGNOFF FAIL with setup at
+-32.2 ps at SS from the `rst_n` port, a 0.7 ps hold miss, port skew, slew,
+port buffers, three deck rules and 3.99% of IR drop. Each class was then traced
+to its cause and fixed there (doc/design_review.rst, Closure):
+
+| class | fix | shown by |
+|---|---|---|
+| reset distribution | `rst_n` registered at its pin and in each unit | run L's placement has no `rst_n` path (runs/reset_distribution.rst) |
+| schedule fetch | schedule macros east of the banks | placement WNS -28.4 to -1.3 ps (runs/schedule_fetch.rst) |
+| clock tree | clock gates cloned for each cluster of flip-flops | 7,609 hold buffers against 10,096 (runs/clock_distribution.rst); spread still 51.5 ps at FF against 25 |
+| global route against routing | clocks known to the router, wide clock nets, repeaters before routing | run L2: -24.2 ps at global route against -57.1 ps in run K (runs/global_route_vs_routed.rst) |
+| power grid | via stacks of 8 rows, register-file straps, M2 end caps | run K routed: no M6.W.2 or V7.M7.EN.1 marker, drop 2.05% VDD and 2.52% VSS (runs/power_grid_closure.rst) |
+| ECO and ports | no useful skew on port registers, chains ending by their pins, port buffers kept | not yet through a routed round |
+
+None of these has been through one whole `make signoff` run from an empty
+build yet, so no sign-off verdict stands for them. Every miss stands in
+[signoff/pending](signoff/pending).
 
 ## RTL freeze
 
@@ -38,26 +37,33 @@ registers). Synthesis of the frozen RTL gives 48,775 standard cells with
 starting utilization the 3:2 core is 408.78 x 272.43 um, inside a die of
 413.10 x 276.75 um (2.16 um margin), which the flow keeps as `CORE_SIZE`.
 Later RTL changes need a reason from a report, a review or a failing test.
+Two followed: the registered core reset (commit `3c62490`, from run I2's
+sign-off report), and the stream ports' reset and the events' second cycle
+(commit `1b9023c`, from the review of the reset change). Synthesis of the
+current RTL gives 48,971 cells.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | run I: WNS -28.4 ps after detailed placement (ideal clocks), -46.8 ps after the tree, -76.3 ps after global route and repair, -88.8 ps after detailed route and -73.2 ps after one ECO round (flow's extraction); sign-off on run I: -73.2 ps, 232 endpoints | runs/second_signoff_run.rst |
-| hold at FF | 0 ps, 8 ps uncertainty | run I: +13.3 ps after the tree's repair, +11.7 ps after global route and repair, -13.0 ps after detailed route; sign-off on run I after the ECO round: +8.3 ps at FF, +13.8 ps at TT, +8.3 ps at SS, both modes | runs/second_signoff_run.rst |
-| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload` |
-| loop latency | at most 15 cycles | 9 cycles on the RTL; 9 on run I's final netlist (tests/latency/run.sh) | bench run `workload`, run I |
-| size | about 48,000 placed cells | 48,775 cells at synthesis, 55,340 after detailed placement, 72,430 after the tree (10,096 hold buffers), 73,379 after global route, 73,717 in the final database | run I |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | last sign-off: -32.2 ps, 77 endpoints (run I2). Run L (RTL of commit `3c62490`): -1.3 ps after detailed placement (ideal clocks), -72.5 ps after the tree's repair, -24.2 ps after global route and repair (run L2), L2_DR after detailed route (flow's extraction) | runs/second_signoff_run.rst, runs/global_route_vs_routed.rst |
+| hold at FF | 0 ps, 8 ps uncertainty | last sign-off: -0.7 ps at SS at one endpoint, +8.3 ps at FF (run I2). Run L: +14.5 ps after the tree's repair, +15.0 ps at FF and +11.3 ps at SS after global route (run L2) | run I2, run L2 |
+| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload`, current RTL |
+| loop latency | at most 15 cycles | 9 cycles on the current RTL; 9 on run I's final netlist (tests/latency/run.sh) | bench run `workload`, run I |
+| size | about 48,000 placed cells | 48,971 cells at synthesis of the current RTL; run L (RTL of commit `3c62490`): 55,039 after detailed placement, 67,953 after the tree (7,609 hold buffers, 343 clock gate clones, the rest clock buffers, pads and repair), 72,141 after global route (run L2); final database of run I2: 76,977 | run L, run L2, run I2 |
+| die area | at most 114,326 um2 | 413.10 x 276.75 um = 114,325 um2, fixed at RTL freeze | every run since run D |
 | utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core) | run D |
-| SLVT share | at most 35% of cells | 0.4% after detailed placement, 1.4% after the tree, 2.5% in the final database (1,813 of 73,719) | run I (check_layout) |
-| clock tree | macro lead at least 55 ps at FF | 76.9 ps mean, 67.0 ps at the latest pin; register spread 48.0 ps at FF, 64.6 ps at SS; sign-off's port skew 42.2 ps at SS (44.45 allowed) | run J, run I, runs/cts_slow_padding.rst |
-| global route | no overflow, bank channel included | 0 overflow | run I, runs/second_signoff_run.rst |
-| detailed route | no router marker | 0 after 7 iterations; 3 M3 spacing markers after the ECO round's route | run I, runs/second_signoff_run.rst |
+| SLVT share | at most 35% of cells | 1.2% after global route (run L); 2.5% in run I's final database | run L, run I |
+| clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS | run L, runs/clock_distribution.rst |
+| global route | no overflow, bank channel included | 0 overflow | run L2 |
+| detailed route | no router marker | run I: 0 after 7 iterations; run L with double-width clock nets: 4,175 after 5 iterations, stopped; run L2: L2_DRM | runs/global_route_vs_routed.rst |
 | reserved M7 tracks | no shape of the block | 0 of 44,519 M7 shapes on the routed database | run I, flow/checks/check_layout.tcl |
-| static IR drop | at most 3% per rail | sign-off: 3.99% VDD, 3.86% VSS with the bump feed points, over 3% only at one supply node of each of the four intermediate-buffer register files; the grid of commit db337b0 is not yet signed off | run I, runs/second_signoff_run.rst |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `make coverage` |
-| DRC, LVS, setup and hold on extracted parasitics | sign-off | run I: LVS and hold pass; deck rules M6.W.2, V7.M7.EN.1 (power grid) and V1.S.3 fail in 236 of 1,176 windows; setup -73.2 ps at SS; every miss in signoff/pending | run I, runs/second_signoff_run.rst |
+| static IR drop | at most 3% per rail | 2.05% VDD, 2.52% VSS with the bump feed points (routed, the grid of commit db337b0) | run K, runs/power_grid_closure.rst |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | current RTL, runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | current RTL, `make coverage` |
+| DRC and LVS | sign-off | run K: no M6.W.2 or V7.M7.EN.1 marker, V1.S.3 265 (its fix not yet on a routed block); LVS passed in run I2 | run K, run I2 |
+
+Figures through the SRAMs rest on their typical-only views and are estimates.
 
 ## Running it
 
