@@ -196,7 +196,9 @@ the run or test that covers the fix.
      - SDC read before the first routing, clock nets of 30 um or more at
        double width and spacing, repeaters on nets over 100 um before
        routing.
-     - run L's global and detailed routes (runs/runs.rst).
+     - run L2: -24.2 ps at global route, -57.8 ps routed, hold +2.2 ps at
+       FF without an ECO round (runs/global_route_vs_routed.rst); the 33.6
+       ps left between the two stays open.
    * - C5
      - Run I2: useful skew delayed leaves of port registers (port skew 60.0
        ps at SS) and cost a -0.7 ps hold miss.

@@ -104,10 +104,10 @@ buffers had been given their supplies inside the repair (fixed in commit
      - 0
    * - detailed route, extracted, setup at SS
      - -99.4 ps, TNS -31.8 ns
-     - RUN_L_DR_SETUP
+     - -57.8 ps, TNS -8.0 ns
    * - detailed route, extracted, hold at FF
      - -13.9 ps
-     - RUN_L_DR_HOLD
+     - +2.2 ps
 
 The first detailed route of run L (12 threads) did not converge. Its marker
 count went from 56,881 after the first pass to 16,117, 14,520, 6,431, 4,948
@@ -125,3 +125,14 @@ from its tree with that rule (run L2 below).
 
 The analysis of run K and the proposals behind the fix were made on run K's
 databases; the routed effect of the fix is run L2's.
+
+Run L2's detailed route (12 threads, 53 min) converged like run I's, from
+46,904 markers after the first pass to 7,579, 384, 95 and then 0, with no
+unrouted net. From global route to the routed block, setup at SS fell by 33.6 ps
+(42.3 ps in run K) and TNS grew by 7.2 ns (27.3 ns in run K), and hold at FF
+fell by 12.8 ps (23.6 ps in run K), so that the routed block meets hold before
+any ECO round. The worst routed path is still the bank write path
+(``u_posterior_memory.write_tag[5]_reg`` to ``bank_write_word[1][150]_reg``).
+The gap left is open: the repair at global route does not yet see 33.6 ps of
+the routed delay on that path, and no margin has been set for it
+(``SETUP_SLACK_MARGIN`` stays 0).

@@ -432,3 +432,12 @@ the standard-cell area without taps and endcaps.
      - not run
      - 68,726
      - this table (7,502 hold buffers, spread 55.9 ps at FF)
+   * - L2: detailed route (12 threads)
+     - detailed route, 0 markers after the last iteration, extracted parasitics
+     - -57.8
+     - -8,032
+     - 2.2 (FF), 12.5 (SS)
+     - 0
+     - 0 router markers
+     - 72,141
+     - global_route_vs_routed.rst

@@ -46,8 +46,8 @@ current RTL gives 48,971 cells.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | last sign-off: -32.2 ps, 77 endpoints (run I2). Run L (RTL of commit `3c62490`): -1.3 ps after detailed placement (ideal clocks), -72.5 ps after the tree's repair, -24.2 ps after global route and repair (run L2), L2_DR after detailed route (flow's extraction) | runs/second_signoff_run.rst, runs/global_route_vs_routed.rst |
-| hold at FF | 0 ps, 8 ps uncertainty | last sign-off: -0.7 ps at SS at one endpoint, +8.3 ps at FF (run I2). Run L: +14.5 ps after the tree's repair, +15.0 ps at FF and +11.3 ps at SS after global route (run L2) | run I2, run L2 |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | last sign-off: -32.2 ps, 77 endpoints (run I2). Run L (RTL of commit `3c62490`): -1.3 ps after detailed placement (ideal clocks), -72.5 ps after the tree's repair, -24.2 ps after global route and repair (run L2), -57.8 ps after detailed route (run L2, flow's extraction, TNS -8.0 ns; run K: -99.4 ps, TNS -31.8 ns) | runs/second_signoff_run.rst, runs/global_route_vs_routed.rst |
+| hold at FF | 0 ps, 8 ps uncertainty | last sign-off: -0.7 ps at SS at one endpoint, +8.3 ps at FF (run I2). Run L: +14.5 ps after the tree's repair, +15.0 ps at FF and +11.3 ps at SS after global route (run L2), +2.2 ps at FF and +12.5 ps at SS after detailed route without an ECO round (run L2; run K: -13.9 ps) | run I2, run L2 |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload`, current RTL |
 | loop latency | at most 15 cycles | 9 cycles on the current RTL; 9 on run I's final netlist (tests/latency/run.sh) | bench run `workload`, run I |
 | size | about 48,000 placed cells | 48,971 cells at synthesis of the current RTL; run L (RTL of commit `3c62490`): 55,039 after detailed placement, 67,953 after the tree (7,609 hold buffers, 343 clock gate clones, the rest clock buffers, pads and repair), 72,141 after global route (run L2); final database of run I2: 76,977 | run L, run L2, run I2 |
@@ -56,7 +56,7 @@ current RTL gives 48,971 cells.
 | SLVT share | at most 35% of cells | 1.2% after global route (run L); 2.5% in run I's final database | run L, run I |
 | clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS | run L, runs/clock_distribution.rst |
 | global route | no overflow, bank channel included | 0 overflow | run L2 |
-| detailed route | no router marker | run I: 0 after 7 iterations; run L with double-width clock nets: 4,175 after 5 iterations, stopped; run L2: L2_DRM | runs/global_route_vs_routed.rst |
+| detailed route | no router marker | run I: 0 after 7 iterations; run L with double-width clock nets: 4,175 after 5 iterations, stopped; run L2: 0 after its detailed route, with clock nets at double spacing | runs/global_route_vs_routed.rst |
 | reserved M7 tracks | no shape of the block | 0 of 44,519 M7 shapes on the routed database | run I, flow/checks/check_layout.tcl |
 | static IR drop | at most 3% per rail | 2.05% VDD, 2.52% VSS with the bump feed points (routed, the grid of commit db337b0) | run K, runs/power_grid_closure.rst |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | current RTL, runs/mutants.rst |
