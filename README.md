@@ -21,7 +21,7 @@ to its cause and fixed there (doc/design_review.rst, Closure):
 | reset distribution | `rst_n` registered at its pin and in each unit | run L's placement has no `rst_n` path (runs/reset_distribution.rst) |
 | schedule fetch | schedule macros east of the banks | placement WNS -28.4 to -1.3 ps (runs/schedule_fetch.rst) |
 | clock tree | clock gates cloned for each cluster of flip-flops | 7,609 hold buffers against 10,096 (runs/clock_distribution.rst); spread still 51.5 ps at FF against 25 |
-| global route against routing | clocks known to the router, wide clock nets, repeaters before routing | run L2: -24.2 ps at global route against -57.1 ps in run K (runs/global_route_vs_routed.rst) |
+| global route against routing | clocks known to the router, clock nets at double spacing, repeaters before routing | run L2: -24.2 ps at global route and -57.8 ps routed, against -57.1 and -99.4 ps in run K (runs/global_route_vs_routed.rst) |
 | power grid | via stacks of 8 rows, register-file straps, M2 end caps | run K routed: no M6.W.2 or V7.M7.EN.1 marker, drop 2.05% VDD and 2.52% VSS (runs/power_grid_closure.rst) |
 | ECO and ports | no useful skew on port registers, chains ending by their pins, port buffers kept | not yet through a routed round |
 
