@@ -138,7 +138,7 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
 release_port_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 keep_port_buffers

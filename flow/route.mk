@@ -36,6 +36,10 @@ export PORT_BUFFER_CELL := BUFx4f_ASAP7_75t_L
 export GRT_LAYER_ADJUSTMENT := 0.25
 export GRT_MAX_WIRE_LENGTH := 100
 export CTS_NDR_LENGTH := 30
+# setup at SS fell by 33.6 ps from global route after repair to the extracted routed block in run L2 (42.3 ps in
+# run K), on the bank write path, so the repair at global route works to 30 ps over zero and the ECO stage takes
+# the rest
+export GRT_SETUP_MARGIN := 30
 # the router stops at no marker; run F's count stood still from iteration 5 to 30 (about 280), so 24 bounds a route that
 # does not converge
 export DETAIL_ROUTE_ITERATIONS := 24
@@ -68,7 +72,7 @@ $(FLOW_BUILD)/7_cts.odb: $(HASH_DIR)/7_cts.sha
 	$(call openroad_stage,$(FLOW_DIR)/cts.tcl,7_cts)
 
 # global routing, repair on its parasitics
-GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT GRT_MAX_WIRE_LENGTH CTS_NDR_LENGTH HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE \
+GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT GRT_MAX_WIRE_LENGTH CTS_NDR_LENGTH GRT_SETUP_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE \
   ROUTING_LAYER_MIN ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN CTS_WIRE_LAYER
 $(HASH_DIR)/8_global_route.sha: $(FLOW_BUILD)/7_cts.odb FORCE
 	$(call stage_hash,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_ROUTE_SETTINGS)))
