@@ -441,3 +441,17 @@ the standard-cell area without taps and endcaps.
      - 0 router markers
      - 72,141
      - global_route_vs_routed.rst
+
+Closing run
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - N: ``make signoff`` from an empty build at commit ``5647dce`` (13 threads)
+     - global route setup margin 30 ps; registered reset, cloned clock gates, schedule macros east, V1 end caps
+     - SIGNOFF FAIL: setup -14.2 ps at SS (3 endpoints), 13 slew misses on clock-gate SE pins, 2 M6 router markers;
+       hold, port skew, port buffers and V1.S.3 clean; drc seed 2 clean (runs/closing_run.rst)
