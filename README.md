@@ -10,58 +10,51 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![ldpc_core floorplan after placement, run L: the check-message array at the north edge, the four register files above the lane row, the posterior banks around their channel in the south centre, the schedule macros east of them, and the standard cells](runs/ldpc_core_floorplan.png)
 
-The block is not signed off. The last whole sign-off run, run I2 on the
-frozen RTL (runs/second_signoff_run.rst), ended SIGNOFF FAIL with setup at
--32.2 ps at SS from the `rst_n` port, a 0.7 ps hold miss, port skew, slew,
-port buffers, three deck rules and 3.99% of IR drop. Each class was then traced
-to its cause and fixed there (doc/design_review.rst, Closure):
+The block is not signed off. The closing run, run N (`make signoff` from an
+empty build at commit `5647dce`, runs/closing_run.rst), ended SIGNOFF FAIL.
+What fails: setup at SS by 14.2 ps on 3 of 28,085 endpoints, all on the
+posterior memory's bank write path; 13 pins over the slew limit at SS, all the
+SE pins of the posterior memory's clock gates and their clones; and 2 M6
+spacing markers of the router against the VSS strap. Hold at every corner, port
+skew, port buffers, the deck rules (drc with seeds 1 and 2), LVS, IR drop and
+every function check passed, as did the project's own scripts after sign-off.
+Each class of run I2's misses was traced to its cause and fixed there
+(doc/design_review.rst, Closure):
 
-| class | fix | shown by |
-|---|---|---|
-| reset distribution | `rst_n` registered at its pin and in each unit | run L's placement has no `rst_n` path (runs/reset_distribution.rst) |
-| schedule fetch | schedule macros east of the banks | placement WNS -28.4 to -1.3 ps (runs/schedule_fetch.rst) |
-| clock tree | clock gates cloned for each cluster of flip-flops | 7,609 hold buffers against 10,096 (runs/clock_distribution.rst); spread still 51.5 ps at FF against 25 |
-| global route against routing | clocks known to the router, clock nets at double spacing, repeaters before routing | run L2: -24.2 ps at global route and -57.8 ps routed, against -57.1 and -99.4 ps in run K (runs/global_route_vs_routed.rst) |
-| power grid | via stacks of 8 rows, register-file straps, M2 end caps | run K routed: no M6.W.2 or V7.M7.EN.1 marker, drop 2.05% VDD and 2.52% VSS (runs/power_grid_closure.rst) |
-| ECO and ports | no useful skew on port registers, chains ending by their pins, port buffers kept | not yet through a routed round |
+| class | fix | run I2 | run N |
+|---|---|---|---|
+| reset distribution | `rst_n` registered at its pin and in each unit | setup -32.2 ps from `rst_n` | no `rst_n` path among the misses |
+| schedule fetch | schedule macros east of the banks | -76.3 ps at global route (run I) | not among the misses |
+| clock tree | clock gates cloned for each cluster of flip-flops | 10,096 hold buffers (run I) | spread still 51.5 ps at FF against 25 (run L, open) |
+| global route against routing | clocks known to the router, clock nets at double spacing, repeaters before routing, 30 ps setup margin at global route | -88.8 ps routed (run I) | -27.5 ps at global route, -14.2 ps after one ECO round |
+| power grid | via stacks, register-file straps, M2 end caps | 3.99% drop, V1.S.3 269 | 2.54% drop, no judged deck marker |
+| ECO and ports | no useful skew on port registers, chains ending by their pins, port buffers kept | port skew 60.0 ps, 18 unbuffered inputs, hold -0.7 ps | port skew 25.5 ps, none unbuffered, hold +3.4 ps at FF |
 
-None of these has been through one whole `make signoff` run from an empty
-build yet, so no sign-off verdict stands for them. Every miss stands in
-[signoff/pending](signoff/pending).
-
-## RTL freeze
-
-The RTL is frozen at commit `25c7935` (lane status reduced into group
-registers). Synthesis of the frozen RTL gives 48,775 standard cells with
-7,091 um2 of cell area, and 22 macros with 46,374 um2. At the planned 48%
-starting utilization the 3:2 core is 408.78 x 272.43 um, inside a die of
-413.10 x 276.75 um (2.16 um margin), which the flow keeps as `CORE_SIZE`.
-Later RTL changes need a reason from a report, a review or a failing test.
-Two followed: the registered core reset (commit `3c62490`, from run I2's
-sign-off report), and the stream ports' reset and the events' second cycle
-(commit `1b9023c`, from the review of the reset change). Synthesis of the
-current RTL gives 48,971 cells.
+Every miss stands in [signoff/pending](signoff/pending) with its figure.
+Release 1.0 has not been made.
 
 ## Targets and results
 
+From the closing run, run N, at commit `5647dce`, unless a row names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | last sign-off: -32.2 ps, 77 endpoints (run I2). Run L (RTL of commit `3c62490`): -1.3 ps after detailed placement (ideal clocks), -72.5 ps after the tree's repair, -24.2 ps after global route and repair (run L2), -57.8 ps after detailed route (run L2, flow's extraction, TNS -8.0 ns; run K: -99.4 ps, TNS -31.8 ns) | runs/second_signoff_run.rst, runs/global_route_vs_routed.rst |
-| hold at FF | 0 ps, 8 ps uncertainty | last sign-off: -0.7 ps at SS at one endpoint, +8.3 ps at FF (run I2). Run L: +14.5 ps after the tree's repair, +15.0 ps at FF and +11.3 ps at SS after global route (run L2), +2.2 ps at FF and +12.5 ps at SS after detailed route without an ECO round (run L2; run K: -13.9 ps) | run I2, run L2 |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | -14.2 ps at SS on 3 endpoints (TNS -14.6 ps), +144.5 ps at TT, +186.3 ps at FF; global route -27.5 ps after repair | run N (commit `5647dce`), runs/closing_run.rst |
+| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps at FF, +4.1 ps at SS, +14.9 ps at TT | run N |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload`, current RTL |
-| loop latency | at most 15 cycles | 9 cycles on the current RTL; 9 on run I's final netlist (tests/latency/run.sh) | bench run `workload`, run I |
-| size | about 48,000 placed cells | 48,971 cells at synthesis of the current RTL; run L (RTL of commit `3c62490`): 55,039 after detailed placement, 67,953 after the tree (7,609 hold buffers, 343 clock gate clones, the rest clock buffers, pads and repair), 72,141 after global route (run L2); final database of run I2: 76,977 | run L, run L2, run I2 |
+| loop latency | at most 15 cycles | 9 cycles on run N's final netlist (tests/latency/run.sh) | run N |
+| size | about 48,000 placed cells | 48,949 cells at synthesis; 73,119 placed in the final database, of which 68,726 after the tree (hold buffers, clock buffers, gate clones and repair make up the rest) | run N |
 | die area | at most 114,326 um2 | 413.10 x 276.75 um = 114,325 um2, fixed at RTL freeze | every run since run D |
 | utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core) | run D |
-| SLVT share | at most 35% of cells | 1.2% after global route (run L); 2.5% in run I's final database | run L, run I |
+| SLVT share | at most 35% of cells | 4.2% (3,101 of 73,119) | run N |
 | clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS | run L, runs/clock_distribution.rst |
-| global route | no overflow, bank channel included | 0 overflow | run L2 |
-| detailed route | no router marker | run I: 0 after 7 iterations; run L with double-width clock nets: 4,175 after 5 iterations, stopped; run L2: 0 after its detailed route, with clock nets at double spacing | runs/global_route_vs_routed.rst |
-| reserved M7 tracks | no shape of the block | 0 of 44,519 M7 shapes on the routed database | run I, flow/checks/check_layout.tcl |
-| static IR drop | at most 3% per rail | 2.05% VDD, 2.52% VSS with the bump feed points (routed, the grid of commit db337b0) | run K, runs/power_grid_closure.rst |
+| global route | no overflow, bank channel included | 0 overflow | run N |
+| detailed route | no router marker | 2 M6 spacing markers against the VSS strap after the ECO round (open) | run N |
+| reserved M7 tracks | no shape of the block | 0 of 86,978 M7 shapes (flow/checks/check_layout.tcl) | run N |
+| static IR drop | at most 3% per rail | 2.54% (17.8 mV), an estimate resting on the macro powers | run N |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | current RTL, runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | current RTL, `make coverage` |
-| DRC and LVS | sign-off | run K: no M6.W.2 or V7.M7.EN.1 marker, V1.S.3 265 (its fix not yet on a routed block); LVS passed in run I2 | run K, run I2 |
+| DRC and LVS | sign-off | drc passed with seeds 1 and 2 (0 judged markers); LVS passed | run N |
 
 Figures through the SRAMs rest on their typical-only views and are estimates.
 
