@@ -180,14 +180,16 @@ the run or test that covers the fix.
      - ``rst_n`` registered at its pin and again in each unit
        (RESET_LATENCY = 2).
      - bench runs ``resets`` and ``tables``; run L's placement has no
-       ``rst_n`` path among its worst (runs/reset_distribution.rst).
+       ``rst_n`` path among its worst (runs/reset_distribution.rst); closing run N has no ``rst_n``
+       path among its setup misses (runs/closing_run.rst).
    * - C3
      - Run I's global route: -76.3 ps from the lower schedule macro to the
        sequencer's fetch queue, 140 um away.
      - serious
      - Schedule macros east of the banks, pins facing west. A fence for the
        sequencer stopped global placement (RSZ-2008).
-     - placement trial P2 and run L (runs/schedule_fetch.rst).
+     - placement trial P2 and run L (runs/schedule_fetch.rst); no schedule
+       path among run N's setup misses.
    * - C4
      - Run K: -57.1 ps at global route, -99.4 ps routed. The router saw no
        clock net, gated branches arrived 17 to 28 ps late and long bank write
@@ -198,21 +200,26 @@ the run or test that covers the fix.
        routing.
      - run L2: -24.2 ps at global route, -57.8 ps routed, hold +2.2 ps at
        FF without an ECO round (runs/global_route_vs_routed.rst); the 33.6
-       ps left between the two stays open.
+       ps left between the two is taken by a 30 ps setup margin at global
+       route (commit ``5647dce``): run N reached -27.5 ps at global route and
+       -14.2 ps on 3 endpoints in sign-off after one ECO round; open.
    * - C5
      - Run I2: useful skew delayed leaves of port registers (port skew 60.0
        ps at SS) and cost a -0.7 ps hold miss.
      - serious
      - Leaves of port registers and macros are left alone, and a move is
        bounded by the flip-flops' hold slack at every corner.
-     - run L's ECO stage and sign-off.
+     - run N's sign-off: port skew 25.5 ps (limit 44.45), hold +3.4 ps at
+       FF and +4.1 ps at SS.
    * - C6
      - Runs I and I2: slew misses at the ``scan_out`` port buffers, fed from
        chains ending across the block; 18 inputs left unbuffered.
      - minor
      - Chains in sectors ending beside their pins, chain 16's pins beside
        the AXI4-Lite pins; port buffers kept from the tree on.
-     - run L's sign-off (electrical).
+     - run N's sign-off: no unbuffered port and no ``scan_out`` slew miss;
+       13 SE pins of the posterior memory's clock gates and their clones
+       remain over the slew limit at SS (open).
    * - C7
      - Run I2: M6.W.2, V7.M7.EN.1 and V1.S.3 on the grid, and 3.99% of drop
        at the register files.
@@ -221,6 +228,7 @@ the run or test that covers the fix.
        end caps on the rails' V1 arrays.
      - run K: no M6.W.2 or V7.M7.EN.1 marker, 2.05% and 2.52% of drop; V1.S.3
        open until a routed run with the end caps (runs/power_grid_closure.rst).
+       Run N: no judged drc marker with seeds 1 and 2, drop 2.54%.
 
 Reset change
 ------------
