@@ -41,11 +41,11 @@ block cannot repair a crossing once hardened.
 The port budgets are counted from the mean clock arrival at the block's
 registers. The top-level clock tree must therefore balance each core's clock
 pins as sinks with the block's insertion delay, which is the mean register
-arrival from the pin and is given below. Run L's figures come from the clock tree stage's report
-after repair and rest on placement parasitics. Run I2's come from sign-off on
-the routed and extracted block, whose tree was built by the previous tree stage
-on the RTL before the registered core reset. The closing run's sign-off figures
-will replace both.
+arrival from the pin and is given below. The closing run's figures (run N,
+commit ``5647dce``) come from sign-off on the routed and extracted block, and
+are the ones to balance against. Run L's come from the clock tree stage's
+report after repair and rest on placement parasitics; run I2's come from an
+earlier tree on the RTL before the registered core reset.
 
 .. list-table:: Clock insertion delay, mean register arrival from the pin (ps)
    :header-rows: 1
@@ -54,6 +54,18 @@ will replace both.
      - corner
      - ``clk`` registers
      - ``axi_clk`` registers
+   * - run N
+     - SS
+     - 597.1
+     - 611.9
+   * - run N
+     - TT
+     - 434.1
+     - 440.2
+   * - run N
+     - FF
+     - 340.2
+     - 340.0
    * - run L
      - SS
      - 632.6 (608.1 to 669.7)
