@@ -78,3 +78,15 @@ Not checked
 ``make signoff`` has not yet run ``make handoff`` as its last step. Whether a
 top-level grid can reach the M9 supply pins under the abstract's M8 and M9
 obstructions was not tried.
+
+Closing run N
+-------------
+
+``make handoff`` ran inside run N's ``make signoff`` (commit ``5647dce``), each
+corner's model written in a session of its own. The port comparison
+(``handoff/reports/model_ports.txt``) gave::
+
+   ss: worst slack through each port group, flat and model (ps), and the largest difference of any one port
+     largest difference at ss: 51.1 ps, setup of s_axi_araddr; without derates 28.6 ps
+   ff: worst slack through each port group, flat and model (ps), and the largest difference of any one port
+     largest difference at ff: 28.2 ps, setup of s_axi_araddr; without derates 14.2 ps
