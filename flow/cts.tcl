@@ -116,9 +116,71 @@ proc cluster_sinks {sinks count} {
   return [lmap group $members centre $centres {list $centre $group}]
 }
 
+# Each gate at its new place takes its test enable from the nearest leaf of the scan_en buffer tree. In run N the
+# clones shared the original gate's leaf, which then spanned the bank area, and 13 SE pins missed the slew limit at
+# SS. The repairs before the ECO stage never saw those nets, since the functional constraints hold scan_en low.
+proc scan_enable_leaves {block} {
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set leaves {}
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+    }
+    if {[llength $xs] > 0} {
+      lappend leaves [list $net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+  return $leaves
+}
+
+# at most four gates join one leaf, which drives about 50 scan flops
+proc connect_test_enable {gate leaves_name added_name} {
+  upvar $leaves_name leaves
+  upvar $added_name added
+  set iterm [$gate findITerm SE]
+  if {[lsearch -exact -index 0 $leaves [$iterm getNet]] < 0} {
+    return
+  }
+  set box [$gate getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set best ""
+  set nearest Inf
+  foreach leaf $leaves {
+    lassign $leaf net cx cy
+    if {[dict exists $added $net] && [dict get $added $net] >= 4} continue
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $net
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr added $best
+}
+
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 set gates 0
 set clones 0
+set scan_leaves [scan_enable_leaves $block]
+set scan_added [dict create]
 foreach inst [$block getInsts] {
   if {$::env(CTS_GATE_SINKS) == 0 || ![string match ICG* [[$inst getMaster] getName]]} continue
   set output [[$inst findITerm GCLK] getNet]
@@ -156,10 +218,11 @@ foreach inst [$block getInsts] {
     }
     $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $gate setPlacementStatus PLACED
+    connect_test_enable $gate scan_leaves scan_added
     incr index
   }
 }
-puts "clock gates: $gates, clones added: $clones"
+puts "clock gates: $gates, clones added: $clones, scan_en leaves: [llength $scan_leaves]"
 
 # register trees
 if {$clones > 0} {

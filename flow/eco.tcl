@@ -74,6 +74,28 @@ foreach inst [$block getInsts] {
 # are named only in its output, not in the Tcl error, so the output is kept in a file and read back; the nets on those
 # pins lose their wires too and the route runs again. Where no pin can be read, every signal wire goes at the third
 # try and the router draws them all from the guides.
+# the router's markers in 10_eco_drc.rpt as {type net}, one entry for each net that a marker names
+proc route_markers {} {
+  set file $::env(REPORT_DIR)/10_eco_drc.rpt
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  set type ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*violation type:\s*(\S+)} $line -> type]} continue
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend markers [list $type $name]
+      }
+    }
+  }
+  return $markers
+}
+
 proc route_eco_nets {block stream} {
   set output $::env(FLOW_BUILD)/logs/10_eco_route.log
   for {set try 1} {$try <= 4} {incr try} {
@@ -82,7 +104,30 @@ proc route_eco_nets {block stream} {
       -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1} message]
     utl::teeFileEnd
     if {!$failed} {
-      return
+      # Markers that the route leaves: the signal nets that they name lose their wires and are drawn again from
+      # their guides, at most twice. Run N's one ECO route left two M6 spacing markers between the VSS strap and
+      # two signal nets, which sign-off's routing check fails.
+      set markers [route_markers]
+      if {$markers eq {} || $try >= 3} {
+        return
+      }
+      set destroyed 0
+      foreach name [lsort -unique [lmap marker $markers {lindex $marker 1}]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts $stream "detailed route left [llength $markers] markers; $destroyed nets on them lose their wires, try [expr {$try + 1}]"
+      flush $stream
+      if {$destroyed == 0} {
+        return
+      }
+      continue
     }
     if {![string match "*DRT-1231*" $message] || $try == 4} {
       error "detailed_route: $message"

@@ -89,8 +89,10 @@ $(FLOW_BUILD)/9_detail_route.odb: $(HASH_DIR)/9_detail_route.sha
 
 # timing ECO on extracted parasitics, in rounds until both corners meet setup and hold or the rounds run out;
 # the margins cover the difference between the flow's extraction and sign-off's. A round costs a detailed route of
-# the whole block (run H: more than 20 minutes on 12 threads), so one round is the default
-export ECO_ROUNDS := 1
+# the whole block (run H: more than 20 minutes on 12 threads). Run N's one round left setup at -14.2 ps on 3
+# endpoints of the bank write path on its own extraction, equal to sign-off's figure; a second round repairs on
+# those parasitics, and runs only while setup or hold still fails
+export ECO_ROUNDS := 2
 export ECO_SETUP_MARGIN := 5
 # the ECO's own extraction and sign-off agreed on hold at FF in run I (+8.3 ps both), so its margin only rounds up
 export ECO_HOLD_MARGIN := 3
