@@ -10,13 +10,12 @@ control signals, the resets and the scan chains are not buses and are left out.
 
 Stations are the register stages between a bus's endpoints, as the RTL has
 them. The pipeline table of :doc:`specification` places those of the data path
-by cycle. No
-repeater is placed by hand. ``repair_design`` after global placement and after
-global routing, and ``repair_timing`` for setup and hold, insert the buffers and
-inverters. Cells cannot sit over a macro, so a bus that crosses macros has its
-repeaters on either side of them. The macros block M1 to M4. Over a macro a
-north-south run is left M5 and M7 and an east-west run M6, while elsewhere the
-router uses M2 to M7.
+by cycle. No repeater is placed by hand. ``repair_design`` after global
+placement and after global routing, and ``repair_timing`` for setup and hold,
+insert the buffers and inverters. Cells cannot sit over a macro, so a bus that
+crosses macros has its repeaters on either side of them. The macros block M1 to
+M4. Over a macro a north-south run is left M5 and M7 and an east-west run M6,
+while elsewhere the router uses M2 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +171,7 @@ router uses M2 to M7.
      - as repaired
 
 The bits of the address and control buses are the signals of the unit
-interfaces. The measured figures of every bus (span, layers, repeaters, routed
-length and worst stage slack at the slow corner) are in ``runs/bus_plan.rst``,
-which ``flow/reports/buses.tcl`` generates from the routed database.
+interfaces (:doc:`units`). The measured figures of every bus (span, layers,
+repeaters, routed length and worst stage slack at the slow corner) are given in
+the run record *Bus plan, measured*, which ``flow/reports/buses.tcl`` generates
+from the routed database.

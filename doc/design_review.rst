@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by
-reviews that worked concrete cases through it and recomputed its budgets. A
-second review of the plan added S1 to S4. Every finding below held for the
-plan, and the plan was corrected for each. The last column names the test or
-run that covers the finding and whether it has been run.
+The design specification was reviewed against the requirements before design
+work started. Concrete cases were worked through it and its budgets were
+recomputed, and a second review added S1 to S4. Every finding below held for
+the specification as first written, and the specification was corrected for
+each. The last column names the test or run that covers the finding and whether
+it has been run.
 
 .. list-table::
    :header-rows: 1
@@ -17,17 +18,17 @@ run that covers the finding and whether it has been run.
      - fix
      - covered by
    * - R1
-     - Base graph 1, layer 3 (degree 19) followed by layer 4 (degree 3): two
-       row-windows in phase 2 at once, two write-backs a cycle, or 25 cycles of
-       loop latency.
+     - In base graph 1, layer 3 (degree 19) followed by layer 4 (degree 3)
+       gives two row-windows in phase 2 at once, two write-backs a cycle, or 25
+       cycles of loop latency.
      - serious
      - d_prev - d_next bubbles at each layer change, in the sequencer, the
        mapping script, the Murphi model and the reference timing.
      - bench run ``layers`` over every layer change of base graph 1, with the
-       assertion in the lane control that one row-window is in phase 2; the
-       mapping report's cycles per iteration.
+       assertion in the lane control that one row-window is in phase 2, and
+       the mapping report's cycles per iteration.
    * - R2
-     - Base graph 1, Z = 352: the record write of the iteration's last
+     - At base graph 1, Z = 352, the record write of the iteration's last
        row-window meets the read of row-window 0 in the same depth group.
      - serious
      - The record write is issued in the first cycle of its wait in which its
@@ -37,13 +38,14 @@ run that covers the finding and whether it has been run.
        The assertion fired on a copy of the RTL with the write arbitration
        removed and the record write a cycle late (base graph 2, Z = 64).
    * - R3
-     - ``axi_rst_n`` alone behind a closed configuration clock gate keeps the
-       old value; after power-up the flops stay X and ``irq`` can be unknown.
+     - With ``axi_rst_n`` alone, a register behind a closed configuration
+       clock gate keeps the old value. After power-up the flops stay X and
+       ``irq`` can be unknown.
      - serious
      - Every gate in front of flip-flops with a reset has the asserted reset
        ORed into its registered enable (SCHED_LO, SCHED_INDEX and
-       COLUMN_INDEX in ``axi_lite_slave``); every other gate's enable resets
-       to 0 and its flip-flops hold data only.
+       COLUMN_INDEX in ``axi_lite_slave``). Every other gate's enable resets
+       to 0, and its flip-flops hold data only.
      - the four-state simulation (no control output unknown after reset), and
        the bench run ``resets`` (configuration written, AXI reset alone,
        defaults read back).
@@ -51,38 +53,39 @@ run that covers the finding and whether it has been run.
      - At 24 lanes base graph 1 at Z = 384 needs 1,088 windows against 1,024
        words, and a beat is no longer a window.
      - serious
-     - ``LANES`` stays 32; the planned size follows the trial synthesis.
-     - the trial synthesis cell count by unit in runs/, and the bench run
-       ``workload`` at base graph 1, Z = 384.
+     - ``LANES`` stays 32, and the planned size follows the trial synthesis.
+     - the trial synthesis cell count by unit (run record Trial synthesis at
+       32 lanes), and the bench run ``workload`` at base graph 1, Z = 384.
    * - R5
-     - Lower banks turned R270: all 512 data bits cross the 20 um bank channel,
-       about 1,500 wires against 700 tracks.
+     - With the lower banks turned R270, all 512 data bits cross the 20 um
+       bank channel, about 1,500 wires against 700 tracks.
      - serious
      - The lower pair takes the upper pair's orientation mirrored top to
-       bottom; the channel is 30 um.
-     - the macro placement script, held by the CI floorplan check; global-route
-       overflow in the bank channel.
+       bottom, and the channel is 30 um.
+     - the macro placement script, held by the CI floorplan check, and the
+       global-route overflow in the bank channel.
    * - R6
-     - Rotated macros' M4 supply stripes run parallel to M5: about 37% of them
-       get no via at a 5.4 um strap pitch.
+     - Rotated macros' M4 supply stripes run parallel to M5, so about 37% of
+       them get no via at a 5.4 um strap pitch.
      - serious
      - A macro grid over every macro, landing on its own stripes.
-     - the CI flow's unconnected-supply check after the power grid; sign-off's
-       macros and grid checks.
+     - the CI flow's unconnected-supply check after the power grid, and
+       sign-off's macros and grid checks.
    * - R7
      - Static drop about 3.2% over the check-message array and 3.7% over the
        bank cluster with one feed point a bump.
      - serious
      - Bumps fed as points along the M9 straps under each 16 um pad, VDD and
        VSS offset by half a pitch, denser M8 and M9 where needed.
-     - IR analysis on the first routed database; sign-off's ir check with the
-       stated sources.
+     - IR analysis on the first routed database, and sign-off's ir check with
+       the stated sources.
    * - R8
-     - P_old = -2, R_old = -6, R_new = +1: Q = +4 and P_new = +5, a flipped
-       decision that the sign of Q hides, so the decode stops early.
+     - With P_old = -2, R_old = -6 and R_new = +1, Q = +4 and P_new = +5. The
+       decision flips, the sign of Q hides the flip, and the decode stops
+       early.
      - minor
-     - Phase 2 rebuilds the old sign from Q and the old record (the
-       specification, Early termination).
+     - Phase 2 rebuilds the old sign from Q and the old record
+       (:doc:`specification`, Early termination).
      - bench run ``lateflip``, checked against the reference model.
    * - R9
      - Base banks exist only in row order, so the streams cannot find a
@@ -93,9 +96,10 @@ run that covers the finding and whether it has been run.
    * - R10
      - 512 entries of 34 bits do not fit an 8-bit AXI address.
      - minor
-     - Indirect access through an index register and two data registers; the
+     - Indirect access through an index register and two data registers. The
        outcome during a decode and a core reset is specified.
-     - bench run ``tables``: commits during a decode and during a core reset.
+     - bench run ``tables``, with commits during a decode and during a core
+       reset.
    * - R11
      - Scan outputs unconstrained in ``func``, functional ports in ``shift``.
      - minor
@@ -107,33 +111,35 @@ run that covers the finding and whether it has been run.
      - minor
      - A lead of at least 55 ps at FF, with the remaining hold buffers counted.
      - hold at FF on the macros' input pins in the first report after the
-       clock tree; sign-off's slack check.
+       clock tree, and sign-off's slack check.
    * - S1
-     - Base graph 1, Z = 384: the termination test of an iteration is decided
-       about 10 cycles after its last read, while the next iteration's reads
-       have already begun; stopping there leaves windows in flight, and letting
-       the row finish changes P after the test passed.
+     - At base graph 1, Z = 384, the termination test of an iteration is
+       decided about 10 cycles after its last read, while the next iteration's
+       reads have already begun. Stopping there leaves windows in flight, and
+       letting the row finish changes P after the test passed.
      - serious
      - The first read of an iteration waits for the previous iteration's
-       termination test (about d + 7 cycles, inside the 677-cycle allowance);
-       the mapping script models the wait.
+       termination test (about d + 7 cycles, inside the 677-cycle allowance),
+       and the mapping script models the wait.
      - bench runs ``lateflip`` and ``workload`` (results equal to the model,
-       which ends with the tested P); the mapping report's cycles per
+       which ends with the tested P), and the mapping report's cycles per
        iteration.
    * - S2
-     - Z = 384, output stalled before column 5 while software loads a table
-       that moves that column's base bank: wrong bits leave with a good status.
+     - At Z = 384, the output is stalled before column 5 while a table that
+       moves that column's base bank is loaded, and wrong bits leave with a
+       good status.
      - serious
-     - Busy from the first accepted beat to the accepted status word; table
-       commits and fetches while busy answer SLVERR and change nothing; the
-       configuration is captured at the first beat; CONTROL.enable holds off
-       the next block.
-     - bench run ``tables``: commits during a decode, read back afterwards.
+     - Busy lasts from the first accepted beat to the accepted status word.
+       Table commits and fetches while busy answer SLVERR and change nothing.
+       The configuration is captured at the first beat, and CONTROL.enable
+       holds off the next block.
+     - bench run ``tables``, with commits during a decode, read back
+       afterwards.
    * - S3
-     - A core reset after 400 of 816 beats: counting beats would join the
+     - A core reset after 400 of 816 beats. Counting beats would join the
        remaining 416 with the next block and misalign every later block.
      - serious
-     - Every block ends at ``llr_last``; a block of the wrong length is
+     - Every block ends at ``llr_last``, and a block of the wrong length is
        discarded with a length-error interrupt.
      - bench run ``resets`` (core reset during input, then the next block) and
        ``tables`` (short and long blocks).
@@ -141,9 +147,9 @@ run that covers the finding and whether it has been run.
      - ``axi_clk`` arriving 40 ps after ``clk`` at the pins turns 5 ps of hold
        slack on a crossing into a 35 ps miss that integration cannot repair.
      - minor
-     - The integration notes allow at most 30 ps between the two clock pins,
-       and the SDC adds it to the uncertainty between the clocks for setup and
-       hold.
+     - :doc:`integration` (Clocks) allow at most 30 ps between the two clock
+       pins, and the SDC adds it to the uncertainty between the clocks for
+       setup and hold.
      - the SDC's inter-clock uncertainty, timed by ``signoff run --early`` in CI
        and by sign-off's slack check.
 
@@ -164,71 +170,75 @@ the run or test that covers the fix.
      - fix
      - covered by
    * - C1
-     - Run I's worst setup path loses 113 ps to clock skew: its launch sits
-       behind the posterior memory's write gate and four leaf pads. Registers
-       spread 48.0 ps at FF and 64.6 ps at SS, with 10,096 hold buffers.
+     - Run I's worst setup path loses 113 ps to clock skew, because its
+       launch sits behind the posterior memory's write gate and four leaf
+       pads. Registers spread 48.0 ps at FF and 64.6 ps at SS, with 10,096
+       hold buffers.
      - serious
-     - Tree targets in the specification; every clock gate cloned for each
-       cluster of about 20 flip-flops and placed at it.
-     - run L's tree: 51.5 ps at FF, 61.6 ps at SS, 7,609 hold buffers
-       (runs/clock_distribution.rst). The 25 ps target is missed after three
+     - Tree targets in :doc:`specification` (Timing budgets), and every clock
+       gate cloned for each cluster of about 20 flip-flops and placed at it.
+     - run L's tree, with 51.5 ps at FF, 61.6 ps at SS and 7,609 hold buffers
+       (run record Clock distribution). The 25 ps target is missed after three
        attempts and stays open.
    * - C2
-     - Run I2: setup -32.2 ps at SS on 77 endpoints, all from the ``rst_n``
-       port straight to registers across the block.
+     - Run I2 has setup -32.2 ps at SS on 77 endpoints, all from the
+       ``rst_n`` port straight to registers across the block.
      - serious
      - ``rst_n`` registered at its pin and again in each unit
        (RESET_LATENCY = 2).
-     - bench runs ``resets`` and ``tables``; run L's placement has no
-       ``rst_n`` path among its worst (runs/reset_distribution.rst); closing run N has no ``rst_n``
-       path among its setup misses (runs/closing_run.rst).
+     - bench runs ``resets`` and ``tables``. Run L's placement has no
+       ``rst_n`` path among its worst (run record Reset distribution), and the
+       closing run N has no ``rst_n`` path among its setup misses (run record
+       Closing run).
    * - C3
-     - Run I's global route: -76.3 ps from the lower schedule macro to the
-       sequencer's fetch queue, 140 um away.
+     - Run I's global route shows -76.3 ps from the lower schedule macro to
+       the sequencer's fetch queue, 140 um away.
      - serious
      - Schedule macros east of the banks, pins facing west. A fence for the
        sequencer stopped global placement (RSZ-2008).
-     - placement trial P2 and run L (runs/schedule_fetch.rst); no schedule
-       path among run N's setup misses.
+     - placement trial P2 and run L (run record Schedule fetch), and no
+       schedule path among run N's setup misses.
    * - C4
-     - Run K: -57.1 ps at global route, -99.4 ps routed. The router saw no
-       clock net, gated branches arrived 17 to 28 ps late and long bank write
-       nets came out 32 to 37% slower, from coupling.
+     - Run K shows -57.1 ps at global route and -99.4 ps routed. The router
+       saw no clock net, gated branches arrived 17 to 28 ps late and long bank
+       write nets came out 32 to 37% slower, from coupling.
      - serious
      - SDC read before the first routing, clock nets of 30 um or more at
        double width and spacing, repeaters on nets over 100 um before
        routing.
-     - run L2: -24.2 ps at global route, -57.8 ps routed, hold +2.2 ps at
-       FF without an ECO round (runs/global_route_vs_routed.rst); the 33.6
-       ps left between the two is taken by a 30 ps setup margin at global
-       route (commit ``5647dce``): run N reached -27.5 ps at global route and
-       -14.2 ps on 3 endpoints in sign-off after one ECO round; open.
+     - run L2, with -24.2 ps at global route, -57.8 ps routed and hold
+       +2.2 ps at FF without an ECO round (run record Global route against the
+       routed block). The 33.6 ps left between the two is taken by a 30 ps
+       setup margin at global route (commit ``5647dce``). Run N reached
+       -27.5 ps at global route and -14.2 ps on 3 endpoints in sign-off after
+       one ECO round, and the finding stays open.
    * - C5
-     - Run I2: useful skew delayed leaves of port registers (port skew 60.0
-       ps at SS) and cost a -0.7 ps hold miss.
+     - In run I2, useful skew delayed leaves of port registers (port skew
+       60.0 ps at SS) and cost a -0.7 ps hold miss.
      - serious
      - Leaves of port registers and macros are left alone, and a move is
        bounded by the flip-flops' hold slack at every corner.
-     - run N's sign-off: port skew 25.5 ps (limit 44.45), hold +3.4 ps at
-       FF and +4.1 ps at SS.
+     - run N's sign-off, with port skew 25.5 ps (limit 44.45) and hold
+       +3.4 ps at FF and +4.1 ps at SS.
    * - C6
-     - Runs I and I2: slew misses at the ``scan_out`` port buffers, fed from
-       chains ending across the block; 18 inputs left unbuffered.
+     - Runs I and I2 show slew misses at the ``scan_out`` port buffers, fed
+       from chains ending across the block, and 18 inputs left unbuffered.
      - minor
      - Chains in sectors ending beside their pins, chain 16's pins beside
-       the AXI4-Lite pins; port buffers kept from the tree on.
-     - run N's sign-off: no unbuffered port and no ``scan_out`` slew miss;
-       13 SE pins of the posterior memory's clock gates and their clones
+       the AXI4-Lite pins, and port buffers kept from the tree on.
+     - run N's sign-off, with no unbuffered port and no ``scan_out`` slew
+       miss. 13 SE pins of the posterior memory's clock gates and their clones
        remain over the slew limit at SS (open).
    * - C7
-     - Run I2: M6.W.2, V7.M7.EN.1 and V1.S.3 on the grid, and 3.99% of drop
-       at the register files.
+     - Run I2 shows M6.W.2, V7.M7.EN.1 and V1.S.3 on the grid, and 3.99% of
+       drop at the register files.
      - serious
      - Via stacks of 8 rows, straps between the register files' stripes, M2
        end caps on the rails' V1 arrays.
-     - run K: no M6.W.2 or V7.M7.EN.1 marker, 2.05% and 2.52% of drop; V1.S.3
-       open until a routed run with the end caps (runs/power_grid_closure.rst).
-       Run N: no judged drc marker with seeds 1 and 2, drop 2.54%.
+     - run K, with no M6.W.2 or V7.M7.EN.1 marker and 2.05% and 2.52% of
+       drop. V1.S.3 stayed open until a routed run with the end caps (run
+       record Power grid, deck rules and IR drop). Run N has no judged drc
+       marker with seeds 1 and 2, and a drop of 2.54%.
 
 Reset change
 ------------
@@ -236,7 +246,7 @@ Reset change
 The registered core reset (C2) changes the reset architecture, so the changed
 specification was reviewed against the requirements in the same way. The
 findings below held for the documents. Where the RTL behaved as the finding
-said, the RTL was fixed; where it did not, the documents were corrected to say
+said, the RTL was fixed. Where it did not, the documents were corrected to say
 what the RTL does. Bench run ``reset_edges`` works every case through.
 
 .. list-table::
@@ -249,60 +259,61 @@ what the RTL does. Bench run ``reset_edges`` works every case through.
      - fix
      - covered by
    * - T1
-     - A beat or a status word handshaken at edge k + 2, the edge at which
-       its unit takes the reset; an AXI4-Lite commit handshaken at the first
-       edge of an AXI reset is dropped unanswered.
+     - A beat or a status word is handshaken at edge k + 2, the edge at
+       which its unit takes the reset. An AXI4-Lite commit handshaken at the
+       first edge of an AXI reset is dropped unanswered.
      - serious
      - ``llr_ready``, ``hd_valid`` and ``hd_last`` also reset from the pin
-       register, so they fall at k + 1. The AXI case stays: refusing it needs
-       890 + 890 ps in a 1,778 ps period; the master must be reset with
-       ``axi_rst_n``, as the documents now say.
-     - ``reset_edges``: beats at k + 1 and k + 2, status word from k - 1 to
-       k + 2, commit at edge a.
+       register, so they fall at k + 1. The AXI case stays, because refusing
+       it needs 890 + 890 ps in a 1,778 ps period. The master must be reset
+       with ``axi_rst_n``, as the documents now say.
+     - ``reset_edges``, with beats at k + 1 and k + 2, the status word from
+       k - 1 to k + 2 and a commit at edge a.
    * - T2
      - Clock-gated registers leaving reset load their data input.
      - serious
-     - Not so in the RTL: ``clk`` gates' enables reset to 0 and their
-       flip-flops hold data only; the AXI gated registers take their defaults
-       through a registered reset. The documents were corrected.
-     - ``reset_edges``: AXI registers read right after a reset with
+     - Not so in the RTL. The ``clk`` gates' enables reset to 0 and their
+       flip-flops hold data only, and the AXI gated registers take their
+       defaults through a registered reset. The documents were corrected.
+     - ``reset_edges``, with the AXI registers read right after a reset and
        ``s_axi_wdata`` held at a non-default value.
    * - T3
      - A done event near a core reset lasts one ``clk`` cycle and is lost in
        one ``axi_clk`` phase.
      - serious
-     - An event that has begun keeps its second cycle through the reset; no
-       event begins while ``rst_n`` is low.
-     - ``reset_edges``: status word and ``llr_last`` at k - 1 to k + 2, in
-       both phases.
+     - An event that has begun keeps its second cycle through the reset, and
+       no event begins while ``rst_n`` is low.
+     - ``reset_edges``, with the status word and ``llr_last`` at k - 1 to
+       k + 2, in both phases.
    * - T4
      - Table access decisions and STATUS bit 1 disagree by one edge at the
        end of a core reset.
      - minor
-     - Not so in the RTL: both use one sample, set for ``axi_clk`` edges
-       k + 3 to m + 2; the documents now give the window.
-     - ``reset_edges``: commit, fetch and STATUS read at every edge from
-       k - 6 to k + 6 and m - 6 to m + 6.
+     - Not so in the RTL. Both use one sample, set for ``axi_clk`` edges
+       k + 3 to m + 2, and the documents now give the window.
+     - ``reset_edges``, with a commit, a fetch and a STATUS read at every edge
+       from k - 6 to k + 6 and m - 6 to m + 6.
    * - T5
      - A first beat during an AXI reset takes an undecided configuration.
      - minor
-     - Documented: at ``clk`` edge a + 1 it takes the CONFIG defaults.
-     - ``reset_edges``: first beat from a - 1 to a + 2.
+     - Documented. At ``clk`` edge a + 1 it takes the CONFIG defaults.
+     - ``reset_edges``, with the first beat from a - 1 to a + 2.
    * - T6
      - A core reset cuts the hard-decision stream without a marker.
      - minor
-     - Documented: the sink is reset with ``rst_n``.
-     - ``reset_edges``: reset during the output.
+     - Documented. The sink is reset with ``rst_n``.
+     - ``reset_edges``, with a reset during the output.
    * - T7
      - The rest of a block cut by a core reset, under a CONFIG written during
        its load, can match the new length and be decoded.
      - minor
-     - Documented as the source's duty: the source is reset with ``rst_n``.
-     - ``reset_edges``: 52 beats with CONFIG changed to 52 during the load.
+     - Documented as the source's duty. The source is reset with ``rst_n``.
+     - ``reset_edges``, with 52 beats and CONFIG changed to 52 during the
+       load.
    * - T8 to T11
      - STATUS during a core reset, units without a reset register, the
        ``rst_n`` budget, and the tables after both resets, unstated or
        stated twice differently.
      - minor
      - Stated once in the specification and the interface.
-     - ``reset_edges``: STATUS and the tables after each reset.
+     - ``reset_edges``, with STATUS and the tables read after each reset.

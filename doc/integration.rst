@@ -4,10 +4,9 @@ Integration notes
 ``ldpc_core`` is hardened once and placed 32 times in a row of the baseband
 processor. Its ports, registers and streams are specified in :doc:`interface`.
 
-Every figure below names the run that produced it. The closing run, the
-``make signoff`` run whose final database gives the hand-off views, will replace
-each figure that comes from an earlier run. The runs quoted are listed under
-Runs.
+Each figure names the run that produced it, and the runs are described under
+Runs. Figures from earlier runs are to be replaced by those of the closing run,
+the ``make signoff`` run whose final database gives the hand-off views.
 
 Clocks
 ------
@@ -44,7 +43,7 @@ pins as sinks with the block's insertion delay, which is the mean register
 arrival from the pin and is given below. The closing run's figures (run N,
 commit ``5647dce``) come from sign-off on the routed and extracted block, and
 are the ones to balance against. Run L's come from the clock tree stage's
-report after repair and rest on placement parasitics; run I2's come from an
+report after repair and rest on placement parasitics. Run I2's come from an
 earlier tree on the RTL before the registered core reset.
 
 .. list-table:: Clock insertion delay, mean register arrival from the pin (ps)
@@ -197,9 +196,10 @@ of shift mode are given under Scan.
 LLR scaling
 -----------
 
-Check messages reach at most 15 minus the offset, so the channel LLRs must be
-scaled to leave them a say: a parity bit of degree one received wrong with a
-magnitude of 15 or more can never be corrected. The bench cases use
+Check messages reach at most 15 minus the offset. The channel LLRs must
+therefore be scaled so that the check messages can still outweigh a wrong one,
+because a parity bit of degree one received wrong with a magnitude of 15 or
+more can never be corrected. The bench cases use
 LLR = round(4 x received amplitude), saturated to +-31, for BPSK of unit
 amplitude. The rate dematcher sends punctured positions as zero and filler
 positions at the largest positive value.
@@ -221,10 +221,10 @@ of a block can be handshaken at edge m + 3. A pulse of one cycle is enough. The
 last transfers of both streams are handshaken at edge k + 1 and are lost with
 the aborted block, and a core reset cuts both streams without a marker, so the
 LLR source and the hard-decision sink should be reset with ``rst_n``. The AXI
-side sees the delayed reset: a table access decided while the core registers
+side sees the delayed reset. A table access decided while the core registers
 are in reset is answered with SLVERR and changes nothing, and STATUS bit 1
-reads 1 then. The specification (Clocks, resets and modes) gives the exact
-edges.
+reads 1 then. The exact edges are given in :doc:`specification` (Clocks,
+resets and modes).
 
 ``axi_rst_n`` is used directly and acts at the first ``axi_clk`` edge that
 samples it (edge a). The AXI4-Lite outputs fall at that edge, and a transfer
@@ -288,9 +288,8 @@ Sign-off's IR analysis feeds the grid at the points in
 ``signoff/ldpc_core.bumps.toml``, which ``flow/power/bumps.py`` derives from a
 power-grid database. Each rail has a 50 um bump grid, with a VDD bump at the
 die's centre (206.55, 138.375 um) and the VSS grid offset by half a pitch in
-both directions.
-Each bump is a 16 um pad, given to sign-off as 1.6 um squares along the M9
-straps of its rail beneath the pad, all supplied ideally.
+both directions. Each bump is a 16 um pad, given to sign-off as 1.6 um squares
+along the M9 straps of its rail beneath the pad, all supplied ideally.
 
 .. list-table:: Feed points
    :header-rows: 1
@@ -374,7 +373,8 @@ TT on the bench's workload.
      - 4.2
 
 The SRAMs and register files have a typical view only, with a 10% derate on
-their delays and checks. These figures rest on that view and are estimates:
+their delays and checks. The following figures rest on that view and are
+estimates:
 
 * every path through a macro at SS and at FF, in the block's own timing and in
   the hand-off timing models
@@ -474,12 +474,12 @@ covers every layer the block uses with one obstruction. The flow then cuts a
 window out of the M7 obstruction over each group of reserved tracks, reaching
 one minimum spacing (32 nm) past the outer reserved wires, so that the top
 level can use every reserved track. The block's own M7 wires keep that spacing
-from the routing blockages over the reserved tracks. ``flow/checks/check_abstract.py``
-passes the abstract only if no M7 obstruction or pin shape covers any part of a
-reserved track (its centre plus or minus 16 nm), every other M7 track is
-obstructed over the block's height, and every signal pin lies on its edge from
-the port table of :doc:`interface`, on M4 at the west and east edges and on M5
-at the south and north edges.
+from the routing blockages over the reserved tracks.
+``flow/checks/check_abstract.py`` passes the abstract only if no M7 obstruction
+or pin shape covers any part of a reserved track (its centre plus or minus 16
+nm), every other M7 track is obstructed over the block's height, and every
+signal pin lies on its edge from the port table of :doc:`interface`, on M4 at
+the west and east edges and on M5 at the south and north edges.
 
 Each timing model is written in an OpenROAD session of its own, with only its
 corner's cell libraries loaded, the routed database, the extracted parasitics
@@ -500,11 +500,11 @@ with the same constraints, and gives the largest difference in each port group,
 with the derates and without them. The top level adds that difference to its
 margin on the block's ports.
 
-ASAP7's extraction rules have a single RC corner, so the SS and FF parasitics are
-one and the same extraction, given under both names. The two SDC files source
-sign-off's ``sdc.tcl`` and count port budgets from the mean clock arrival at the
-block's registers, so they time the flat block with its netlist and parasitics,
-not the models.
+ASAP7's extraction rules have a single RC corner, so the SS and FF parasitics
+are one and the same extraction, given under both names. The two SDC files
+source sign-off's ``sdc.tcl`` and count port budgets from the mean clock
+arrival at the block's registers, so they time the flat block with its netlist
+and parasitics, not the models.
 
 Runs
 ----

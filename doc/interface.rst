@@ -186,33 +186,32 @@ Ports
      - north, chain 16 south
      - scan chain outputs
 
-``scan_en`` is low in functional operation. The RTL ties ``scan_out`` low; the
-chains are stitched after synthesis.
+``scan_en`` is low in functional operation. The RTL ties ``scan_out`` low, and
+the chains are stitched after synthesis.
 
 LLR stream
 ----------
 
 A block is 68W beats for base graph 1 or 52W beats for base graph 2, where W is
-the configured Z/32. Beat number cW + w carries window w of column c: lane k of
-the beat is LLR w + Wk of column c. All columns are carried, punctured and
-filler positions included as the rate dematcher sets them. ``llr_last`` marks
-the block's last beat.
+the configured Z/32. Beat number cW + w carries window w of column c, and lane
+k of the beat holds LLR w + Wk of column c. All columns are carried, punctured
+and filler positions included as the rate dematcher sets them. ``llr_last``
+marks the block's last beat.
 
 ``llr_ready`` is high only in these cases, and never from the ``clk`` edge
 after ``rst_n`` is first sampled low until the core has left reset (see
 Resets):
 
 * The core is idle, CONTROL.enable is set, and no table access holds it off
-  (see Table access). The next
-  accepted beat is the first of a block, and the configuration is captured from
-  CONFIG as it stood in the cycle before.
+  (see Table access). The next accepted beat is the first of a block, and the
+  configuration is captured from CONFIG as it stood in the cycle before.
 * The core is loading a block. Every beat up to and including the one with
   ``llr_last`` is accepted, whatever the count.
 
-``llr_ready`` falls in the cycle after the beat with ``llr_last`` is accepted and
-stays low until the block has been output or discarded. A block whose beat
+``llr_ready`` falls in the cycle after the beat with ``llr_last`` is accepted
+and stays low until the block has been output or discarded. A block whose beat
 count at ``llr_last`` differs from the configured count is discarded without
-decoding, IRQ_STATUS.length_error is set, and the core returns to idle; beats
+decoding, IRQ_STATUS.length_error is set, and the core returns to idle. Beats
 past the configured count are accepted and dropped. A core reset in the middle
 of a block therefore loses that block, and the remaining beats up to its
 ``llr_last`` arrive as a short block, which is discarded in the same way. The
@@ -229,8 +228,8 @@ Hard-decision stream
 
 After decoding, the core sends Kb x W beats, where Kb is 22 for base graph 1 and
 10 for base graph 2, and then the status word. Beat number cW + w carries the
-hard decisions of window w of column c: bit k is 1 when the decoded LLR w + Wk
-of column c is negative. ``hd_last`` is high with the status word only.
+hard decisions of window w of column c, and bit k is 1 when the decoded LLR
+w + Wk of column c is negative. ``hd_last`` is high with the status word only.
 
 .. list-table:: Status word
    :header-rows: 1
@@ -242,8 +241,8 @@ of column c is negative. ``hd_last`` is high with the status word only.
    * - 7:6
      - zero
    * - 8
-     - converged: the last iteration passed every parity check with no hard
-       decision changed
+     - converged, set when the last iteration passed every parity check with no
+       hard decision changed
    * - 31:9
      - zero
 
@@ -256,10 +255,10 @@ must be reset together with ``rst_n`` or drop the partial block.
 Registers
 ---------
 
-Byte addresses, 32-bit registers. Reads of unused addresses return zero with
-OKAY, and writes to them change nothing and return OKAY. A write whose
-``s_axi_wstrb`` is not 1111 changes nothing and returns SLVERR. Fields not listed
-read as zero.
+The registers are 32 bits wide and are addressed in bytes. Reads of unused
+addresses return zero with OKAY, and writes to them change nothing and return
+OKAY. A write whose ``s_axi_wstrb`` is not 1111 changes nothing and returns
+SLVERR. Fields not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -273,26 +272,24 @@ read as zero.
      - CONTROL
      - read/write
      - 0x00000000
-     - bit 0 enable: the core may accept the first beat of a block
+     - bit 0 enable, which lets the core accept the first beat of a block
    * - 0x04
      - CONFIG
      - read/write
      - 0x01080B00
-     - bit 0 base graph (0: 1, 1: 2); bits 11:8 W - 1 (values above 11 are
-       stored as 11); bits 21:16 maximum iterations (0 is stored as 1); bits
-       27:24 offset beta
+     - see CONFIG fields
    * - 0x08
      - STATUS
      - read
      - 0x00000000, bit 1 set while the core is in reset
      - bit 0 busy (from the first accepted beat to the accepted status word or
-       the discard); bit 1 core in reset (seen set by the ``axi_clk`` edges
+       the discard), and bit 1 core in reset (seen set by the ``axi_clk`` edges
        from k + 3 to m + 2, see Resets)
    * - 0x0C
      - IRQ_STATUS
      - read, write 1 to clear
      - 0x00000000
-     - bit 0 done (status word accepted); bit 1 length_error (block
+     - bit 0 done (status word accepted), and bit 1 length_error (block
        discarded)
    * - 0x10
      - IRQ_ENABLE
@@ -308,56 +305,78 @@ read as zero.
      - ITERATION_CYCLES
      - read
      - 0x00000000
-     - bits 15:0: the longest iteration of the last decoded block, in cycles
+     - bits 15:0, the longest iteration of the last decoded block, in cycles
    * - 0x1C
      - LOOP_LATENCY
      - read
      - 0x00000000
-     - bits 4:0: the longest loop latency measured in the last decoded block
+     - bits 4:0, the longest loop latency measured in the last decoded block
    * - 0x20
      - DECODE_CYCLES
      - read
      - 0x00000000
-     - bits 19:0: cycles from the first read to the end of the last decoded
-       block's termination test
+     - bits 19:0, the cycles from the first read to the end of the last
+       decoded block's termination test
    * - 0x24
      - SCHED_INDEX
      - read/write
      - 0x00000000
-     - bits 8:0: schedule entry for the next access
+     - bits 8:0, the schedule entry for the next access
    * - 0x28
      - SCHED_LO
      - read/write
      - 0x00000000
-     - write: bits 31:0 of the entry to commit; read: bits 31:0 of the entry at
-       SCHED_INDEX, fetched by this read
+     - A write holds bits 31:0 of the entry to commit. A read returns bits
+       31:0 of the entry at SCHED_INDEX, fetched by this read.
    * - 0x2C
      - SCHED_HI
      - read/write
      - 0x00000000
-     - write: bits 33:32 of the entry in bits 1:0, and commit; read: bits 33:32
-       of the entry fetched by the last SCHED_LO read
+     - A write holds bits 33:32 of the entry in bits 1:0 and commits the
+       entry. A read returns bits 33:32 of the entry fetched by the last
+       SCHED_LO read.
    * - 0x30
      - COLUMN_INDEX
      - read/write
      - 0x00000000
-     - bits 6:0: column for the next column-table access
+     - bits 6:0, the column for the next column-table access
    * - 0x34
      - COLUMN_BANK
      - read/write
      -
-     - write: bits 1:0 base bank of the column at COLUMN_INDEX, and commit;
-       read: the base bank of the column at COLUMN_INDEX
+     - A write holds the base bank of the column at COLUMN_INDEX in bits 1:0
+       and commits it. A read returns the base bank of the column at
+       COLUMN_INDEX.
+
+.. list-table:: CONFIG fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - 0
+     - base graph
+     - 0 for base graph 1, 1 for base graph 2
+   * - 11:8
+     - W - 1
+     - values above 11 are stored as 11
+   * - 21:16
+     - maximum iterations
+     - 0 is stored as 1
+   * - 27:24
+     - offset beta
+     -
 
 An iteration spans the cycles from the one in which its first read issues to
-the one in which its termination test is decided, both counted. The loop latency is measured on the first row-window of every
-iteration, from the cycle that issues the read of its last circulant to the
-cycle that issues the write-back of its first. The performance registers clear when a
-decode starts and hold the last decoded block's figures from its end until the
-next decode starts. RESULT, ITERATION_CYCLES, LOOP_LATENCY, DECODE_CYCLES and
-STATUS live in the ``clk`` domain: a core reset clears them, and an AXI reset
-does not. IRQ_STATUS takes a done or length-error event within four
-``axi_clk`` cycles.
+the one in which its termination test is decided, both counted. The loop
+latency is measured on the first row-window of every iteration, from the cycle
+that issues the read of its last circulant to the cycle that issues the
+write-back of its first. The performance registers clear when a decode starts
+and hold the last decoded block's figures from its end until the next decode
+starts. RESULT, ITERATION_CYCLES, LOOP_LATENCY, DECODE_CYCLES and STATUS are
+held in the ``clk`` domain. A core reset clears them, and an AXI reset does
+not. IRQ_STATUS takes a done or length-error event within four ``axi_clk``
+cycles.
 
 Table access
 ------------
@@ -365,15 +384,15 @@ Table access
 A write of SCHED_HI commits the 34-bit entry {SCHED_HI bits 1:0, SCHED_LO}
 at SCHED_INDEX, which then increments (511 wraps to 0). A read of SCHED_LO
 fetches the entry at SCHED_INDEX, returns its low 32 bits and keeps its upper
-bits for SCHED_HI; it does not move the index. A write of COLUMN_BANK commits
-the bank of the column at COLUMN_INDEX, which then increments (67 wraps to 0); a
-read of COLUMN_BANK is an ordinary register read: it returns the stored bank
+bits for SCHED_HI, without moving the index. A write of COLUMN_BANK commits the
+bank of the column at COLUMN_INDEX, which then increments (67 wraps to 0). A
+read of COLUMN_BANK is an ordinary register read, which returns the stored bank
 without moving the index, with OKAY at any time.
 
 These commits and fetches are decided at the ``axi_clk`` edge two ``axi_clk``
 cycles after their handshake, and reach the tables only if the core is then
 idle and out of reset. Otherwise each of them is answered with SLVERR and
-changes nothing: no table entry, no index and no staged data. An access
+changes no table entry, no index and no staged data. An access
 decided OKAY is carried out in full, even if a core reset begins after the
 decision. Software that prepares the next block early loads its tables after
 the current block's done interrupt.
@@ -387,70 +406,14 @@ decision edge. A decode therefore always runs on the tables as they stood at
 its first beat.
 
 Writes to CONFIG and CONTROL are allowed at any time. A running block keeps the
-configuration that it captured; CONTROL.enable only holds off the next block.
-
-Resets
-------
-
-The specification (Clocks, resets and modes) gives the reset paths and the
-reasons for these edges. Edge k is the first ``clk`` edge that samples
-``rst_n`` low and edge m the first that samples it high again. Edge a is the
-first ``axi_clk`` edge that samples ``axi_rst_n`` low and edge a' the first
-that samples it high again.
-
-.. list-table::
-   :header-rows: 1
-
-   * - event
-     - outcome
-   * - ``rst_n`` and ``axi_rst_n`` together
-     - every register and state returns to its reset value; the tables keep
-       their contents, which are unknown after power-up until loaded
-   * - ``rst_n`` alone
-     - decode aborted and both streams emptied; RESULT, STATUS and the
-       performance registers cleared; AXI registers, interrupt bits and both
-       tables kept; table accesses decided while STATUS bit 1 is set answered
-       with SLVERR
-   * - ``axi_rst_n`` alone
-     - AXI registers return to their reset values and ``irq`` falls; the
-       AXI4-Lite ready and valid outputs are low while asserted and a
-       transaction in progress is dropped; a running decode completes with its
-       captured configuration, and its done event is lost if it falls in the
-       reset
-   * - ``rst_n`` falls (edge k)
-     - ``llr_ready``, ``hd_valid`` and ``hd_last`` fall at edge k + 1, and the
-       core registers take the reset from edge k + 2 on; a beat handshaken at
-       edge k or k + 1 is lost with the aborted block; a status word accepted
-       at edge k or earlier raises the done event, and one accepted at edge
-       k + 1 completes the stream without a done event; an ``llr_last`` beat
-       of the wrong count accepted at edge k or earlier raises the length-error
-       event, and one accepted at edge k + 1 none; an event that has begun
-       lasts its two ``clk`` cycles; RESULT is cleared at edge k + 2
-   * - ``rst_n`` rises (edge m)
-     - the core registers still take the reset at edges m and m + 1 and leave
-       it at edge m + 2; ``llr_ready`` can rise at edge m + 2 at the earliest,
-       so the first beat of a block can be handshaken at edge m + 3; STATUS
-       bit 1 is seen set up to the ``axi_clk`` edge at m + 2, and a table
-       access decided at a later edge is answered normally
-   * - a transfer handshaken at edge a
-     - the ready outputs were set before edge a, so the handshake takes place;
-       the transfer is dropped without a response and changes no register or
-       table, so the master must be reset with ``axi_rst_n``; a table access
-       whose commit or fetch pulse was raised before edge a is carried out
-       without a response
-   * - a first beat near edge a
-     - a first beat handshaken at ``clk`` edge a takes CONFIG as written, and
-       one handshaken at ``clk`` edge a + 1 (``llr_ready`` still high from the
-       old CONTROL.enable) takes the CONFIG defaults
-   * - first cycle after ``axi_rst_n`` rises
-     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` may rise in that
-       cycle, and an access then is handled normally
+configuration that it captured, and CONTROL.enable only holds off the next
+block.
 
 AXI4-Lite
 ---------
 
 The slave accepts one transaction at a time. A write is accepted when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high; a read is accepted when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and a read is accepted when
 ``s_axi_arvalid`` is high and no write is waiting. The response of a register
 access follows within two ``axi_clk`` cycles, and that of a table access within
 six. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until accepted.
@@ -460,3 +423,60 @@ Interrupt
 
 ``irq`` is high while (IRQ_STATUS and IRQ_ENABLE) is not zero. It is driven from
 a register in the ``axi_clk`` domain.
+
+Resets
+------
+
+The reset paths and the reasons for these edges are given in
+:doc:`specification` (Clocks, resets and modes). Edge k is the first ``clk``
+edge that samples ``rst_n`` low and edge m the first that samples it high
+again. Edge a is the first ``axi_clk`` edge that samples ``axi_rst_n`` low and
+edge a' the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` and ``axi_rst_n`` together
+     - Every register and state returns to its reset value. The tables keep
+       their contents, which are unknown after power-up until loaded.
+   * - ``rst_n`` alone
+     - The decode is aborted and both streams are emptied. RESULT, STATUS and
+       the performance registers are cleared, and the AXI registers, interrupt
+       bits and both tables are kept. Table accesses decided while STATUS bit 1
+       is set are answered with SLVERR.
+   * - ``axi_rst_n`` alone
+     - The AXI registers return to their reset values and ``irq`` falls. The
+       AXI4-Lite ready and valid outputs are low while the reset is asserted,
+       and a transaction in progress is dropped. A running decode completes
+       with its captured configuration, and its done event is lost if it falls
+       in the reset.
+   * - ``rst_n`` falls (edge k)
+     - ``llr_ready``, ``hd_valid`` and ``hd_last`` fall at edge k + 1, and the
+       core registers take the reset from edge k + 2 on. A beat handshaken at
+       edge k or k + 1 is lost with the aborted block. A status word accepted
+       at edge k or earlier raises the done event, and one accepted at edge
+       k + 1 completes the stream without a done event. An ``llr_last`` beat
+       of the wrong count accepted at edge k or earlier raises the length-error
+       event, and one accepted at edge k + 1 raises none. An event that has
+       begun lasts its two ``clk`` cycles. RESULT is cleared at edge k + 2.
+   * - ``rst_n`` rises (edge m)
+     - The core registers still take the reset at edges m and m + 1 and leave
+       it at edge m + 2. ``llr_ready`` can rise at edge m + 2 at the earliest,
+       so the first beat of a block can be handshaken at edge m + 3. STATUS
+       bit 1 is seen set up to the ``axi_clk`` edge at m + 2, and a table
+       access decided at a later edge is answered normally.
+   * - a transfer handshaken at edge a
+     - The ready outputs were set before edge a, so the handshake takes place.
+       The transfer is dropped without a response and changes no register or
+       table, so the master must be reset with ``axi_rst_n``. A table access
+       whose commit or fetch pulse was raised before edge a is carried out
+       without a response.
+   * - a first beat near edge a
+     - A first beat handshaken at ``clk`` edge a takes CONFIG as written, and
+       one handshaken at ``clk`` edge a + 1 (``llr_ready`` still high from the
+       old CONTROL.enable) takes the CONFIG defaults.
+   * - first cycle after ``axi_rst_n`` rises
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` may rise in
+       that cycle, and an access then is handled normally.

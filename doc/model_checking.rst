@@ -5,7 +5,7 @@ The ordering rules of the posterior memory (in-flight stall, collision,
 collision stall, drain, read select, layer-change bubbles and iteration wait,
 see :doc:`specification`, Schedule and banks) are checked in two Murphi models
 before the RTL of ``posterior_memory`` and ``sequencer`` is written. The
-pipeline model follows the bank channel cycle by cycle with the plan's
+pipeline model follows the bank channel cycle by cycle with the design's
 latencies. The message model drops the timing and lets every message between
 the issue logic, the banks, the collision registers and the lanes wait for an
 arbitrary time. Both are checked with Rumur 2025.02.02 (Debian package
@@ -38,12 +38,12 @@ left out.
 Pipeline model
 --------------
 
-``model/murphi/posterior_pipeline.m`` holds the column table (base bank of
-each column), the banks (window w of column c in bank (b_c + w) mod B at
-address c x A + w div B, for B banks), the collision registers with bank and address tags, the scoreboard, the write-back
-queue from phase 2 to the write register, the sequencer position and the
-current layer. One firing of the ``clock`` rule is one clock edge, in this
-order:
+``model/murphi/posterior_pipeline.m`` holds the column table (base bank of each
+column), the banks (window w of column c in bank (b_c + w) mod B at address c x
+A + w div B, for B banks), the collision registers with bank and address tags,
+the scoreboard, the write-back queue from phase 2 to the write register, the
+sequencer position and the current layer. One firing of the ``clock`` rule is
+one clock edge, in this order:
 
 #. The read of the current circulant is issued unless the hold count
    (bubbles or iteration wait) is non-zero, its window is in the scoreboard,
@@ -62,18 +62,18 @@ order:
    row-windows are in phase 2 together.
 
 The schedule is built one layer at a time when the previous layer's last read
-has issued: any degree from 2 to 3, distinct columns in any order, any shift
-r and any start row-window j0. A layer end can also end the iteration, which
-holds the next read until d + 7 cycles after the last one, or end the decode,
-which flushes the pipeline, checks the banks and starts the next block. Every
-repeated schedule of the model's size is therefore covered, and so are layer
-sequences that do not repeat.
+has issued. A layer can have any degree from 2 to 3, distinct columns in any
+order, any shift r and any start row-window j0. A layer end can also end the
+iteration, which holds the next read until d + 7 cycles after the last one, or
+end the decode, which flushes the pipeline, checks the banks and starts the
+next block. Every repeated schedule of the model's size is therefore covered,
+and so are layer sequences that do not repeat.
 
 Message model
 -------------
 
-``model/murphi/bank_messages.m`` has these agents and messages, with one
-channel of each kind per window:
+``model/murphi/bank_messages.m`` has the agents and messages below, with one
+channel of each kind per window.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +238,9 @@ Counterexamples
 ---------------
 
 Each rule was removed or weakened once, through a constant in the model, and
-each change gave the counterexample below. The edge numbers count clock edges from the
-first read. Each one is also a directed test for the bench.
+each change gave the counterexample below. The edge numbers count clock edges
+from the first read. Each counterexample is also a directed test for the
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -278,9 +279,9 @@ In-flight stall removed
    row-window 1 at edges 3 and 4, so column 0, window 1 is written back at
    edge 13. Layer 2 (column 0 with shift 1, then column 1) is held by the full
    scoreboard until edge 12 and then reads column 0, window 1, taking the
-   bank's old word. With the stall that read waits until edge 14. Test: a
-   layer whose first read is a window of the previous layer's last row-window,
-   with every read checked against the reference model.
+   bank's old word. With the stall that read waits until edge 14. The test is
+   a layer whose first read is a window of the previous layer's last
+   row-window, with every read checked against the reference model.
 
 Collision stall removed
    Every column is on bank 0, so window w is on bank w. At edge 12 the
@@ -289,18 +290,18 @@ Collision stall removed
    column 0, window 1 collides with the read of column 1, window 1 (taken from
    register 0) and goes to register 1. Bank 1 has been busy at both edges,
    so neither register has drained when, at edge 14, the write-back of column
-   1, window 0 meets the read of column 2, window 0 on bank 0. Test: collide
-   on one bank until every collision register is occupied and collide again
-   on another bank at the next edge. The read must be held for one cycle and
-   the write-back must go to its bank.
+   1, window 0 meets the read of column 2, window 0 on bank 0. The test
+   collides on one bank until every collision register is occupied and
+   collides again on another bank at the next edge. The read must be held for
+   one cycle and the write-back must go to its bank.
 
 Bubbles removed
    A layer of degree 3 reads at edges 1 to 3, so its write-backs fall at
    edges 12 to 14. The next layer (degree 2, other columns, nothing in
    flight) reads at edges 4 and 5, and its first write-back also falls at
-   edge 14. With the bubble its reads move to edges 5 and 6. Test: base graph
-   1, layers 3 to 4, with an assertion that one row-window at a time is in
-   phase 2.
+   edge 14. With the bubble its reads move to edges 5 and 6. The test runs
+   base graph 1, layers 3 to 4, with an assertion that one row-window at a
+   time is in phase 2.
 
 Invalidate removed (pipeline)
    Every column is on bank 0, and the loop latency is 3. Layer 1 reads
@@ -311,9 +312,9 @@ Invalidate removed (pipeline)
    back at edges 10 and 11, so bank 0 is busy at every edge from 6 to 11 and
    register 0 never drains. At edge 11 column 1 is written back to bank 0
    while register 0 still holds its previous value, which the next read of
-   column 1, or the drain, would take. Test: keep a bank busy from the
-   collision of a window until that window's next write-back, then read it and
-   check the flushed banks.
+   column 1, or the drain, would take. The test keeps a bank busy from the
+   collision of a window until that window's next write-back, then reads the
+   window and checks the flushed banks.
 
 Scoreboard smaller than the row degree
    With two entries and a row of degree 3, the first two reads fill the
@@ -332,17 +333,17 @@ Early retire
    The lanes clear the scoreboard entry of window 0 when they send its
    write-back. The retire reaches the issue logic before bank 0 has taken the
    write-back, which then arrives for a window no longer in flight, and a new
-   read of window 0 could reach the bank ahead of it. Test: read a window in
-   the cycle after its write-back, once with the write-back going to the bank
-   and once into a collision register.
+   read of window 0 could reach the bank ahead of it. The test reads a window
+   in the cycle after its write-back, once with the write-back going to the
+   bank and once into a collision register.
 
 Late select
    The tag compare is moved one step after the bank read. The write-back of
    window 0 meets the read of window 1 on bank 0 and goes to register 0.
    Window 0 is read again from bank 0 (old word), register 0 drains in the
    next idle cycle of bank 0, and the late compare then misses and keeps the
-   old word. Test: read a window held in a collision register when its bank
-   is idle in the following cycle.
+   old word. The test reads a window held in a collision register when its
+   bank is idle in the following cycle.
 
 ``run_models.sh --breaks`` searches with one thread, so that it finds the
 shortest trace every time, and writes each trace in full and without
@@ -386,7 +387,7 @@ follows. The RTL must follow them.
   message of a kind for a window in flight is an error.
 * Columns are a symmetric type, so column permutations are explored once.
 
-At the plan's loop latency of 9 and the sizes above, no collision register
+At the design's loop latency of 9 and the sizes above, no collision register
 survives to the next write-back of its window. Every bank has an idle cycle
 first, so removing the invalidate gives no counterexample there. The design
 itself runs far more windows than the scoreboard holds, with a read and a
@@ -403,8 +404,8 @@ The models leave out:
 * the design's sizes: 4 collision registers (2 here), a 32-entry scoreboard
   (4 or 5), degrees up to 19 (2 to 3), W up to 12 (1 or 2) and 68 columns (3
   to 6)
-* the base graphs themselves: the schedules are arbitrary and do not repeat
-  per iteration
+* the base graphs themselves, since the schedules are arbitrary and do not
+  repeat per iteration
 * the loop latency with added pipeline stations, other than the single
   compressed latency of 3
 * the data: rotation, lane arithmetic, records, check-message memory and the

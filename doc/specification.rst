@@ -10,7 +10,7 @@ cores sit side by side in the baseband processor.
 
 The sizing parameter is ``LANES``, fixed at 32. A window is 32 LLRs, and a
 column of Z LLRs occupies W = Z/32 windows (1 to 12). Fewer lanes are not
-possible: at 24 lanes base graph 1 at Z = 384 would need 68 x 16 = 1,088
+possible. At 24 lanes, base graph 1 at Z = 384 would need 68 x 16 = 1,088
 windows against the 1,024 words of the four banks, and a 32 x 6-bit input beat
 would no longer be one window.
 
@@ -81,10 +81,10 @@ Quantization
    * - check message (R)
      - sign and 4-bit magnitude
    * - row record, per lane
-     - m1 (4 bits), m2 (4), index of the smallest magnitude (5), sign of every
-       Q of the row (19): 32 bits
+     - 32 bits in all: m1 (4 bits), m2 (4), the index of the smallest magnitude
+       (5) and the sign of every Q of the row (19)
 
-The magnitude |Q| is saturated to 15 before the minimum search. The record's
+The magnitude \|Q\| is saturated to 15 before the minimum search. The record's
 magnitudes are stored with the offset already applied:
 m1 = max(min1 - beta, 0) and m2 = max(min2 - beta, 0), where min1 is the
 smallest and min2 the second smallest saturated magnitude of the row, and beta
@@ -100,7 +100,7 @@ the row, each lane computes:
 
 #. Phase 1, for each i: P_i is read and rotated, R_old_i is formed from the
    row's record of the previous iteration, and Q_i = sat(P_i - R_old_i).
-   The minimum search runs over |Q_i|, and the sign of Q_i is kept.
+   The minimum search runs over \|Q_i\|, and the sign of Q_i is kept.
 #. Phase 2, for each i: R_new_i has magnitude m2 where i equals the index and
    m1 elsewhere, and its sign is the exclusive OR of the signs of all Q of the
    row except Q_i. P_new_i = sat(Q_i + R_new_i) is rotated back and written to
@@ -124,7 +124,7 @@ check of that check row on the hard decisions as read. In phase 2 each lane
 compares the sign of P_new_i with the sign of P_i. Phase 2 sees Q_i and R_new_i
 but not P_i, so the phase-2 stage keeps the row's old record as well and
 rebuilds the old sign as the sign of Q_i + R_old_i, computed with 9 bits. This
-is exact: where Q_i was saturated, |P_i| is at least 113 and the sign cannot
+is exact: where Q_i was saturated, \|P_i\| is at least 113 and the sign cannot
 differ.
 
 A decode ends after an iteration in which every parity check held and no hard
@@ -144,23 +144,25 @@ Units
    * - unit
      - function
    * - ``llr_input``
-     - LLR stream: sign extension, beat count, home address of each window,
-       configuration capture at the first beat
+     - LLR stream, with sign extension, beat count, the home address of each
+       window and configuration capture at the first beat
    * - ``hd_output``
-     - hard-decision stream: sign bits of the systematic columns, then the
-       status word
+     - hard-decision stream, which sends the sign bits of the systematic
+       columns and then the status word
    * - ``axi_lite_slave``
      - AXI4-Lite slave, registers, interrupt and table access (``axi_clk``)
    * - ``schedule_store``
      - two 256x34 macros as one 512-entry table, and the 68-entry column table
    * - ``sequencer``
-     - block state machine; walks layers, row-windows and circulants; window,
-       rotation and bank of each read; bubbles, iteration count and termination
+     - block state machine, which walks the layers, row-windows and circulants
+       and forms the window, rotation and bank of each read, the bubbles, the
+       iteration count and the termination
    * - ``posterior_memory``
      - four 256x256 banks, read select, four collision registers with tag
        compare and drain, in-flight scoreboard, write register, stream port
    * - ``barrel_shifter``
-     - 32-lane cyclic rotation of 8-bit lanes; one instance forward, one inverse
+     - 32-lane cyclic rotation of 8-bit lanes, with one instance forward and one
+       inverse
    * - ``check_node_lane``
      - one lane: phase 1 (Q, minimum search, a one-cycle recursion) and phase 2
        (R_new, P_new, parity and hard-decision change)
@@ -222,8 +224,8 @@ of that depth group, 256 bits of 8 lanes each. Base graph 1 at Z = 384 has
 A record is read in the cycle in which its row-window's first circulant is
 read. Its new record is written in the first cycle after phase 1, of the three
 or more that it waits in the phase-2 stage, in which its depth group is not
-being read. A macro is never read and written in one cycle; an assertion in
-``check_message_memory`` holds this.
+being read. A macro is never read and written in one cycle, and an assertion
+in ``check_message_memory`` checks this.
 
 Intermediate buffer
 ~~~~~~~~~~~~~~~~~~~
@@ -235,10 +237,10 @@ well within the 64 entries.
 Schedule table
 ~~~~~~~~~~~~~~
 
-One base graph is loaded at a time: 316 entries for base graph 1 or 197 for
-base graph 2, entries 0 to 255 in the first macro and 256 to 511 in the second.
-The entries list the layers in base-graph row order and, within a layer, the
-circulants in the order that the mapping script chose.
+One base graph is loaded at a time, with 316 entries for base graph 1 or 197
+for base graph 2. Entries 0 to 255 are held in the first macro and 256 to 511
+in the second. The entries list the layers in base-graph row order and, within
+a layer, the circulants in the order that the mapping script chose.
 
 .. list-table:: Schedule entry
    :header-rows: 1
@@ -345,7 +347,7 @@ rules:
   can drain at the next edge, so a pipeline station added ahead of the select
   must capture the register's data at the same edge as the bank's word.
 * The collision stall and the scoreboard-full hold count the registers and
-  entries occupied at the start of the cycle; a register that drains or is
+  entries occupied at the start of the cycle. A register that drains or is
   invalidated in a cycle is not free for that cycle's write-back. A write-back
   first invalidates a register holding its address and then takes the lowest
   free one.
@@ -409,10 +411,10 @@ the design takes 9.
      - bank channel
 
 Circulant i of a row-window is in phase 1 four cycles after its read, and in
-phase 2 d + 5 - (its read delay) cycles later; phase 2 and the write-back never
-stall. A window is in flight for d + 8 cycles when its row was read without a
-stall, so the scoreboard holds at most 32 windows; a read is also held while it
-is full.
+phase 2 d + 5 - (its read delay) cycles later. Phase 2 and the write-back
+never stall. A window is in flight for d + 8 cycles when its row was read
+without a stall, so the scoreboard holds at most 32 windows. A read is also
+held while the scoreboard is full.
 
 Block sequence
 --------------
@@ -468,9 +470,9 @@ Clocks, resets and modes
 
 Both clocks are derived from one source and are phase-aligned at the block's
 pins, so every crossing between them is timed as a synchronous path. Setup
-uncertainty is 25 ps and hold uncertainty 8 ps in both modes. The integration
-notes give the largest skew between the two clock pins that the block's timing
-allows.
+uncertainty is 25 ps and hold uncertainty 8 ps in both modes. The largest skew
+between the two clock pins that the block's timing allows is given in
+:doc:`integration` (Clocks).
 
 Crossings between the domains use levels that stay stable for at least one
 ``axi_clk`` period. Events from ``clk`` to ``axi_clk`` are held for two ``clk``
@@ -626,27 +628,28 @@ core of about 408 x 272 um. The outline is fixed at RTL freeze from the
 measured synthesis area: 7,091 um2 of cells give a core of 408.78 x 272.43 um
 and a die of 413.10 x 276.75 um.
 
-* North: the check-message array, three rows by four columns, turned R90 so
-  that the pins face south, flush with the north edge. Column g serves lane
-  group g. The rows are 6 um apart so that the upper rows' pins reach the lanes
-  on M5 and M7 over the lower macros.
-* Middle: the lane row, four groups of 8 lanes, each under its column, with its
-  64x64 register file at the top of the group (pins facing south).
-* Below the lane row: a band for the distribution and gather buses with their
+* The check-message array, three rows by four columns, is placed flush with
+  the north edge and turned R90 so that its pins face south. Column g serves
+  lane group g. The rows are 6 um apart so that the upper rows' pins reach the
+  lanes on M5 and M7 over the lower macros.
+* The lane row runs across the middle as four groups of 8 lanes, each under
+  its column, with its 64x64 register file at the top of the group (pins
+  facing south).
+* A band below the lane row holds the distribution and gather buses with their
   repeaters and register stations.
-* South centre: the four posterior banks as a 2 x 2 cluster. The upper pair is
-  R90 (pins facing south) and the lower pair is that orientation mirrored top to
-  bottom (pins facing north), so that bit i of every bank lies at the same x.
-  All pins face a 30 um channel that holds the read select, the collision
-  registers, the scoreboard, both rotators and the write register. R270 is not
-  used there, because it reverses the bit order and would send all 512 data
-  bits across the channel's midline.
-* South-west: ``llr_input`` near the west pins.
-* East of the banks: the two schedule macros, stacked with their pins facing
+* The four posterior banks form a 2 x 2 cluster in the south centre. The upper
+  pair is R90 (pins facing south) and the lower pair is that orientation
+  mirrored top to bottom (pins facing north), so that bit i of every bank lies
+  at the same x. All pins face a 30 um channel that holds the read select, the
+  collision registers, the scoreboard, both rotators and the write register.
+  R270 is not used there, because it reverses the bit order and would send all
+  512 data bits across the channel's midline.
+* ``llr_input`` is placed in the south-west, near the west pins.
+* The two schedule macros are stacked east of the banks with their pins facing
   west, between the sequencer's fetch queue in the bank channel and
   ``axi_lite_slave``, which loads the tables from the south pins.
-* South-east: ``hd_output`` near the east pins and ``axi_lite_slave`` near the
-  south pins.
+* ``hd_output`` is placed in the south-east near the east pins, and
+  ``axi_lite_slave`` near the south pins.
 
 Macros sit on the manufacturing grid with halos, and narrow channels carry soft
 placement blockages, as do the strips between the outer array columns and the
@@ -656,29 +659,30 @@ view whose signal pins are longer along the edge, centred on the kit's pin, and
 each turned macro is moved by less than half an M5 pitch so that the M5 tracks
 inside each pin lie as far from its ends as they can. The register file's pins
 are 48 nm long and have their centre on a track. The 256x256's pins (144 nm
-apart) are 96 nm long, and their two tracks lie 24 nm inside their ends: where
+apart) are 96 nm long, and their two tracks lie 24 nm inside their ends. Where
 a detailed-routing worker's edge cut a pin whose ends lay on tracks, the worker
 kept only the track on the end, where a via does not fit, and stopped
-(DRT-0255, runs F and G). Signals route on M1 to
-M7. M7 is vertical with a 64 nm
-pitch, and tracks 16 to 23 of every 24, counted from the first M7 track at the
-die's west edge, are reserved for the top level. They carry no shape of the
-block, routing blockages keep the router off them, and the LEF abstract leaves
-them open.
+(DRT-0255, runs F and G).
+
+Signals route on M1 to M7. M7 is vertical with a 64 nm pitch, and tracks 16 to
+23 of every 24, counted from the first M7 track at the die's west edge, are
+reserved for the top level. They carry no shape of the block, routing blockages
+keep the router off them, and the LEF abstract leaves them open.
 
 Power grid
 ----------
 
-M1 follow-pin rails, M5 vertical and M6 horizontal straps over the standard-cell
-area, then M8 horizontal and M9 vertical straps. A macro's supply pins are M4
-stripes every 0.768 um, which run vertical, parallel to M5, once the macro is
-turned by 90 degrees. Each turned macro therefore gets a grid of its own whose
-M6 straps cross its stripes, with stacked vias to M4. M7 carries only the via
-stacks from M6 to M8, placed on unreserved tracks. The block's supply pins are
-its M9 straps. A band along each turned macro's pin row, 0.8 um outside its edge
-and 0.3 um inside, carries no supply via and no M5 strap, so that every pin is
-reached by an M5 wire from outside (where an M8 strap crossed a pin row, its via
-stacks took the pins' tracks); M6 and M8 straps pass over it.
+The grid consists of M1 follow-pin rails, M5 vertical and M6 horizontal straps
+over the standard-cell area, and M8 horizontal and M9 vertical straps above
+them. A macro's supply pins are M4 stripes every 0.768 um, which run vertical,
+parallel to M5, once the macro is turned by 90 degrees. Each turned macro
+therefore gets a grid of its own whose M6 straps cross its stripes, with
+stacked vias to M4. M7 carries only the via stacks from M6 to M8, placed on
+unreserved tracks. The block's supply pins are its M9 straps. A band along each
+turned macro's pin row, 0.8 um outside its edge and 0.3 um inside, carries no
+supply via and no M5 strap, so that every pin is reached by an M5 wire from
+outside. Where an M8 strap crossed a pin row, its via stacks took the pins'
+tracks. M6 and M8 straps pass over the band.
 
 For IR analysis the macros draw 6 mW (256x256), 2 mW (64x64) and 1 mW (256x34),
 106 mW in all, and the logic about 40 mW. Sign-off adds to each macro's figure
@@ -687,22 +691,24 @@ which this estimate left out. In run I2 that came to 84.4 mW more (3.3 mW for
 each 256x256, 6.3 mW for each register file and 3.2 mW for each schedule
 macro), so the block drew 233.7 mW with 43.3 mW of logic, against 146 mW here.
 Each register file then draws about 8.3 mW, which is why the drop peaks at the
-register files. The supply is fed from the
-processor's bumps, a 50 um grid for each rail with VDD and VSS offset by half a
-pitch, each bump a 16 um pad given to sign-off as points along the M9 straps
-beneath it. Static drop is at most 3% per rail.
+register files.
+
+The supply is fed from the processor's bumps, which form a 50 um grid for each
+rail with VDD and VSS offset by half a pitch. Each bump is a 16 um pad, given
+to sign-off as points along the M9 straps beneath it. Static drop is at most 3%
+per rail.
 
 Timing budgets
 --------------
 
 At the slow corner a stage has 889 - 25 = 864 ps before OCV. The macros have a
-typical view only and take a 10% derate: read data comes about 240 ps after the
-clock, and setup and hold at the inputs are about 55 ps. The macro clock pins
-are driven from an early branch, at least 55 ps ahead of the register mean at
-the fast corner (about 100 to 120 ps at the slow corner), so that their hold is
-met with few buffers and their read paths gain the lead. Every macro input and
-clock-gate enable is driven straight from a flip-flop, since the lead comes off
-every path into a macro.
+typical view only and take a 10% derate. Their read data comes about 240 ps
+after the clock, and setup and hold at their inputs are about 55 ps. The macro
+clock pins are driven from an early branch, at least 55 ps ahead of the
+register mean at the fast corner (about 100 to 120 ps at the slow corner), so
+that their hold is met with few buffers and their read paths gain the lead.
+Every macro input and clock-gate enable is driven straight from a flip-flop,
+since the lead comes off every path into a macro.
 
 The clock tree's targets follow from these budgets. OCV takes 5% of the
 launch and capture insertion below their common point, so at about 300 ps of
@@ -738,32 +744,34 @@ pair further apart needs hold buffers.
 Every clock gate is cloned for each cluster of about 20 of its flip-flops and
 placed at it, so that a gated flip-flop sits one gate below the tree, as an
 ungated one sits below its leaf buffer. The tree builder still balances gated
-and ungated branches only coarsely. After it,
-each leaf net is padded with delay buffers towards the 95th percentile of the
-leaf arrivals at the fast corner, and where the farthest macro pin would lead by
-less than 80 ps the register tree is delayed as a whole. The other macro pins
+and ungated branches only coarsely. After the tree is built, each leaf net is
+padded with delay buffers towards the 95th percentile of the leaf arrivals at
+the fast corner, and where the farthest macro pin would lead by less than
+80 ps the register tree is delayed as a whole. The other macro pins
 are then padded to that lead. A leaf that is more than 22 ps early at SS, half
 of the port-register window, gets the pads that best balance it at both
 corners, and the tree stage reports the port registers' offsets from their
-clock's mean at each corner. Port registers sit at
-their pins; an input port whose path fails after the tree gets a buffer beside
-it before timing repair, because the resizer does not rebuffer a net that a
-port drives. Setup and hold are repaired after the tree and after global
-routing; a last repair on extracted parasitics runs as an ECO stage on the
-routed database, which places only new and resized cells and routes again
-only the nets whose pins changed. SLVT cells are at most 35% of the cells; LVT is the primary flavour,
-including flip-flops and clock buffers.
+clock's mean at each corner.
+
+Port registers are placed at their pins. An input port whose path fails after
+the tree gets a buffer beside it before timing repair, because the resizer does
+not rebuffer a net that a port drives. Setup and hold are repaired after the
+tree and after global routing. A last repair on extracted parasitics runs as an
+ECO stage on the routed database, which places only new and resized cells and
+routes again only the nets whose pins changed. SLVT cells are at most 35% of
+the cells. LVT is the primary flavour, including flip-flops and clock
+buffers.
 
 Verification
 ------------
 
 A bit-accurate Python model decodes with the quantization above and gives the
 expected hard decisions, iteration counts and status words for the bench's
-cases. The posterior memory's ordering rules are model-checked in Murphi. The
-self-checking top-level testbench is written from this specification and
-:doc:`interface`, and its sustained workload (base graph 1, Z = 384,
-back-to-back blocks) prints ``FIGURE iteration_cycles N`` and
-``FIGURE loop_latency_cycles N`` from the performance registers and fails above
-4,500 or 15. Every decoded block's performance registers are also compared
-exactly with the figures that the reference model derives from the mapping
-script's cycle model, and the loop latency with the design's 9 cycles.
+cases. The posterior memory's ordering rules are model-checked in Murphi
+(:doc:`model_checking`). The self-checking top-level testbench is written from
+this document and :doc:`interface`, and its sustained workload (base graph 1, Z
+= 384, back-to-back blocks) prints ``FIGURE iteration_cycles N`` and ``FIGURE
+loop_latency_cycles N`` from the performance registers and fails above 4,500 or
+15. Every decoded block's performance registers are also compared exactly with
+the figures that the reference model derives from the mapping script's cycle
+model, and the loop latency with the design's 9 cycles.

@@ -1,11 +1,10 @@
 Unit interfaces
 ===============
 
-The units meet at the interfaces below. The decode engine (``sequencer``,
-``posterior_memory``, ``barrel_shifter``, ``check_node_lane``,
-``check_message_memory``, ``intermediate_buffer``) is joined inside
-``ldpc_core``, and its internal signals follow the pipeline table of
-:doc:`specification`. Names ending in ``_n`` are active low. All units but
+The decode engine (``sequencer``, ``posterior_memory``, ``barrel_shifter``,
+``check_node_lane``, ``check_message_memory``, ``intermediate_buffer``) is
+joined inside ``ldpc_core``, and its internal signals follow the pipeline table
+of :doc:`specification`. Names ending in ``_n`` are active low. All units but
 ``axi_lite_slave`` run on ``clk``. The ``rst_n`` input of a ``clk`` unit is
 that unit's own reset, the output of its unit reset register in ``ldpc_core``,
 two ``clk`` cycles behind the ``rst_n`` pin. The ``pin_rst_n`` input of
@@ -15,17 +14,32 @@ the pin, and resets their port registers as well.
 Clock gate
 ----------
 
-.. code-block:: systemverilog
+.. list-table:: ``clock_gate`` ports
+   :header-rows: 1
 
-   module clock_gate (
-     input  logic clk,
-     input  logic enable,       // a register; in axi_lite_slave ORed with the asserted reset
-     input  logic test_enable,  // scan_en
-     output logic gated_clk
-   );
+   * - port
+     - direction
+     - width
+     - note
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``enable``
+     - in
+     - 1
+     - a register, ORed with the asserted reset in ``axi_lite_slave``
+   * - ``test_enable``
+     - in
+     - 1
+     - ``scan_en``
+   * - ``gated_clk``
+     - out
+     - 1
+     -
 
-The wrapper instantiates the kit's ICG cell (ICGx1_ASAP7_75t_L: CLK, ENA, SE,
-GCLK).
+The wrapper instantiates the kit's ICG cell, ICGx1_ASAP7_75t_L, with the pins
+CLK, ENA, SE and GCLK.
 
 Configuration and status
 ------------------------
@@ -72,20 +86,21 @@ beat until the core is idle again.
      - 1
      - ``sequencer``
      - ``axi_lite_slave``
-     - register; high from the first accepted beat to the accepted status word
-       or the discard
+     - register, high from the first accepted beat to the accepted status
+       word or the discard
    * - ``core_idle``
      - 1
      - ``sequencer``
      - ``llr_input``
-     - register; the block state is idle
+     - register, high while the block state is idle
    * - ``core_in_reset``
      - 1
      - ``sequencer``
      - ``axi_lite_slave``
-     - register; the sequencer's ``rst_n`` was low at the last ``clk`` edge,
-       so it is set at edge k + 2 and cleared at edge m + 2 (edges as in
-       the specification), one edge behind the core registers' reset
+     - register, high when the sequencer's ``rst_n`` was low at the last
+       ``clk`` edge. It is set at edge k + 2 and cleared at edge m + 2 (edges
+       as in :doc:`specification`, Core reset), one edge behind the core
+       registers' reset.
    * - ``core_result``
      - 32
      - ``sequencer``
@@ -101,16 +116,17 @@ beat until the core is idle again.
      - ``sequencer``
      - ``axi_lite_slave``
      - high for exactly two ``clk`` cycles, so that one ``axi_clk`` edge sees
-       each event; none begins while ``rst_n`` is low, and one that has begun
-       is not cut short
+       each event. No event begins while ``rst_n`` is low, and one that has
+       begun is not cut short.
 
 Table access
 ------------
 
-``axi_lite_slave`` decides each table access (OKAY when the core is neither busy
-nor in reset, else SLVERR) at an ``axi_clk`` edge E, two ``axi_clk`` cycles after
-it accepted the access, and for an OKAY access raises ``sched_commit``,
-``sched_fetch`` or ``column_commit`` for exactly one ``axi_clk`` cycle from E.
+``axi_lite_slave`` decides each table access at an ``axi_clk`` edge E, two
+``axi_clk`` cycles after it accepted the access. The access is answered OKAY
+when the core is neither busy nor in reset, and SLVERR otherwise. For an OKAY
+access the slave raises ``sched_commit``, ``sched_fetch`` or ``column_commit``
+for exactly one ``axi_clk`` cycle from E.
 ``table_hold`` is high from the acceptance until that pulse has fallen.
 ``schedule_store`` registers the access at the first ``clk`` edge that sees the
 pulse high (a rising-edge detector with a flop that needs no reset), and the
@@ -120,76 +136,265 @@ and ``axi_lite_slave`` takes it at the second ``axi_clk`` edge after E. The
 index registers live in ``axi_lite_slave`` and increment there after an OKAY
 commit.
 
-.. code-block:: systemverilog
+.. list-table:: ``axi_lite_slave`` ports
+   :header-rows: 1
 
-   module axi_lite_slave (
-     input  logic        axi_clk,
-     input  logic        axi_rst_n,
-     input  logic        scan_en,
-     input  logic [7:0]  s_axi_awaddr,
-     input  logic        s_axi_awvalid,
-     output logic        s_axi_awready,
-     input  logic [31:0] s_axi_wdata,
-     input  logic [3:0]  s_axi_wstrb,
-     input  logic        s_axi_wvalid,
-     output logic        s_axi_wready,
-     output logic [1:0]  s_axi_bresp,
-     output logic        s_axi_bvalid,
-     input  logic        s_axi_bready,
-     input  logic [7:0]  s_axi_araddr,
-     input  logic        s_axi_arvalid,
-     output logic        s_axi_arready,
-     output logic [31:0] s_axi_rdata,
-     output logic [1:0]  s_axi_rresp,
-     output logic        s_axi_rvalid,
-     input  logic        s_axi_rready,
-     output logic        irq,
-     output logic        cfg_enable,
-     output logic        cfg_base_graph,
-     output logic [3:0]  cfg_lift,
-     output logic [5:0]  cfg_max_iterations,
-     output logic [3:0]  cfg_offset,
-     input  logic        core_busy,
-     input  logic        core_in_reset,
-     input  logic [31:0] core_result,
-     input  logic [15:0] core_iteration_cycles,
-     input  logic [4:0]  core_loop_latency,
-     input  logic [19:0] core_decode_cycles,
-     input  logic        event_done,
-     input  logic        event_length_error,
-     output logic        table_hold,
-     output logic [8:0]  sched_index,
-     output logic [33:0] sched_write_data,
-     output logic        sched_commit,
-     output logic        sched_fetch,
-     input  logic [33:0] sched_fetch_data,
-     output logic [6:0]  column_index,
-     output logic [1:0]  column_write_bank,
-     output logic        column_commit,
-     input  logic [1:0]  column_read_bank
-   );
+   * - port
+     - direction
+     - width
+     - note
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+   * - ``axi_rst_n``
+     - in
+     - 1
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     -
+   * - ``s_axi_awaddr``
+     - in
+     - 8
+     -
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     -
+   * - ``s_axi_awready``
+     - out
+     - 1
+     -
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     -
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     -
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     -
+   * - ``s_axi_wready``
+     - out
+     - 1
+     -
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     -
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     -
+   * - ``s_axi_bready``
+     - in
+     - 1
+     -
+   * - ``s_axi_araddr``
+     - in
+     - 8
+     -
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     -
+   * - ``s_axi_arready``
+     - out
+     - 1
+     -
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     -
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     -
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     -
+   * - ``s_axi_rready``
+     - in
+     - 1
+     -
+   * - ``irq``
+     - out
+     - 1
+     -
+   * - ``cfg_enable``
+     - out
+     - 1
+     -
+   * - ``cfg_base_graph``
+     - out
+     - 1
+     -
+   * - ``cfg_lift``
+     - out
+     - 4
+     -
+   * - ``cfg_max_iterations``
+     - out
+     - 6
+     -
+   * - ``cfg_offset``
+     - out
+     - 4
+     -
+   * - ``core_busy``
+     - in
+     - 1
+     -
+   * - ``core_in_reset``
+     - in
+     - 1
+     -
+   * - ``core_result``
+     - in
+     - 32
+     -
+   * - ``core_iteration_cycles``
+     - in
+     - 16
+     -
+   * - ``core_loop_latency``
+     - in
+     - 5
+     -
+   * - ``core_decode_cycles``
+     - in
+     - 20
+     -
+   * - ``event_done``
+     - in
+     - 1
+     -
+   * - ``event_length_error``
+     - in
+     - 1
+     -
+   * - ``table_hold``
+     - out
+     - 1
+     -
+   * - ``sched_index``
+     - out
+     - 9
+     -
+   * - ``sched_write_data``
+     - out
+     - 34
+     -
+   * - ``sched_commit``
+     - out
+     - 1
+     -
+   * - ``sched_fetch``
+     - out
+     - 1
+     -
+   * - ``sched_fetch_data``
+     - in
+     - 34
+     -
+   * - ``column_index``
+     - out
+     - 7
+     -
+   * - ``column_write_bank``
+     - out
+     - 2
+     -
+   * - ``column_commit``
+     - out
+     - 1
+     -
+   * - ``column_read_bank``
+     - in
+     - 2
+     -
 
-.. code-block:: systemverilog
+.. list-table:: ``schedule_store`` ports
+   :header-rows: 1
 
-   module schedule_store (
-     input  logic        clk,
-     input  logic [8:0]  sched_index,
-     input  logic [33:0] sched_write_data,
-     input  logic        sched_commit,
-     input  logic        sched_fetch,
-     output logic [33:0] sched_fetch_data,
-     input  logic [6:0]  column_index,
-     input  logic [1:0]  column_write_bank,
-     input  logic        column_commit,
-     output logic [1:0]  column_read_bank,   // column table at column_index
-     input  logic        entry_read,         // sequencer port
-     input  logic [8:0]  entry_address,
-     output logic [33:0] entry_data,         // two cycles after entry_read
-     input  logic [6:0]  input_column,
-     output logic [1:0]  input_column_bank,
-     input  logic [6:0]  output_column,
-     output logic [1:0]  output_column_bank
-   );
+   * - port
+     - direction
+     - width
+     - note
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``sched_index``
+     - in
+     - 9
+     -
+   * - ``sched_write_data``
+     - in
+     - 34
+     -
+   * - ``sched_commit``
+     - in
+     - 1
+     -
+   * - ``sched_fetch``
+     - in
+     - 1
+     -
+   * - ``sched_fetch_data``
+     - out
+     - 34
+     -
+   * - ``column_index``
+     - in
+     - 7
+     -
+   * - ``column_write_bank``
+     - in
+     - 2
+     -
+   * - ``column_commit``
+     - in
+     - 1
+     -
+   * - ``column_read_bank``
+     - out
+     - 2
+     - column table at ``column_index``
+   * - ``entry_read``
+     - in
+     - 1
+     - sequencer port
+   * - ``entry_address``
+     - in
+     - 9
+     -
+   * - ``entry_data``
+     - out
+     - 34
+     - two cycles after ``entry_read``
+   * - ``input_column``
+     - in
+     - 7
+     -
+   * - ``input_column_bank``
+     - out
+     - 2
+     -
+   * - ``output_column``
+     - in
+     - 7
+     -
+   * - ``output_column_bank``
+     - out
+     - 2
+     -
 
 The sequencer reads the table only while the core is busy, and table accesses
 reach it only while the core is idle, so the two never meet at the macros.
@@ -200,64 +405,225 @@ the sequencer requested two cycles before the entry appears.
 Streams and banks
 -----------------
 
-.. code-block:: systemverilog
+.. list-table:: ``llr_input`` ports
+   :header-rows: 1
 
-   module llr_input (
-     input  logic         clk,
-     input  logic         rst_n,
-     input  logic         pin_rst_n,            // llr_ready only
-     input  logic         scan_en,
-     input  logic [191:0] llr_data,
-     input  logic         llr_valid,
-     input  logic         llr_last,
-     output logic         llr_ready,
-     input  logic         cfg_enable,
-     input  logic         cfg_base_graph,
-     input  logic [3:0]   cfg_lift,
-     input  logic [5:0]   cfg_max_iterations,
-     input  logic [3:0]   cfg_offset,
-     input  logic         table_hold,
-     output logic         block_base_graph,
-     output logic [3:0]   block_lift,
-     output logic [5:0]   block_max_iterations,
-     output logic [3:0]   block_offset,
-     output logic [6:0]   input_column,
-     input  logic [1:0]   input_column_bank,
-     output logic         bank_write_next,      // bank_write at the next edge
-     output logic         bank_write,
-     output logic [1:0]   bank_write_bank,
-     output logic [7:0]   bank_write_address,
-     output logic [255:0] bank_write_data,      // lane k in bits 8k+7 to 8k
-     input  logic         core_idle,
-     output logic         block_start,          // a cycle after the first beat is accepted
-     output logic         block_loaded,         // with the block's last bank write
-     output logic         block_discard         // a cycle after llr_last with the wrong count
-   );
+   * - port
+     - direction
+     - width
+     - note
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     -
+   * - ``pin_rst_n``
+     - in
+     - 1
+     - resets ``llr_ready`` only
+   * - ``scan_en``
+     - in
+     - 1
+     -
+   * - ``llr_data``
+     - in
+     - 192
+     -
+   * - ``llr_valid``
+     - in
+     - 1
+     -
+   * - ``llr_last``
+     - in
+     - 1
+     -
+   * - ``llr_ready``
+     - out
+     - 1
+     -
+   * - ``cfg_enable``
+     - in
+     - 1
+     -
+   * - ``cfg_base_graph``
+     - in
+     - 1
+     -
+   * - ``cfg_lift``
+     - in
+     - 4
+     -
+   * - ``cfg_max_iterations``
+     - in
+     - 6
+     -
+   * - ``cfg_offset``
+     - in
+     - 4
+     -
+   * - ``table_hold``
+     - in
+     - 1
+     -
+   * - ``block_base_graph``
+     - out
+     - 1
+     -
+   * - ``block_lift``
+     - out
+     - 4
+     -
+   * - ``block_max_iterations``
+     - out
+     - 6
+     -
+   * - ``block_offset``
+     - out
+     - 4
+     -
+   * - ``input_column``
+     - out
+     - 7
+     -
+   * - ``input_column_bank``
+     - in
+     - 2
+     -
+   * - ``bank_write_next``
+     - out
+     - 1
+     - ``bank_write`` at the next edge
+   * - ``bank_write``
+     - out
+     - 1
+     -
+   * - ``bank_write_bank``
+     - out
+     - 2
+     -
+   * - ``bank_write_address``
+     - out
+     - 8
+     -
+   * - ``bank_write_data``
+     - out
+     - 256
+     - lane k in bits 8k+7 to 8k
+   * - ``core_idle``
+     - in
+     - 1
+     -
+   * - ``block_start``
+     - out
+     - 1
+     - a cycle after the first beat is accepted
+   * - ``block_loaded``
+     - out
+     - 1
+     - with the block's last bank write
+   * - ``block_discard``
+     - out
+     - 1
+     - a cycle after ``llr_last`` with the wrong count
 
-   module hd_output (
-     input  logic        clk,
-     input  logic        rst_n,
-     input  logic        pin_rst_n,          // hd_valid and hd_last only
-     input  logic        scan_en,
-     output logic [31:0] hd_data,
-     output logic        hd_valid,
-     output logic        hd_last,
-     input  logic        hd_ready,
-     input  logic        block_base_graph,
-     input  logic [3:0]  block_lift,
-     input  logic        output_start,       // one cycle; the banks hold the final P
-     input  logic [31:0] status_word,        // stable from output_start to output_done
-     output logic [6:0]  output_column,
-     input  logic [1:0]  output_column_bank,
-     output logic        bank_read_next,     // the read port at the next edge
-     output logic [1:0]  bank_read_bank_next,
-     output logic [7:0]  bank_read_address_next,
-     output logic        bank_read,
-     output logic [1:0]  bank_read_bank,
-     input  logic [31:0] bank_read_sign,     // bit k: sign of lane k
-     input  logic        bank_read_valid,    // exactly three cycles after bank_read
-     output logic        output_done         // a cycle after the status word is accepted
-   );
+.. list-table:: ``hd_output`` ports
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - note
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     -
+   * - ``pin_rst_n``
+     - in
+     - 1
+     - resets ``hd_valid`` and ``hd_last`` only
+   * - ``scan_en``
+     - in
+     - 1
+     -
+   * - ``hd_data``
+     - out
+     - 32
+     -
+   * - ``hd_valid``
+     - out
+     - 1
+     -
+   * - ``hd_last``
+     - out
+     - 1
+     -
+   * - ``hd_ready``
+     - in
+     - 1
+     -
+   * - ``block_base_graph``
+     - in
+     - 1
+     -
+   * - ``block_lift``
+     - in
+     - 4
+     -
+   * - ``output_start``
+     - in
+     - 1
+     - one cycle, when the banks hold the final P
+   * - ``status_word``
+     - in
+     - 32
+     - stable from ``output_start`` to ``output_done``
+   * - ``output_column``
+     - out
+     - 7
+     -
+   * - ``output_column_bank``
+     - in
+     - 2
+     -
+   * - ``bank_read_next``
+     - out
+     - 1
+     - the read port at the next edge
+   * - ``bank_read_bank_next``
+     - out
+     - 2
+     -
+   * - ``bank_read_address_next``
+     - out
+     - 8
+     -
+   * - ``bank_read``
+     - out
+     - 1
+     -
+   * - ``bank_read_bank``
+     - out
+     - 2
+     -
+   * - ``bank_read_sign``
+     - in
+     - 32
+     - bit k is the sign of lane k
+   * - ``bank_read_valid``
+     - in
+     - 1
+     - exactly three cycles after ``bank_read``
+   * - ``output_done``
+     - out
+     - 1
+     - a cycle after the status word is accepted
 
 ``posterior_memory`` serves ``bank_write`` and ``bank_read`` only outside the
 decode and flush states, when no decode read or write-back is issued. It
