@@ -9,7 +9,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v _
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/reports/model_ports.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/reports/model_ports.txt $(HANDOFF_DIR)/reports/pin_table.txt
 	@cat $(HANDOFF_DIR)/logs/*.time
 
 # step: name, command; log and run time under handoff/logs
@@ -95,3 +95,8 @@ $(HANDOFF_DIR)/reports/model_ports.txt: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF
 	$(call handoff_step,compare_ports,python3 $(FLOW_DIR)/handoff/compare_ports.py $@.new \
 	  $(foreach c,$(HANDOFF_CORNERS),$(c) $(HANDOFF_WORK)/ports_$(c)_flat.txt $(HANDOFF_WORK)/ports_$(c)_model.txt))
 	@mv $@.new $@
+
+# pin centres by edge, for the integration notes
+$(HANDOFF_DIR)/reports/pin_table.txt: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/handoff/pin_table.tcl
+	$(call handoff_step,pin_table,PIN_TABLE_DB=$< openroad -no_init -no_splash -exit $(FLOW_DIR)/handoff/pin_table.tcl)
+	@grep -E '^(port|group) ' $(HANDOFF_DIR)/logs/pin_table.log > $@
