@@ -65,9 +65,14 @@ def compare(corner, flat_path, model_path, out, mismatches):
         for index in (0, 1):
             if difference[index] > largest[0]:
                 largest = (difference[index], group, COLUMNS[index])
-    underated = max((max(row["difference"][2:]) for row in groups.values()), default=0.0)
+    # the largest difference without derates is named on its own, since it is often another port and check
+    underated = (0.0, "", "")
+    for group, row in groups.items():
+        for index in (2, 3):
+            if row["difference"][index] > underated[0]:
+                underated = (row["difference"][index], group, COLUMNS[index - 2])
     out.append(f"  largest difference at {corner}: {largest[0]:.1f} ps, {largest[2]} of {largest[1]}; "
-               f"without derates {underated:.1f} ps")
+               f"without derates {underated[0]:.1f} ps, {underated[2]} of {underated[1]}")
     out.append("")
     return largest[0]
 
