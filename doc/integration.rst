@@ -5,8 +5,9 @@ Integration notes
 processor. Its ports, registers and streams are specified in :doc:`interface`.
 
 Each figure names the run that produced it, and the runs are described under
-Runs. Figures from earlier runs are to be replaced by those of the closing run,
-the ``make signoff`` run whose final database gives the hand-off views.
+Runs. The closing run is run N, the ``make signoff`` run at commit ``5647dce``
+whose final database gave the hand-off views. Figures that run N did not
+report come from the earlier runs named beside them.
 
 Clocks
 ------
@@ -94,9 +95,11 @@ Pins
 
 Signal pins are on M4 at the west and east edges and on M5 at the south and
 north edges. The table gives the pin centres along each edge, from the die's
-south-west corner, as placed by the flow's macro and pin stage of commit
-``d0a4057`` (``make ci-flow``), and the range that the flow's pin constraints
-allow. The closing run's database gives the final positions.
+south-west corner, and the range that the flow's pin constraints allow. The
+positions were read by ``flow/handoff/pin_table.tcl`` (``make handoff`` writes
+them to ``reports/pin_table.txt``) from the placed database of run O, which
+places the pins as runs I to N did. Pins do not move after the macro and pin
+stage.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -268,12 +271,10 @@ These positions were read from the floorplan check and the track grid of
 tracks lie on the top level's M7 track grid.
 
 The block has no shape on a reserved track. ``flow/checks/check_layout.tcl``
-found none of run I's 44,519 M7 shapes on one in the routed final database. The
-placed databases agree (0 of 31,874 M7 shapes in ``make ci-flow`` at
-``d0a4057``, 0 of 31,954 in run K), and the abstract check passed on run I's
-views with 2,151 reserved tracks open and the other 4,304 M7 tracks obstructed.
-``make signoff`` runs ``check_layout.tcl`` on its final database, so the closing
-run repeats the check.
+found none of run N's 86,978 M7 shapes on one in the routed final database
+(run I: 0 of 44,519). The abstract check passed on run I's views with 2,151
+reserved tracks open and the other 4,304 M7 tracks obstructed, and passed again
+on run N's views.
 
 Supply pins and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,10 +320,10 @@ IR drop
 
 The block's limit is a static drop of 3% per rail (21 mV of 0.7 V), measured
 from its feed points. The drops of the levels above add to it, so the chip's IR
-budget must leave the block at least 3% on each rail. The block has not met its
-limit yet. Run I2's grid is the one before commit ``db337b0``, and run K, the
-new grid on the same RTL, has no IR figure yet. Until the closing run gives the
-block's figure, run I2's 4.0% is the figure to plan with.
+budget must leave the block at least 3% on each rail. The block meets that
+limit with the grid of commit ``db337b0``. Run N's sign-off gave 2.54%
+(17.8 mV) on the worse rail, an estimate, since it rests on the macro powers.
+Run I2's figures are from the grid before that commit.
 
 .. list-table:: Static IR drop at the feed points
    :header-rows: 1
@@ -338,8 +339,12 @@ block's figure, run I2's 4.0% is the figure to plan with.
        (53.112, 148.66 um) for VDD and group 1 at (156.024, 148.66 um) for
        VSS
    * - run K
-     - not yet available
-     - not yet available
+     - 2.05% (14.4 mV)
+     - 2.52% (17.7 mV)
+     -
+   * - run N
+     - 2.54% (17.8 mV) on the worse rail
+     -
      -
 
 Macro power
@@ -350,7 +355,8 @@ For IR analysis the locked limits give each macro instance a fixed power
 the internal energy that the macro's Liberty view gives for the workload's
 accesses, as the Power grid section of :doc:`specification` explains. In run I2
 that came to 84.4 mW more, so the macros drew 190.4 mW and the block 233.7 mW at
-TT on the bench's workload.
+TT on the bench's workload. Run N's sign-off gave 189.8 mW for the macros and
+233.5 mW for the block, and no figure per instance.
 
 .. list-table:: Macro power (mW per instance)
    :header-rows: 1
@@ -394,7 +400,7 @@ script evaluates each table over three iterations from an empty pipeline and
 fails if base graph 1 at Z = 384 needs 4,500 cycles or more, or a table needs
 more than four collision registers or 32 scoreboard entries. The committed
 report passes, and the bench measures the same 3,833 cycles per iteration for
-base graph 1 at Z = 384 (run I2's sign-off).
+base graph 1 at Z = 384 (run N's sign-off).
 
 .. list-table:: Summary of mapping/report.txt over Z = 32 to 384
    :header-rows: 1
@@ -492,13 +498,35 @@ constraints are read, after which ``write_timing_model`` writes slower
 clock-to-output arcs.
 
 ``write_timing_model`` ignores ``set_timing_derate``, so the models hold no
-on-chip variation, and it gives each output a single clock-to-output arc, which
-serves for hold as well. Timed through a model, a port's slack therefore comes
-out better than in flat timing at nearly every port. ``reports/model_ports.txt``
-times every port through each model and on the flat block at the same corner
-with the same constraints, and gives the largest difference in each port group,
-with the derates and without them. The top level adds that difference to its
-margin on the block's ports.
+on-chip variation, and a port's slack through a model comes out better than in
+flat timing. On inputs that is the whole difference. A probe on the clock tree
+database of commit ``f3c5b92``, with placement parasitics written as SPEF,
+found the model's setup arc for ``s_axi_araddr`` equal to flat timing within
+0.001 ps without derates, and the 50.8 ps derated difference at SS equal to 5%
+of the data path (19.8 ps) plus 5% of the capture clock's 620 ps insertion
+(31.0 ps). The top level must apply its own derates to the model's arcs.
+
+Outputs differ for three further reasons, so an output within about 40 ps of
+its budget must be checked against the flat netlist and SPEF:
+
+* The clock-to-output arc is built from the arrival at the pin without external
+  load, and the top level's load is added as one lumped capacitance on the
+  driving cell. The wire between the driver and the pin is not charged for it.
+  On the probe's ``scan_out[4]``, a flop driving 58.6 fF of wire, the model was
+  30.8 ps early.
+* ``s_axi_awready`` and ``s_axi_wready`` are driven by one cell. Each model pin
+  carries only its own load, so the model is about 28 ps early on both at SS
+  unless the top level loads them together.
+* Each output has a single clock-to-output arc, built from the latest path, and
+  it serves for hold as well. Output hold through a model is optimistic by the
+  spread of the block's output paths, 20 to 32 ps at SS in the probe.
+
+``reports/model_ports.txt`` times every port through each model and on the flat
+block at the same corner with the same constraints, and gives the largest
+difference in each port group, with the derates and without them. In run N it
+was 51.1 ps at SS and 28.2 ps at FF, both on the setup of ``s_axi_araddr``,
+within 0.4 ps of the probe's derate figures (50.8 and 28.6 ps). The top level adds the report's differences to
+its margin on the block's ports.
 
 ASAP7's extraction rules have a single RC corner, so the SS and FF parasitics
 are one and the same extraction, given under both names. The two SDC files
@@ -526,6 +554,13 @@ Runs
    * - run L
      - the RTL with the registered core reset, placed, with the clock tree
        stage of commit ``2b6d77a`` and placement parasitics
+   * - run N
+     - the closing run, ``make signoff`` from an empty build folder at commit
+       ``5647dce``, through sign-off and the hand-off views
+   * - run O
+     - ``make signoff`` from an empty build folder at commit ``c1150c6``, with
+       each clock gate's test enable taken from a nearby leaf of the
+       ``scan_en`` tree and two ECO rounds
    * - ``make ci-flow``
      - the floorplan, pins and power grid of commit ``d0a4057``, through
        placement

@@ -90,3 +90,71 @@ corner's model written in a session of its own. The port comparison
      largest difference at ss: 51.1 ps, setup of s_axi_araddr; without derates 28.6 ps
    ff: worst slack through each port group, flat and model (ps), and the largest difference of any one port
      largest difference at ff: 28.2 ps, setup of s_axi_araddr; without derates 14.2 ps
+
+Model against flat timing, probe
+--------------------------------
+
+Run N's summary line put "without derates 28.6 ps" beside the setup of
+``s_axi_araddr``, but ``flow/handoff/compare_ports.py`` took that figure over
+every port and both checks. A probe reran the hand-off scripts, unchanged, on
+the clock tree database of commit ``f3c5b92`` (run N's flow, rebuilt), with
+placement parasitics written as SPEF by ``write_spef``, two threads a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port and check
+     - SS, derated
+     - SS, without derates
+     - FF, derated
+     - FF, without derates
+   * - ``s_axi_araddr`` setup
+     - 50.8 ps
+     - 0.0 ps
+     - 28.6 ps
+     - 0.0 ps
+   * - every input, setup and hold
+     -
+     - 1.8 ps at most
+     -
+     - 0.6 ps at most
+   * - ``scan_out`` setup
+     - 35.7 ps
+     - 34.0 ps
+     - 37.9 ps
+     - 36.1 ps
+   * - ``s_axi_awready``, ``s_axi_wready`` setup
+     -
+     - 28.0, 26.7 ps
+     -
+     - 14.1, 12.9 ps
+   * - output hold
+     -
+     - 20 to 32 ps
+     -
+     - 1 to 23 ps
+
+On the worst path through ``s_axi_araddr[2]`` (into ``s_axi_rdata[2]_reg``
+behind ``u_rdata_gate``) the model's arc without derates is -200.154 ps, and
+flat timing gives 395.965 ps of data, 620.306 ps of capture clock and 24.187 ps
+of library setup, the same -200.154 ps. The derates add 19.80 ps to the data
+and take 31.02 ps off the capture clock, the whole 50.81 ps. Inputs therefore
+differ only by the derates that ``write_timing_model`` leaves out.
+
+Outputs differ for further reasons. The model's clock-to-output arc is the
+arrival at the pin without external load, with the driving cell's delay at the
+pin's load replaced by its delay at the pin's load plus the top level's, read
+as one lumped capacitance. Models written with ``set_load 5`` and
+``set_load 0`` were byte for byte equal. On ``scan_out[4]``, a flop driving
+58.6 fF of wire with 281 ps of wire delay, flat timing charged the 5 fF load
+at 41.6 ps and the model at 10.8 ps, and the model's arrival was 30.8 ps early.
+``s_axi_awready`` and ``s_axi_wready`` share one INVx1, which carries 10 fF in
+flat timing and 5 fF on each model pin, about 28 ps early. Each output has one
+clock-to-output arc, from the latest path, which serves hold too, so output
+hold is optimistic by the spread of the output paths. With every external load
+at zero, output setup matched at 0.0 ps and only the hold difference remained.
+
+The comparison script now names the port and check of the largest difference
+without derates as well; it failed on a flat list with a short line
+(``compare_ports could not run: ... cannot read``). The probe did not rerun on a
+routed block, and which port gave run N's 28.6 ps is not known.
