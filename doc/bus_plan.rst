@@ -5,173 +5,196 @@ The floorplan of :doc:`specification` puts the posterior banks in the south
 centre, the lane row across the middle and the check-message array along the
 north edge, with the streams at the west and east pins and the control units in
 the south. The decoder's data therefore moves between these regions on a few
-wide buses, and every bus that runs farther than 100 um is planned below. Single
-control signals, the resets and the scan chains are not buses and are left out.
+wide buses. The table below lists every bus that runs farther than 100 um, and
+some shorter ones, with the layers, stations and repeaters built in run N, the
+closing run. These as-built columns come from run N's routed database (commit
+``5647dce``) through ``flow/reports/buses.tcl`` and its run record *Bus plan,
+measured*. Single control signals, the resets and the scan chains are not buses
+and are left out.
 
 Stations are the register stages between a bus's endpoints, as the RTL has
 them. The pipeline table of :doc:`specification` places those of the data path
 by cycle. No repeater is placed by hand. ``repair_design`` after global
 placement and after global routing, and ``repair_timing`` for setup and hold,
 insert the buffers and inverters. Cells cannot sit over a macro, so a bus that
-crosses macros has its repeaters on either side of them. The macros block M1 to
-M4. Over a macro a north-south run is left M5 and M7 and an east-west run M6,
-while elsewhere the router uses M2 to M7.
+crosses macros has its repeaters on either side of them.
+
+The macros block M1 to M4. The plan left M5 and M7 for a north-south run over
+a macro and M6 for an east-west run, with M2 to M7 elsewhere. As built, every
+bus was routed on all six layers from M2 to M7. The read distribution and
+write gather buses, planned on M5 and M7 over the upper banks, have their
+largest share on M4, and M5 and M7 are not among their three largest layers.
+The check-message read of row 0 is the only bus whose two largest layers are
+M5 and M7. The table write and table read buses, planned on M6 over the lower
+banks, have their largest share on M3, and M6 carries 1% of the table write
+and 2% of the table read. The record gives the layer shares of a whole bus,
+not of the part over a macro, so it does not show which layers a bus takes
+over the macros. The record shows the planned stations on every bus.
+
+Six buses span less than 100 um as built. These are the check-message read of
+row 2, Q write, schedule address, schedule entry, table write and table read.
+Q read, which the plan put under 100 um, spans 130.8 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 6 20 20 14 14 10
+   :widths: 14 6 18 18 16 16 12
 
    * - bus
      - bits
      - from
      - to
-     - layers
-     - stations
-     - repeaters
+     - layers in run N (three largest shares)
+     - stations in run N
+     - repeaters per bit in run N
    * - read distribution
      - 256
      - posterior banks, bank channel
      - lane input registers, lane row
-     - M5 and M7 over the upper banks
+     - M4 24%, M6 20%, M2 17%
      - 2: read register, rotated register
-     - band below the lane row
+     - mean 4.7, max 10
    * - write gather
      - 256
      - lane output registers, lane row
      - posterior banks, bank channel
-     - M5 and M7 over the upper banks
+     - M4 25%, M2 21%, M6 19%
      - 2: gather register, bank write registers
-     - band below the lane row
+     - mean 13.3, max 20
    * - check-message read, row 0
      - 1024
      - array row 0, north edge
      - lane record registers
-     - M5 and M7 over rows 1 and 2
+     - M5 28%, M7 27%, M3 13%
      - 0
-     - none over the array
+     - mean 1.9, max 4
    * - check-message read, row 1
      - 1024
      - array row 1
      - lane record registers
-     - M5 and M7 over row 2
+     - M7 20%, M4 18%, M5 18%
      - 0
-     - none over the array
+     - mean 1.2, max 4
    * - check-message read, row 2
      - 1024
      - array row 2
      - lane record registers
-     - M2 to M7 (under 100 um)
+     - M2 35%, M4 24%, M3 22%
      - 0
-     - as repaired
+     - mean 1.8, max 3
    * - check-message write
      - 1024
      - lane new-record registers
      - array rows 0 to 2, one net per bit
-     - M5 and M7 over the lower rows
+     - M7 29%, M3 20%, M5 14%
      - 0
-     - none over the array
+     - mean 2.9, max 5
    * - LLR input
      - 192
      - west pins ``llr_data``
      - posterior banks (256 bits after sign extension)
-     - M2 to M7
-     - 2: beat register at the pins, bank write registers
-     - as repaired
+     - M2 27%, M4 20%, M3 18%
+     - 2: beat register, bank write registers
+     - mean 20.2, max 40
    * - hard decisions
      - 32
      - posterior banks
      - east pins ``hd_data``
-     - M2 to M7
-     - 3: read register, sign register, output register, with the 4-entry
-       queue beside the output register
-     - as repaired
+     - M2 30%, M4 22%, M3 15%
+     - 3: read register, sign register, output register, with the output
+       queue on a parallel path from the sign register to the output register
+     - mean 8.3, max 13
    * - lane control
      - 25
      - sequencer, array read select
      - every lane's registers and clock gates
-     - M2 to M7
+     - M2 28%, M4 26%, M3 23%
      - 0
-     - fan-out trees along the lane row
+     - mean 13.3, max 38
    * - lane status
      - 64
      - lane parity registers and phase-2 compare
      - sequencer, one register for each lane group
-     - M2 to M7
+     - M7 27%, M3 20%, M2 16%
      - 0
-     - as repaired
+     - mean 1.6, max 6
    * - block configuration
      - 15
      - ``llr_input`` block registers
      - lanes, sequencer, schedule store, ``hd_output``
-     - M2 to M7
+     - M2 39%, M4 28%, M3 21%
      - 0
-     - as repaired
+     - mean 4.7, max 21
    * - record address and control
      - 22
      - sequencer, ``check_message_memory``
      - array, 12 macros
-     - M5 and M7 over the lower rows
+     - M6 25%, M7 21%, M3 18%
      - 1: array input registers
-     - none over the array
+     - mean 0.7, max 16
    * - bank address and control
      - 22
      - sequencer, ``hd_output``
      - posterior banks
-     - M2 to M7
+     - M2 30%, M4 28%, M3 26%
      - 1: bank input registers
-     - as repaired
+     - mean 0.7, max 4
    * - Q write
      - 256
      - lane Q registers
      - register file of the lane group
-     - M2 to M7
+     - M3 30%, M4 25%, M2 25%
      - 0
-     - as repaired
+     - mean 1.1, max 2
    * - Q read
      - 256
      - register file of the lane group
      - lane output registers
-     - M2 to M7 (under 100 um)
+     - M4 38%, M2 22%, M3 17%
      - 0
-     - as repaired
+     - mean 0.8, max 6
    * - buffer address and control
      - 14
      - sequencer, ``intermediate_buffer`` pointers
      - the four register files
-     - M2 to M7
+     - M6 35%, M4 33%, M2 11%
      - 0
-     - as repaired
+     - mean 6.9, max 8
    * - schedule address
      - 10
      - sequencer
      - schedule macros
-     - M2 to M7
+     - M3 45%, M2 22%, M5 16%
      - 1: schedule input registers
-     - as repaired
+     - mean 0.4, max 3
    * - schedule entry
      - 34
      - schedule macros
      - sequencer
-     - M2 to M7
+     - M3 60%, M7 24%, M4 7%
      - 0
-     - as repaired
+     - mean 1.2, max 3
    * - table write
      - 53
      - ``axi_lite_slave`` table registers (``axi_clk``)
      - schedule store (``clk``)
-     - M6 over the lower banks
+     - M3 57%, M5 20%, M2 16%
      - 0
-     - as repaired
+     - mean 3.2, max 9
    * - table read
      - 36
      - schedule macros and column table (``clk``)
      - ``axi_lite_slave`` (``axi_clk``)
-     - M6 over the lower banks
+     - M3 50%, M2 27%, M7 15%
      - 0
-     - as repaired
+     - mean 1.2, max 3
 
 The bits of the address and control buses are the signals of the unit
-interfaces (:doc:`units`). The measured figures of every bus (span, layers,
-repeaters, routed length and worst stage slack at the slow corner) are given in
-the run record *Bus plan, measured*, which ``flow/reports/buses.tcl`` generates
-from the routed database.
+interfaces (:doc:`units`). For the control, status and address buses the record
+counts as bits the registers that drive the bus, so its bit counts can differ
+from those above.
+
+The layers are the three largest shares of a bus's routed wire. The repeaters
+are the mean and the maximum per bit. Repeaters behind logic that merges bits,
+as at the address and control pins, are counted in the record's totals only.
+The record also gives every layer share, the span, the total repeaters, the
+routed length and the worst stage slack at the slow corner.
