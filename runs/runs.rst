@@ -455,3 +455,7 @@ Closing run
      - global route setup margin 30 ps; registered reset, cloned clock gates, schedule macros east, V1 end caps
      - SIGNOFF FAIL: setup -14.2 ps at SS (3 endpoints), 13 slew misses on clock-gate SE pins, 2 M6 router markers;
        hold, port skew, port buffers and V1.S.3 clean; drc seed 2 clean (runs/closing_run.rst)
+   * - O: ``make signoff`` from an empty build at commit ``c1150c6`` (13 threads)
+     - clock gates take ``scan_en`` from the nearest leaf of its tree; two ECO rounds; router markers routed again
+     - flow: global route +4.3 ps after repair, routed -18.4 ps, after one ECO round +6.0 ps at SS and hold +2.0 ps
+       at FF, 0 router markers; sign-off in runs/run_o.rst
