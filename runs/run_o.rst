@@ -95,3 +95,20 @@ Sign-off started at 23:08 on the final database, with ``-j 13`` inside
 started at the same time on the same database, because on this machine a
 second full sign-off after the first would not end within the session. Its
 verdicts are added here when they are known.
+
+Sign-off's lines so far (``make signoff``, at 4,462 s): every group that has
+ended passed except three, which fail only on pending rows with nothing left
+under them::
+
+   FAIL  routing      6 of 7 items passed, 4143 s
+         fail pending/rules/Metal_Spacing/M6: nothing fails under the pending row ldpc_core:routing:rules/Metal_Spacing/M6: remove the row
+   FAIL  electrical   13 of 14 items passed, 4453 s
+         fail pending/slew/*: nothing fails under the pending row ldpc_core:electrical:slew/*: remove the row
+   FAIL  slack        36 of 37 items passed, 4462 s
+         fail pending/setup/func/SS: nothing fails under the pending row ldpc_core:slack:setup/func/SS: remove the row
+
+Setup at SS, the slew limit and the routing rules therefore pass on run O's
+block, and their three pending rows are removed. Passed as well: size,
+structure, design, bench, coverage, equiv, placement, rtl, gatesim, mutants,
+crossings, lvs, drc (0 judged markers, seed 1), grid, power, ir, macros,
+parasitics and corners. The release run gave the same three lines.
