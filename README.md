@@ -10,28 +10,28 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![ldpc_core floorplan after placement, run L: the check-message array at the north edge, the four register files above the lane row, the posterior banks around their channel in the south centre, the schedule macros east of them, and the standard cells](runs/ldpc_core_floorplan.png)
 
-The block is not signed off. The closing run, run N (`make signoff` from an
-empty build at commit `5647dce`, runs/closing_run.rst), ended SIGNOFF FAIL.
-What fails: setup at SS by 14.2 ps on 3 of 28,085 endpoints, all on the
-posterior memory's bank write path; 13 pins over the slew limit at SS, all the
-SE pins of the posterior memory's clock gates and their clones; and 2 M6
-spacing markers of the router against the VSS strap. Hold at every corner, port
-skew, port buffers, the deck rules (drc with seeds 1 and 2), LVS, IR drop and
-every function check passed, as did the project's own scripts after sign-off.
-Each class of run I2's misses was traced to its cause and fixed there
-(doc/design_review.rst, Closure):
+The block is not signed off. Run O (`make signoff` from an empty build at
+commit `c1150c6`, runs/run_o.rst) passes setup at SS, the slew limit and the
+routing rules, the three real misses of run N, and sign-off failed those
+groups only because their pending rows had nothing left under them. The rows
+are removed since. Hold, port skew, the deck rules, LVS, IR drop and every
+function check passed. Two of the project's own items stay open in
+[signoff/pending](signoff/pending): the register spread of the clock tree
+(51.5 ps at FF against 25 ps, after three attempts) and the ECO's DRT-1231
+retry, which has met no real stop. Each class of run I2's misses was traced to
+its cause and fixed there (doc/design_review.rst, Closure):
 
-| class | fix | run I2 | run N |
-|---|---|---|---|
-| reset distribution | `rst_n` registered at its pin and in each unit | setup -32.2 ps from `rst_n` | no `rst_n` path among the misses |
-| schedule fetch | schedule macros east of the banks | -76.3 ps at global route (run I) | not among the misses |
-| clock tree | clock gates cloned for each cluster of flip-flops | 10,096 hold buffers (run I) | spread still 51.5 ps at FF against 25 (run L, open) |
-| global route against routing | clocks known to the router, clock nets at double spacing, repeaters before routing, 30 ps setup margin at global route | -88.8 ps routed (run I) | -27.5 ps at global route, -14.2 ps after one ECO round |
-| power grid | via stacks, register-file straps, M2 end caps | 3.99% drop, V1.S.3 269 | 2.54% drop, no judged deck marker |
-| ECO and ports | no useful skew on port registers, chains ending by their pins, port buffers kept | port skew 60.0 ps, 18 unbuffered inputs, hold -0.7 ps | port skew 25.5 ps, none unbuffered, hold +3.4 ps at FF |
+| class | fix | run I2 | run N | run O |
+|---|---|---|---|---|
+| reset distribution | `rst_n` registered at its pin and in each unit | setup -32.2 ps from `rst_n` | no `rst_n` path among the misses | setup passes |
+| schedule fetch | schedule macros east of the banks | -76.3 ps at global route (run I) | not among the misses | setup passes |
+| clock tree | clock gates cloned for each cluster of flip-flops, each taking `scan_en` from a nearby leaf | 10,096 hold buffers (run I) | 13 SE slew misses; spread 51.5 ps at FF (run L, open) | slew passes; spread open |
+| global route against routing | clocks known to the router, clock nets at double spacing, repeaters before routing, 30 ps setup margin at global route | -88.8 ps routed (run I) | -14.2 ps after one ECO round | +6.0 ps after one ECO round (flow), setup passes |
+| power grid | via stacks, register-file straps, M2 end caps | 3.99% drop, V1.S.3 269 | 2.54% drop, no judged deck marker | ir and drc pass |
+| ECO and ports | no useful skew on port registers, chains ending by their pins, port buffers kept, router markers routed again | port skew 60.0 ps, 18 unbuffered inputs, hold -0.7 ps | 2 M6 router markers | 0 router markers, routing passes |
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure.
-Release 1.0 has not been made.
+Release 1.0 has not been made: `make signoff` and the release run take about
+six and a half hours on this machine (runs/run_o.rst).
 
 ## Targets and results
 
