@@ -112,3 +112,15 @@ block, and their three pending rows are removed. Passed as well: size,
 structure, design, bench, coverage, equiv, placement, rtl, gatesim, mutants,
 crossings, lvs, drc (0 judged markers, seed 1), grid, power, ir, macros,
 parasitics and corners. The release run gave the same three lines.
+
+Sign-off's figures, read from its timing and IR reports of run O (worst slack
+over all path groups)::
+
+   func   SS setup +6.0 ps    hold +10.4 ps
+   func   TT setup +145.4 ps  hold +8.1 ps
+   func   FF setup +192.4 ps  hold +2.0 ps
+   shift  SS setup +6,901 ps  hold +10.4 ps (FF +2.0 ps)
+   IR     VDD 2.06% (14.4 mV), VSS 2.54% (17.8 mV), estimates
+
+Sign-off's setup and hold equal the flow's figures after the ECO round to the
+tenth of a picosecond.

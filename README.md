@@ -35,12 +35,12 @@ six and a half hours on this machine (runs/run_o.rst).
 
 ## Targets and results
 
-From the closing run, run N, at commit `5647dce`, unless a row names another run.
+From run O, at commit `c1150c6`, and the closing run before it, run N, at commit `5647dce`, as each row names.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | -14.2 ps at SS on 3 endpoints (TNS -14.6 ps), +144.5 ps at TT, +186.3 ps at FF; global route -27.5 ps after repair | run N (commit `5647dce`), runs/closing_run.rst |
-| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps at FF, +4.1 ps at SS, +14.9 ps at TT | run N |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.0 ps at SS, +145.4 ps at TT, +192.4 ps at FF (sign-off); global route +4.3 ps after repair | run O (commit `c1150c6`), runs/run_o.rst |
+| hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.4 ps at SS, +8.1 ps at TT (sign-off) | run O |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload`, current RTL |
 | loop latency | at most 15 cycles | 9 cycles on run N's final netlist (tests/latency/run.sh) | run N |
 | size | about 48,000 placed cells | 48,949 cells at synthesis; 73,119 placed in the final database, of which 68,726 after the tree (hold buffers, clock buffers, gate clones and repair make up the rest) | run N |
@@ -48,13 +48,13 @@ From the closing run, run N, at commit `5647dce`, unless a row names another run
 | utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core) | run D |
 | SLVT share | at most 35% of cells | 4.2% (3,101 of 73,119) | run N |
 | clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS | run L, runs/clock_distribution.rst |
-| global route | no overflow, bank channel included | 0 overflow | run N |
-| detailed route | no router marker | 2 M6 spacing markers against the VSS strap after the ECO round (open) | run N |
+| global route | no overflow, bank channel included | 0 overflow | run N, run O |
+| detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run O |
 | reserved M7 tracks | no shape of the block | 0 of 86,978 M7 shapes (flow/checks/check_layout.tcl) | run N |
-| static IR drop | at most 3% per rail | 2.54% (17.8 mV), an estimate resting on the macro powers | run N |
+| static IR drop | at most 3% per rail | 2.54% VSS (17.8 mV), 2.06% VDD (14.4 mV), estimates resting on the macro powers | run O |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | current RTL, runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | current RTL, `make coverage` |
-| DRC and LVS | sign-off | drc passed with seeds 1 and 2 (0 judged markers); LVS passed | run N |
+| DRC and LVS | sign-off | drc passed (0 judged markers, seed 1); LVS passed; run N also passed drc with seed 2 | run O, run N |
 
 Figures through the SRAMs rest on their typical-only views and are estimates.
 
