@@ -90,15 +90,23 @@ Sign-off
 --------
 
 Sign-off started at 23:08 on the final database, with ``-j 13`` inside
-``make signoff``. A second sign-off, ``signoff run signoff/ldpc_core.toml
+``make signoff``. The release run, ``signoff run signoff/ldpc_core.toml
 --release -D build=build/ldpc_core -j 4`` with its own output folder, was
-started at the same time on the same database, because on this machine a
-second full sign-off after the first would not end within the session. Its
-verdicts are added here when they are known.
+started at the same time on the same database, not after ``make signoff``
+ended. On this machine a second full sign-off after the first would not have
+ended within the session. The two shared the 15 cores.
 
-Sign-off's lines so far (``make signoff``, at 4,462 s): every group that has
-ended passed except three, which fail only on pending rows with nothing left
-under them::
+Verdicts::
+
+   make signoff (5,752 s):  SIGNOFF FAIL ldpc_core (not signed off): 25 passed; failed: routing, slack,
+                            electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   --release (5,993 s):     SIGNOFF FAIL ldpc_core (not signed off): 26 passed; failed: routing, slack,
+                            electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both fail the same three groups, and only on pending rows with nothing left
+under them:
+
+::
 
    FAIL  routing      6 of 7 items passed, 4143 s
          fail pending/rules/Metal_Spacing/M6: nothing fails under the pending row ldpc_core:routing:rules/Metal_Spacing/M6: remove the row
@@ -111,7 +119,8 @@ Setup at SS, the slew limit and the routing rules therefore pass on run O's
 block, and their three pending rows are removed. Passed as well: size,
 structure, design, bench, coverage, equiv, placement, rtl, gatesim, mutants,
 crossings, lvs, drc (0 judged markers, seed 1), grid, power, ir, macros,
-parasitics and corners. The release run gave the same three lines.
+parasitics, corners, exceptions, constrained, clocks, sdc and goals. The
+release run also passed record.
 
 Sign-off's figures, read from its timing and IR reports of run O (worst slack
 over all path groups)::
@@ -124,3 +133,13 @@ over all path groups)::
 
 Sign-off's setup and hold equal the flow's figures after the ECO round to the
 tenth of a picosecond.
+
+The project's scripts after sign-off: X-propagation passed (560 cycles, 29
+AXI accesses, no control output unknown) and the scan flush passed (17 chains,
+11,405 flops, 777 shift cycles). Loop latency, check_layout, ``make buses``
+and ``make handoff`` were still running at the end of the session, and their
+results are not recorded.
+
+Run O is not release 1.0. Its commit still lists the three rows that sign-off
+now fails as stale, and its release run overlapped the sign-off of
+``make signoff`` instead of following it.
