@@ -211,7 +211,8 @@ the run or test that covers the fix.
        routed block). The 33.6 ps left between the two is taken by a 30 ps
        setup margin at global route (commit ``5647dce``). Run N reached
        -27.5 ps at global route and -14.2 ps on 3 endpoints in sign-off after
-       one ECO round, and the finding stays open.
+       one ECO round. Run O reached +4.3 ps at global route and +6.0 ps at SS
+       in sign-off after one ECO round, and setup passes.
    * - C5
      - In run I2, useful skew delayed leaves of port registers (port skew
        60.0 ps at SS) and cost a -0.7 ps hold miss.
@@ -227,8 +228,10 @@ the run or test that covers the fix.
      - Chains in sectors ending beside their pins, chain 16's pins beside
        the AXI4-Lite pins, and port buffers kept from the tree on.
      - run N's sign-off, with no unbuffered port and no ``scan_out`` slew
-       miss. 13 SE pins of the posterior memory's clock gates and their clones
-       remain over the slew limit at SS (open).
+       miss. Run N left 13 SE pins of the posterior memory's clock gates and
+       their clones over the slew limit at SS. With each gate taking
+       ``scan_en`` from a nearby leaf of its tree (commit ``c1150c6``), run O's
+       sign-off passes the slew limit.
    * - C7
      - Run I2 shows M6.W.2, V7.M7.EN.1 and V1.S.3 on the grid, and 3.99% of
        drop at the register files.
