@@ -42,7 +42,7 @@ From run O, at commit `c1150c6`, and the closing run before it, run N, at commit
 | core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.0 ps at SS, +145.4 ps at TT, +192.4 ps at FF (sign-off); global route +4.3 ps after repair | run O (commit `c1150c6`), runs/run_o.rst |
 | hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.4 ps at SS, +8.1 ps at TT (sign-off) | run O |
 | iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload`, current RTL |
-| loop latency | at most 15 cycles | 9 cycles on run N's final netlist (tests/latency/run.sh) | run N |
+| loop latency | at most 15 cycles | 9 cycles on the final netlist (tests/latency/run.sh) | run N, run O |
 | size | about 48,000 placed cells | 48,949 cells at synthesis; 73,119 placed in the final database, of which 68,726 after the tree (hold buffers, clock buffers, gate clones and repair make up the rest) | run N |
 | die area | at most 114,326 um2 | 413.10 x 276.75 um = 114,325 um2, fixed at RTL freeze | every run since run D |
 | utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core) | run D |
