@@ -137,9 +137,12 @@ tenth of a picosecond.
 The project's scripts after sign-off: X-propagation passed (560 cycles, 29
 AXI accesses, no control output unknown) and the scan flush passed (17 chains,
 11,405 flops, 777 shift cycles). Loop latency on the final netlist passed
-(9 cycles, 15 at most, and 3,833 cycles per iteration). check_layout,
-``make buses`` and ``make handoff`` were still running at the end of the
-session, and their results are not recorded.
+(9 cycles, 15 at most, and 3,833 cycles per iteration). check_layout passed
+(0 of 8 items failed, 0 of 83,336 M7 shapes on a reserved track, SLVT 4.3%,
+3,157 of 73,018 cells). ``make buses`` ran. In ``make handoff`` the abstract
+check passed (368 signal pins, 2,151 reserved M7 tracks open, the other 4,304
+obstructed). The timing models and their comparison with flat timing were
+still running at the end of the session and are not recorded.
 
 Run O is not release 1.0. Its commit still lists the three rows that sign-off
 now fails as stale, and its release run overlapped the sign-off of

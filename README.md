@@ -50,7 +50,7 @@ From run O, at commit `c1150c6`, and the closing run before it, run N, at commit
 | clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS | run L, runs/clock_distribution.rst |
 | global route | no overflow, bank channel included | 0 overflow | run N, run O |
 | detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run O |
-| reserved M7 tracks | no shape of the block | 0 of 86,978 M7 shapes (flow/checks/check_layout.tcl) | run N |
+| reserved M7 tracks | no shape of the block | 0 of 83,336 M7 shapes (flow/checks/check_layout.tcl); run N 0 of 86,978 | run O |
 | static IR drop | at most 3% per rail | 2.54% VSS (17.8 mV), 2.06% VDD (14.4 mV), estimates resting on the macro powers | run O |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | current RTL, runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | current RTL, `make coverage` |
