@@ -5,9 +5,11 @@ Integration notes
 processor. Its ports, registers and streams are specified in :doc:`interface`.
 
 Each figure names the run that produced it, and the runs are described under
-Runs. The closing run is run N, the ``make signoff`` run at commit ``5647dce``
-whose final database gave the hand-off views. Figures that run N did not
-report come from the earlier runs named beside them.
+Runs. The closing run is run O, the ``make signoff`` run at commit ``c1150c6``.
+Its final database gave the hand-off views, which ``make handoff`` built from
+it at commit ``63d4210`` (the views' scripts of ``c1150c6`` and a pin table).
+Figures that run O did not report come from the earlier runs named beside
+them.
 
 Clocks
 ------
@@ -41,8 +43,8 @@ block cannot repair a crossing once hardened.
 The port budgets are counted from the mean clock arrival at the block's
 registers. The top-level clock tree must therefore balance each core's clock
 pins as sinks with the block's insertion delay, which is the mean register
-arrival from the pin and is given below. The closing run's figures (run N,
-commit ``5647dce``) come from sign-off on the routed and extracted block, and
+arrival from the pin and is given below. The closing run's figures (run O,
+commit ``c1150c6``) come from sign-off on the routed and extracted block, and
 are the ones to balance against. Run L's come from the clock tree stage's
 report after repair and rest on placement parasitics. Run I2's come from an
 earlier tree on the RTL before the registered core reset.
@@ -54,17 +56,17 @@ earlier tree on the RTL before the registered core reset.
      - corner
      - ``clk`` registers
      - ``axi_clk`` registers
-   * - run N
+   * - run O
      - SS
-     - 597.1
-     - 611.9
-   * - run N
+     - 599.3
+     - 612.0
+   * - run O
      - TT
-     - 434.1
+     - 435.3
      - 440.2
-   * - run N
+   * - run O
      - FF
-     - 340.2
+     - 340.8
      - 340.0
    * - run L
      - SS
@@ -271,10 +273,10 @@ These positions were read from the floorplan check and the track grid of
 tracks lie on the top level's M7 track grid.
 
 The block has no shape on a reserved track. ``flow/checks/check_layout.tcl``
-found none of run N's 86,978 M7 shapes on one in the routed final database
-(run I: 0 of 44,519). The abstract check passed on run I's views with 2,151
-reserved tracks open and the other 4,304 M7 tracks obstructed, and passed again
-on run N's views.
+found none of run O's 83,336 M7 shapes on one in the routed final database
+(run N: 0 of 86,978; run I: 0 of 44,519). The abstract check passed on run I's
+views with 2,151 reserved tracks open and the other 4,304 M7 tracks
+obstructed, and passed again on run N's and run O's views.
 
 Supply pins and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,9 +323,9 @@ IR drop
 The block's limit is a static drop of 3% per rail (21 mV of 0.7 V), measured
 from its feed points. The drops of the levels above add to it, so the chip's IR
 budget must leave the block at least 3% on each rail. The block meets that
-limit with the grid of commit ``db337b0``. Run N's sign-off gave 2.54%
-(17.8 mV) on the worse rail, an estimate, since it rests on the macro powers.
-Run I2's figures are from the grid before that commit.
+limit with the grid of commit ``db337b0``. Run O's sign-off gave 2.06%
+(14.4 mV) on VDD and 2.54% (17.8 mV) on VSS, estimates, since they rest on the
+macro powers. Run I2's figures are from the grid before that commit.
 
 .. list-table:: Static IR drop at the feed points
    :header-rows: 1
@@ -342,9 +344,9 @@ Run I2's figures are from the grid before that commit.
      - 2.05% (14.4 mV)
      - 2.52% (17.7 mV)
      -
-   * - run N
-     - 2.54% (17.8 mV) on the worse rail
-     -
+   * - run O
+     - 2.06% (14.4 mV)
+     - 2.54% (17.8 mV)
      -
 
 Macro power
@@ -355,7 +357,7 @@ For IR analysis the locked limits give each macro instance a fixed power
 the internal energy that the macro's Liberty view gives for the workload's
 accesses, as the Power grid section of :doc:`specification` explains. In run I2
 that came to 84.4 mW more, so the macros drew 190.4 mW and the block 233.7 mW at
-TT on the bench's workload. Run N's sign-off gave 189.8 mW for the macros and
+TT on the bench's workload. Run O's sign-off gave 189.8 mW for the macros and
 233.5 mW for the block, and no figure per instance.
 
 .. list-table:: Macro power (mW per instance)
@@ -400,7 +402,7 @@ script evaluates each table over three iterations from an empty pipeline and
 fails if base graph 1 at Z = 384 needs 4,500 cycles or more, or a table needs
 more than four collision registers or 32 scoreboard entries. The committed
 report passes, and the bench measures the same 3,833 cycles per iteration for
-base graph 1 at Z = 384 (run N's sign-off).
+base graph 1 at Z = 384 (run O's sign-off).
 
 .. list-table:: Summary of mapping/report.txt over Z = 32 to 384
    :header-rows: 1
@@ -513,19 +515,27 @@ its budget must be checked against the flat netlist and SPEF:
   load, and the top level's load is added as one lumped capacitance on the
   driving cell. The wire between the driver and the pin is not charged for it.
   On the probe's ``scan_out[4]``, a flop driving 58.6 fF of wire, the model was
-  30.8 ps early.
+  30.8 ps early. On run O's routed block, whose ``scan_out`` pins have a
+  buffer beside them, the model was at most 10.7 ps early on ``scan_out`` at SS
+  without derates.
 * ``s_axi_awready`` and ``s_axi_wready`` are driven by one cell. Each model pin
   carries only its own load, so the model is about 28 ps early on both at SS
-  unless the top level loads them together.
+  unless the top level loads them together (run O: 28.0 and 26.9 ps at SS,
+  14.0 and 12.9 ps at FF, without derates).
 * Each output has a single clock-to-output arc, built from the latest path, and
   it serves for hold as well. Output hold through a model is optimistic by the
-  spread of the block's output paths, 20 to 32 ps at SS in the probe.
+  spread of the block's output paths, 20 to 32 ps at SS in the probe, and
+  21.7 to 28.4 ps at SS and 8.7 to 14.0 ps at FF on run O's routed block
+  (without derates, ``s_axi_awready`` and ``s_axi_wready`` aside).
 
 ``reports/model_ports.txt`` times every port through each model and on the flat
 block at the same corner with the same constraints, and gives the largest
-difference in each port group, with the derates and without them. In run N it
-was 51.1 ps at SS and 28.2 ps at FF, both on the setup of ``s_axi_araddr``,
-within 0.4 ps of the probe's derate figures (50.8 and 28.6 ps). The top level adds the report's differences to
+difference in each port group, with the derates and without them. On run O's
+routed block it was 50.9 ps at SS and 28.1 ps at FF, both on the setup of
+``s_axi_araddr``, within 0.5 ps of the probe's derate figures (50.8 and
+28.6 ps). Without the derates the largest difference was 28.4 ps at SS (hold of
+``llr_ready``) and 14.0 ps at FF (setup of ``s_axi_awready``). Run N gave 51.1
+and 28.2 ps with the derates. The top level adds the report's differences to
 its margin on the block's ports.
 
 ASAP7's extraction rules have a single RC corner, so the SS and FF parasitics
@@ -555,12 +565,14 @@ Runs
      - the RTL with the registered core reset, placed, with the clock tree
        stage of commit ``2b6d77a`` and placement parasitics
    * - run N
-     - the closing run, ``make signoff`` from an empty build folder at commit
-       ``5647dce``, through sign-off and the hand-off views
+     - ``make signoff`` from an empty build folder at commit ``5647dce``,
+       through sign-off and the hand-off views
    * - run O
-     - ``make signoff`` from an empty build folder at commit ``c1150c6``, with
-       each clock gate's test enable taken from a nearby leaf of the
-       ``scan_en`` tree and two ECO rounds
+     - the closing run, ``make signoff`` from an empty build folder at commit
+       ``c1150c6``, with each clock gate's test enable taken from a nearby
+       leaf of the ``scan_en`` tree and two ECO rounds, through sign-off; the
+       hand-off views built from its final database by ``make handoff`` at
+       commit ``63d4210``
    * - ``make ci-flow``
      - the floorplan, pins and power grid of commit ``d0a4057``, through
        placement

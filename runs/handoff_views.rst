@@ -158,3 +158,49 @@ The comparison script now names the port and check of the largest difference
 without derates as well; it failed on a flat list with a short line
 (``compare_ports could not run: ... cannot read``). The probe did not rerun on a
 routed block, and which port gave run N's 28.6 ps is not known.
+
+Run O's routed block
+--------------------
+
+Run O's ``make signoff`` ended before its timing models were written. ``make
+handoff NUM_THREADS=2`` at commit ``63d4210`` then built every view from run
+O's final database (commit ``c1150c6``) in a checkout whose build folder was
+run O's, and started no stage of the flow. It rewrote the GDS from the final
+DEF (47 s). Each model took 107 to 109 s and each flat timing 97 to 100 s. The
+abstract check passed (368 signal pins, 269 M7 shapes, 2,151 reserved and 4,304
+other M7 tracks). The port comparison (``handoff/reports/model_ports.txt``)
+gave::
+
+   largest difference at ss: 50.9 ps, setup of s_axi_araddr; without derates 28.4 ps, hold of llr_ready
+   largest difference at ff: 28.1 ps, setup of s_axi_araddr; without derates 14.0 ps, setup of s_axi_awready
+
+Without derates, by port group (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports and check
+     - SS
+     - FF
+   * - every input, setup and hold
+     - 1.9 at most
+     - 0.7 at most
+   * - ``scan_out`` setup
+     - 10.7
+     - 11.5
+   * - ``hd_data`` setup
+     - 5.5
+     - 7.6
+   * - ``s_axi_awready``, ``s_axi_wready`` setup
+     - 28.0, 26.9
+     - 14.0, 12.9
+   * - output hold, those two aside
+     - 21.7 to 28.4
+     - 8.7 to 14.0
+
+On the routed block the derated differences are within 0.5 ps of the probe's
+figures on the tree database. ``scan_out`` reads 10.7 ps early at SS, against
+34.0 ps in the probe, because the routed block drives each ``scan_out`` pin
+from a buffer beside it, so little wire lies between the driver and the pin.
+The shared driver of ``s_axi_awready`` and ``s_axi_wready`` and the single
+clock-to-output arc remain as the probe found them.
