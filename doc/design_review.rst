@@ -179,7 +179,9 @@ the run or test that covers the fix.
        gate cloned for each cluster of about 20 flip-flops and placed at it.
      - run L's tree, with 51.5 ps at FF, 61.6 ps at SS and 7,609 hold buffers
        (run record Clock distribution). The 25 ps target is missed after three
-       attempts and stays open.
+       attempts and stays open. Run O's final database holds 8,623 hold
+       buffers (``flow/reports/count_cells.py``), against the aim of fewer
+       than 3,000, which is missed as well.
    * - C2
      - Run I2 has setup -32.2 ps at SS on 77 endpoints, all from the
        ``rst_n`` port straight to registers across the block.
@@ -188,8 +190,8 @@ the run or test that covers the fix.
        (RESET_LATENCY = 2).
      - bench runs ``resets`` and ``tables``. Run L's placement has no
        ``rst_n`` path among its worst (run record Reset distribution), and the
-       closing run N has no ``rst_n`` path among its setup misses (run record
-       Closing run).
+       run N has no ``rst_n`` path among its setup misses (run record Closing
+       run). Run O passes setup at every corner.
    * - C3
      - Run I's global route shows -76.3 ps from the lower schedule macro to
        the sequencer's fetch queue, 140 um away.
@@ -197,7 +199,8 @@ the run or test that covers the fix.
      - Schedule macros east of the banks, pins facing west. A fence for the
        sequencer stopped global placement (RSZ-2008).
      - placement trial P2 and run L (run record Schedule fetch), and no
-       schedule path among run N's setup misses.
+       schedule path among run N's setup misses. Run O passes setup at every
+       corner.
    * - C4
      - Run K shows -57.1 ps at global route and -99.4 ps routed. The router
        saw no clock net, gated branches arrived 17 to 28 ps late and long bank
@@ -220,7 +223,8 @@ the run or test that covers the fix.
      - Leaves of port registers and macros are left alone, and a move is
        bounded by the flip-flops' hold slack at every corner.
      - run N's sign-off, with port skew 25.5 ps (limit 44.45) and hold
-       +3.4 ps at FF and +4.1 ps at SS.
+       +3.4 ps at FF and +4.1 ps at SS. Run O's sign-off, with port skew
+       23.9 ps and hold +2.0 ps at FF, +8.1 ps at TT and +10.4 ps at SS.
    * - C6
      - Runs I and I2 show slew misses at the ``scan_out`` port buffers, fed
        from chains ending across the block, and 18 inputs left unbuffered.
@@ -241,7 +245,8 @@ the run or test that covers the fix.
      - run K, with no M6.W.2 or V7.M7.EN.1 marker and 2.05% and 2.52% of
        drop. V1.S.3 stayed open until a routed run with the end caps (run
        record Power grid, deck rules and IR drop). Run N has no judged drc
-       marker with seeds 1 and 2, and a drop of 2.54%.
+       marker with seeds 1 and 2, and a drop of 2.54%. Run O has no judged drc
+       marker with seed 1, and drops of 2.06% on VDD and 2.54% on VSS.
 
 Reset change
 ------------
