@@ -147,3 +147,17 @@ still running at the end of the session and are not recorded.
 Run O is not release 1.0. Its commit still lists the three rows that sign-off
 now fails as stale, and its release run overlapped the sign-off of
 ``make signoff`` instead of following it.
+
+drc with a second seed
+----------------------
+
+``signoff run signoff/ldpc_core.toml --only drc --seed 2 -j 2`` at commit
+``63d4210`` on run O's build folder judged another draw of the deck's windows.
+The GDS it read had been written again from run O's final database by ``make
+handoff`` (47 s, SHA-256 ``b9c4154c…``) before the run::
+
+   PASS  drc          3 of 3 items passed, 4140 s
+         note: the deck ran on 236 of the die's 1176 windows; --seed draws others
+         note: 181360 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Run O's drc therefore has no judged marker with seed 1 or seed 2.
