@@ -476,6 +476,14 @@ Each view is remade only when its own inputs change, and none is committed.
    * - ``reports/model_ports.txt``
      - port slacks through each timing model against flat timing
      - ``handoff``
+   * - ``reports/pin_table.txt``
+     - pin centres by edge and layer (Pins)
+     - ``handoff``
+   * - ``mapping/tables/``, ``mapping/report.txt``
+     - schedule and column tables for both base graphs at every supported Z,
+       and the mapping report (Schedule tables), committed in the repository
+       rather than built under ``handoff/``
+     - ``tables``
 
 The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, which
 covers every layer the block uses with one obstruction. The flow then cuts a
