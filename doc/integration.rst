@@ -9,7 +9,9 @@ Runs. The closing run is run O, the ``make signoff`` run at commit ``c1150c6``.
 Its final database gave the hand-off views, which ``make handoff`` built from
 it at commit ``63d4210`` (the views' scripts of ``c1150c6`` and a pin table).
 Figures that run O did not report come from the earlier runs named beside
-them.
+them. Release 1.0 (run P, ``make signoff`` at commit ``63d4210``) rebuilt run
+O's final database byte for byte, so every figure given for run O is also
+release 1.0's.
 
 Clocks
 ------
@@ -581,6 +583,9 @@ Runs
        leaf of the ``scan_en`` tree and two ECO rounds, through sign-off; the
        hand-off views built from its final database by ``make handoff`` at
        commit ``63d4210``
+   * - run P
+     - release 1.0, ``make signoff`` from an empty build folder at commit
+       ``63d4210``, whose final database equals run O's
    * - ``make ci-flow``
      - the floorplan, pins and power grid of commit ``d0a4057``, through
        placement
