@@ -459,3 +459,6 @@ Closing run
      - clock gates take ``scan_en`` from the nearest leaf of its tree; two ECO rounds; router markers routed again
      - flow: global route +4.3 ps after repair, routed -18.4 ps, after one ECO round +6.0 ps at SS and hold +2.0 ps
        at FF, 0 router markers; sign-off in runs/run_o.rst
+   * - P: release 1.0, ``make signoff`` from an empty build at commit ``63d4210`` (13 threads)
+     - run O's flow, with the stale pending rows removed
+     - final database equal to run O's; SIGNOFF PASS (28 passed); release run SIGNOFF PASS (29 passed) (runs/release_1_0.rst)

@@ -10,18 +10,21 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![ldpc_core floorplan after placement, run L: the check-message array at the north edge, the four register files above the lane row, the posterior banks around their channel in the south centre, the schedule macros east of them, and the standard cells](runs/ldpc_core_floorplan.png)
 
-The block is not signed off. Run O (`make signoff` from an empty build at
-commit `c1150c6`, runs/run_o.rst) passes setup at SS, the slew limit and the
-routing rules, the three real misses of run N, and sign-off failed those
-groups only because their pending rows had nothing left under them. The rows
-are removed since. Hold, port skew, the deck rules, LVS, IR drop and every
-function check passed. Two of the project's own items stay open in
-[signoff/pending](signoff/pending): the register spread of the clock tree
-(51.5 ps at FF against 25 ps, after three attempts) and the ECO's DRT-1231
-retry, which has met no real stop. Each class of run I2's misses was traced to
-its cause and fixed there (doc/design_review.rst, Closure):
+Release 1.0 is commit `63d4210`, and the block is signed off.
+`make signoff NUM_THREADS=13` from an empty build folder in a clean checkout of
+that commit (run P) ended SIGNOFF PASS with 28 groups passed, and the project's
+own scripts passed on its final database and netlist. The release run,
+`signoff run signoff/ldpc_core.toml --release` on the same build folder, ended
+SIGNOFF PASS with 29 passed. It ran beside the sign-off of `make signoff`
+rather than after it (runs/release_1_0.rst). Run P's final database equals
+run O's byte for byte. Two of the project's own aims stay open in
+[signoff/pending](signoff/pending). The register spread of the clock tree is
+51.5 ps at FF against 25 ps after three attempts, and costs 8,623 hold buffers
+against an aim of 3,000. The ECO's DRT-1231 retry has met no real stop. Each
+class of run I2's misses was traced to its cause and fixed there
+(doc/design_review.rst, Closure):
 
-| class | fix | run I2 | run N | run O |
+| class | fix | run I2 | run N | run O and release 1.0 |
 |---|---|---|---|---|
 | reset distribution | `rst_n` registered at its pin and in each unit | setup -32.2 ps from `rst_n` | no `rst_n` path among the misses | setup passes |
 | schedule fetch | schedule macros east of the banks | -76.3 ps at global route (run I) | not among the misses | setup passes |
@@ -30,31 +33,29 @@ its cause and fixed there (doc/design_review.rst, Closure):
 | power grid | via stacks, register-file straps, M2 end caps | 3.99% drop, V1.S.3 269 | 2.54% drop, no judged deck marker | ir and drc pass |
 | ECO and ports | no useful skew on port registers, chains ending by their pins, port buffers kept, router markers routed again | port skew 60.0 ps, 18 unbuffered inputs, hold -0.7 ps | 2 M6 router markers | 0 router markers, routing passes |
 
-Release 1.0 has not been made: `make signoff` and the release run take about
-six and a half hours on this machine (runs/run_o.rst).
-
 ## Targets and results
 
-From run O, at commit `c1150c6`, and the closing run before it, run N, at commit `5647dce`, as each row names.
+From release 1.0 (run P, commit `63d4210`), whose routed database equals run O's (commit `c1150c6`) byte for byte, and from the runs that each row names.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.0 ps at SS, +145.4 ps at TT, +192.4 ps at FF (sign-off); global route +4.3 ps after repair | run O (commit `c1150c6`), runs/run_o.rst |
-| hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.4 ps at SS, +8.1 ps at TT (sign-off) | run O |
-| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | bench run `workload`, current RTL |
-| loop latency | at most 15 cycles | 9 cycles on the final netlist (tests/latency/run.sh) | run N, run O |
-| size | about 48,000 placed cells | 48,949 cells at synthesis; 73,119 placed in the final database, of which 68,726 after the tree (hold buffers, clock buffers, gate clones and repair make up the rest) | run N |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.0 ps at SS, +145.4 ps at TT, +192.4 ps at FF (sign-off); global route +4.3 ps after repair | run P, run O (runs/run_o.rst) |
+| hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.4 ps at SS, +8.1 ps at TT (sign-off) | run P, run O |
+| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | run P's sign-off (bench) |
+| loop latency | at most 15 cycles | 9 cycles on the final netlist (tests/latency/run.sh) | run P |
+| size | about 48,000 placed cells | 48,949 cells at synthesis; 73,018 standard cells in the final database: 11,405 flip-flops, 6,406 clock buffers, inverters and gates, 8,623 hold buffers, and 46,584 logic and repair cells (flow/reports/count_cells.py) | run P, run O |
 | die area | at most 114,326 um2 | 413.10 x 276.75 um = 114,325 um2, fixed at RTL freeze | every run since run D |
-| utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core) | run D |
-| SLVT share | at most 35% of cells | 4.2% (3,101 of 73,119) | run N |
-| clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS | run L, runs/clock_distribution.rst |
-| global route | no overflow, bank channel included | 0 overflow | run N, run O |
-| detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run O |
-| reserved M7 tracks | no shape of the block | 0 of 83,336 M7 shapes (flow/checks/check_layout.tcl); run N 0 of 86,978 | run O |
-| static IR drop | at most 3% per rail | 2.54% VSS (17.8 mV), 2.06% VDD (14.4 mV), estimates resting on the macro powers | run O |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | current RTL, runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | current RTL, `make coverage` |
-| DRC and LVS | sign-off | drc passed (0 judged markers, seed 1); LVS passed; run N also passed drc with seed 2 | run O, run N |
+| utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core); 51.6% in the final database | run D; run P |
+| SLVT share | at most 35% of cells | 4.3% (3,157 of 73,018) | run P, run O |
+| clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS; port skew 23.9 ps in sign-off (limit 44.45 ps) | run L, runs/clock_distribution.rst; run P |
+| global route | no overflow, bank channel included | 0 overflow | run P, run O |
+| detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run P, run O |
+| reserved M7 tracks | no shape of the block | 0 of 83,336 M7 shapes (flow/checks/check_layout.tcl) | run P, run O |
+| static IR drop | at most 3% per rail | 2.54% VSS (17.8 mV), 2.06% VDD (14.4 mV), estimates resting on the macro powers | run P, run O |
+| power | none | 233.5 mW at TT on the bench's workload, of which 189.8 mW in the macros, an estimate | run P, run O |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | run P's sign-off, runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | run P's sign-off |
+| DRC and LVS | sign-off | drc passed with seed 1 (0 judged markers) and with seed 2 on run O's GDS; LVS passed | run P, run O |
 
 Figures through the SRAMs rest on their typical-only views and are estimates.
 
