@@ -148,7 +148,15 @@ database and netlist, and each passed:
      - PASS, 368 signal pins, 2 supply pins, 2,151 reserved M7 tracks open
        and the other 4,304 obstructed
 
-The hand-off views were still being built when this record was written.
+``make handoff`` then built every view from run P's final database in about
+7 minutes (models 117 and 106 s, flat timing 109 and 103 s). Its port
+comparison (``handoff/reports/model_ports.txt``) and pin table equal those
+built from run O's database (runs/handoff_views.rst)::
+
+   largest difference at ss: 50.9 ps, setup of s_axi_araddr; without derates 28.4 ps, hold of llr_ready
+   largest difference at ff: 28.1 ps, setup of s_axi_araddr; without derates 14.0 ps, setup of s_axi_awready
+
+``make signoff`` exited 0 after 25,737 s (7 h 9 min) in all.
 
 Differences from the README
 ---------------------------
