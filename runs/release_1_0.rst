@@ -14,8 +14,8 @@ Verdicts::
 The release run was started at 06:41, when ``make signoff`` started its own
 sign-off on the same final database, and ran beside it instead of after it.
 On this machine the two in sequence would have taken more than three and a
-half hours after the GDS, more than the session had left. Each wrote to its own output
-folder, and neither changes the build folder. The release run also passed
+half hours after the GDS, more than the time available. Each wrote to its own
+output folder, and neither changes the build folder. The release run also passed
 ``record``, which compares the run's figures with ``runs/signoff.csv``.
 
 Run P against run O
@@ -23,8 +23,8 @@ Run P against run O
 
 The flow's scripts at ``63d4210`` are those of run O's commit ``c1150c6``.
 Between the two commits only the documents, the run records, the pending list
-and two hand-off scripts changed (``flow/handoff/compare_ports.py`` and the
-new ``flow/handoff/pin_table.tcl``). Both runs used 13 threads. Each stage's
+and the hand-off scripts changed (``flow/handoff.mk``,
+``flow/handoff/compare_ports.py`` and the new ``flow/handoff/pin_table.tcl``). Both runs used 13 threads. Each stage's
 output was compared with run O's by SHA-256.
 
 .. list-table::
@@ -35,8 +35,8 @@ output was compared with run O's by SHA-256.
    * - ``1_synth.v`` to ``7_cts.odb``, ``8_global_route_first.odb``
      - equal
    * - ``8_global_route.odb``
-     - 8 bytes shorter, with object numbers shifted from byte 3,934,191 on.
-       The stage's log and reports are equal apart from run times.
+     - 8 bytes shorter, and different from byte 3,934,191 on. The stage's
+       log and reports are equal apart from run times.
    * - ``9_detail_route.odb``, ``10_eco.odb``, ``final.odb``, ``final.v``
      - equal
    * - ``9_detail_route.spef``, ``final.spef``
