@@ -325,3 +325,100 @@ what the RTL does. Bench run ``reset_edges`` works every case through.
      - minor
      - Stated once in the specification and the interface.
      - ``reset_edges``, with STATUS and the tables read after each reset.
+
+Clock plan
+----------
+
+The clock plan of release 1.1 (:doc:`clock_plan`) was reviewed as first
+written, before the tree was built. Concrete cases were worked by hand from the
+kit's NLDM tables and run O's extracted stage delays. The last column names the
+run that covers each finding, and says where it has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The farthest record macro pin (x 12, y 241 um) is about 415 um from the
+       ``clk`` pin. With four BUFx16f stages and its wire it leads the
+       register mean by -7 to +19 ps at FF, against 55 ps.
+     - serious
+     - Macro pins in groups of two with a BUFx24 beside them, each group on
+       the trunk node chosen for the lead, repeaters every 80 um, the branch
+       in SLVT, and a macro root of its own beside the pin.
+     - the tree stage's report of the lead at the latest pin, on placement
+       parasitics (runs/clock_tree_1_1.rst); routed runs not yet run.
+   * - K2
+     - No upper bound on the lead. Banks fed near the root lead by about
+       112 ps at SS, and more register levels would push bank read data past
+       its hold at SS.
+     - serious
+     - A window of 55 ps at FF to about 140 ps at SS, with near groups hung on
+       later trunk levels and each group's driver trimmed towards 70 ps.
+     - the tree stage's report of the lead at both corners.
+   * - K3
+     - A 25 ps spread does not remove hold buffers on scan links between
+       clusters once OCV and the 15 ps repair margin are counted.
+     - serious
+     - Hold buffers counted by cause at the tree stage and global route
+       (flow/reports/hold_causes.tcl), and the margins judged from them.
+     - hold_causes on release 1.0's tree stage (runs/clock_tree_1_1.rst); on
+       the new tree after repair, not yet run.
+   * - K4
+     - Equal depth alone leaves ``axi_clk`` about 30 ps early, and the
+       mismatch moves with the corner because ``clk`` carries more wire.
+     - minor
+     - ``axi_clk``'s trunk copies the ``clk`` trunk stage for stage, with the
+       same cells and wire, and is trimmed towards the nodes it copies.
+     - the tree stage's report of ``axi_clk`` minus ``clk`` at FF and SS.
+   * - K5
+     - Input port registers more than a few picoseconds late need about four
+       hold buffers on each of 271 input bits.
+     - minor
+     - Open. Port registers are trimmed to the register mean like the others.
+     - hold_causes' port-budget count, not yet run on the new tree.
+   * - K6
+     - The lead, spread and match are judged on estimated wiring, which
+       routing moves by 20 to 50 ps on the wire-heavy paths.
+     - minor
+     - Clock wire estimated on M6, where release 1.0 routed 95% of its long
+       clock wire, and the tree judged again after global route.
+     - global route of the new tree, not yet run.
+   * - K7
+     - A four-way trunk split gives 10 to 21 ps of wire skew between its
+       children.
+     - minor
+     - Binary trunk levels with nodes at their halves' centroids.
+     - the tree stage's trunk arrivals (within about 2 ps a level at FF).
+   * - K8
+     - The macro branch is left off the non-default rule and the upper
+       layers, and no command holds only trunk nets to upper layers.
+     - minor
+     - Every clock net of 30 um and more takes double spacing at global
+       route. No command sets layers for single nets; the layer split is
+       reported from the global route's guides.
+     - global route of the new tree, not yet run.
+   * - K9
+     - An ICGx2 on 20 flip-flops passes sign-off's 60 ps clock-pin slew at
+       TT.
+     - minor
+     - The trim sizes up any cluster driver whose slew at SS passes 80 ps.
+     - sign-off's clocks check, not yet run on the new tree.
+   * - K10
+     - The ECO stage still pads leaves for useful skew.
+     - minor
+     - At most three pads ahead of a leaf (CTS_LEAF_PAD_MAX), so that no run
+       passes three buffers.
+     - flow/reports/clock_runs.tcl on the final database, not yet run.
+   * - K11
+     - The power target compares total power, and no release 1.0 clock figure
+       is given.
+     - minor
+     - The target is sign-off's ``clock_power_mw`` on both databases, with
+       the bench's workload.
+     - sign-off's power check on the release 1.0 database, not yet run.

@@ -462,3 +462,21 @@ Closing run
    * - P: release 1.0, ``make signoff`` from an empty build at commit ``63d4210`` (13 threads)
      - run O's flow, with the stale pending rows removed
      - final database equal to run O's; SIGNOFF PASS (28 passed); release run SIGNOFF PASS (29 passed) (runs/release_1_0.rst)
+
+Release 1.1 clock tree
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - Q: release 1.0 rebuilt, ``make build/ldpc_core/final.v`` from an empty build at commit ``63d4210`` (13 threads)
+     - baseline databases for the clock reports and clock power
+     - tree stage: clock_runs.tcl fails (runs of 16 and 23 buffers), 7,502 hold buffers by cause, common clock share
+       45.6% on the 100 worst setup paths (runs/clock_tree_1_1.rst); its placement feeds the trials
+   * - trials a to g: the new ``flow/cts.tcl`` on run Q's placement (4 threads), stopped after the tree
+     - levels, trunk split, wire estimate, macro groups, ``axi_clk`` trunk copy, trim
+     - best spread at FF 35.2 ps (trial d), best lead at the latest macro pin 43.3 ps (trial f); none meets the plan's
+       targets (runs/clock_tree_1_1.rst)
