@@ -116,14 +116,16 @@ and more a non-default rule of double spacing.
 ``axi_clk``
 -----------
 
-``axi_clk``'s registers are together beside the south pins. Its root and trunk
-follow the ``clk`` trunk, stage for stage with the same cells and the same
-wire, from the ``axi_clk`` pin to the ``clk`` tap nearest its registers, where
-its own tap drives its locals and cluster drivers as in the ``clk`` tree. The
-two clocks then share the cells and wire of their trunk paths at every corner.
-The trunk copy's nodes drive one load each on wire of 40 um and more, as
-repeaters, and are trimmed towards the arrivals of the ``clk`` nodes that they
-copy.
+``axi_clk``'s registers are together beside the south pins. Its root and the
+next stages copy the ``clk`` trunk's towards the ``clk`` tap nearest those
+registers, with the same cells and wire, for as long as each ``clk`` stage
+drives 40 um or more. Below them a binary tree over ``axi_clk``'s cluster
+drivers (at most 4 flip-flops each) has as many levels as the ``clk`` trunk has
+left down to its taps, plus the locals, so that every ``axi_clk`` flip-flop is
+as many stages from its pin as a ``clk`` flip-flop, and no stage drives a
+single load on short wire. The copied stages are trimmed towards the arrivals
+of the ``clk`` stages that they copy, the lower levels with the ``clk`` taps,
+locals and cluster drivers.
 
 Macro branch
 ------------

@@ -238,7 +238,7 @@ foreach inst [$block getInsts] {
   }
   if {![string match ICG* $master]} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
-  set limit $::env(CTS_CLUSTER_SINKS)
+  set limit [expr {$port eq "axi_clk" ? $::env(AXI_CLUSTER_SINKS) : $::env(CTS_CLUSTER_SINKS)}]
   set output [[$inst findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$output getITerms] {
@@ -273,7 +273,7 @@ foreach inst [$block getInsts] {
 }
 set cluster_buffers 0
 dict for {port sinks} $ungated {
-  set limit $::env(CTS_CLUSTER_SINKS)
+  set limit [expr {$port eq "axi_clk" ? $::env(AXI_CLUSTER_SINKS) : $::env(CTS_CLUSTER_SINKS)}]
   foreach group [bisect $sinks $limit $::env(CTS_CLUSTER_SPAN) $::env(CTS_CLUSTER_MIN)] {
     lassign [centroid $group] x y
     set net [add_buffer ${port}_cluster$cluster_buffers $::env(CTS_CLUSTER_BUFFER) "" $x $y]
@@ -386,8 +386,10 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 set register_mean [lindex [dict get [register_latency clk] fast] 0]
 
-# axi_clk: its root and trunk follow the clk trunk stage for stage, with the same cells and wire, down to a tap
-# beside its registers; locals and cluster drivers as in clk's tree
+# axi_clk: its root and trunk repeaters copy the clk trunk's, stage for stage with the same cells and wire, while
+# the clk stage drives 40 um or more towards the tap nearest the axi_clk registers. Below them a binary tree over
+# the axi_clk cluster drivers has as many levels as the clk trunk has left to its taps, plus the locals, so that
+# every axi_clk flop is as many stages from its pin as a clk flop, and no stage drives a single load on short wire.
 lassign [centroid [dict get $drivers axi_clk]] axi_x axi_y
 set nearest Inf
 foreach inst [insts_named clk_tap_*] {
@@ -398,28 +400,42 @@ foreach inst [insts_named clk_tap_*] {
     set tap $inst
   }
 }
+set chain [driver_chain $tap $clk_net]
+set copied 0
+foreach inst [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+  lassign [location [output_pin $inst]] x y
+  lassign [location [input_pin $next]] next_x next_y
+  if {abs($x - $next_x) + abs($y - $next_y) < 40.0} break
+  incr copied
+}
+set levels_below [expr {[llength $chain] - $copied + 1}]
+set nodes [dict get $drivers axi_clk]
+set limit [expr {max(2, int(ceil([llength $nodes] / (2.0 ** ($levels_below - 1)))))}]
+for {set level 0} {$level < $levels_below} {incr level} {
+  set name [lindex {axi_clk_local axi_clk_tap} $level]
+  if {$name eq ""} {
+    set name axi_clk_trunk[expr {$copied + $levels_below - 1 - $level}]
+  }
+  set master [lindex $::env(CTS_LEVEL_BUFFERS) [expr {min($level, [llength $::env(CTS_LEVEL_BUFFERS)] - 1)}]]
+  set nodes [tree_level $name $nodes [expr {$level == 0 ? $limit : 2}] Inf $master]
+}
 set axi_port [$block findBTerm axi_clk]
 set axi_net [$axi_port getNet]
 set axi_pin_x [ord::dbu_to_microns [[$axi_port getBBox] xMin]]
-set chain [driver_chain $tap $clk_net]
 set ::mirrors {}
 set index 0
-foreach inst $chain {
+foreach inst [lrange $chain 0 [expr {$copied - 1}]] {
   lassign [location [input_pin $inst]] x y
   if {$index == 0} {
     set x $axi_pin_x
   }
-  set name [expr {$inst eq $tap ? "axi_clk_tap_0" : "axi_clk_trunk$index"}]
-  set axi_net [add_buffer $name [[$inst getMaster] getName] $axi_net [expr {$x + 1.0}] $y]
-  if {$inst ne $tap} {
-    dict set ::mirrors [[$axi_net getFirstOutput] getInst] $inst
-  }
+  set axi_net [add_buffer axi_clk_trunk$index [[$inst getMaster] getName] $axi_net [expr {$x + 1.0}] $y]
+  dict set ::mirrors [[$axi_net getFirstOutput] getInst] $inst
   incr index
 }
-set nodes [tree_level axi_clk_local [dict get $drivers axi_clk] [lindex $::env(CTS_LEVEL_FANOUTS) 0] Inf \
-  [lindex $::env(CTS_LEVEL_BUFFERS) 0]]
 drive $axi_net [lmap node $nodes {lindex $node 2}]
-puts "axi_clk tree: [llength [dict get $drivers axi_clk]] cluster drivers, $index trunk stages after [$tap getName], [llength $nodes] locals"
+puts "axi_clk tree: [llength [dict get $drivers axi_clk]] cluster drivers, $copied stages copied from clk's trunk, \
+  $levels_below binary levels below"
 
 # macro branch: the pins in groups of at most two within MACRO_GROUP_SPAN um, each group driven by a buffer of
 # its own beside them, which hangs on the trunk node from which it comes closest to MACRO_CLOCK_LEAD ahead of the
@@ -460,7 +476,7 @@ foreach group [bisect $macro_pins 2 $::env(MACRO_GROUP_SPAN)] {
   incr index
 }
 
-foreach {port roots} {clk {clk_root clk_macro_root} axi_clk axi_clk_trunk0} {
+foreach {port roots} {clk {clk_root clk_macro_root} axi_clk {axi_clk_trunk0 axi_clk_local_0}} {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     if {[[$iterm getInst] getName] ni $roots} {
       error "$port drives [[$iterm getInst] getName] besides its roots"

@@ -56,6 +56,43 @@ the launch and capture clock paths of the 100 worst setup paths at SS a common
 share of 45.6% of the capture insertion on average (38.6% at least), most of it
 the register delay chain.
 
+Run Q's global route took 6,305 s on a machine shared with the trials (run
+P's took 6,111 s). The step times below are read from the times at which its
+log lines appeared, sampled every 10 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - what it did
+   * - pin access, constraints, non-default rules
+     - 191
+     - 166 clock nets at double spacing
+   * - long-wire repeaters
+     - 30
+     - 3,067 buffers on 2,943 nets
+   * - first routing
+     - about 1,950
+     - 5,653 clock nets, overflow removed after 15 of at most 30 extra
+       iterations, each about 125 s with the timer updated every third; the
+       router's own figure is 00:31:40 and 1,420,212 um
+   * - repair of design, incremental routing
+     - about 580
+     - 40 buffers on 25 nets
+   * - repair of setup
+     - about 1,740
+     - 1,484 failing endpoints, 2,239 cells resized, 30 buffers
+   * - repair of hold
+     - about 1,700
+     - 924 failing endpoints, 841 hold buffers
+   * - incremental routing and reports
+     - about 100
+     -
+
+The global route stage now writes these times into its report itself
+(``time`` lines of ``reports/8_global_route.txt``).
+
 Trials
 ------
 
@@ -101,6 +138,13 @@ Trials
      - 38.3 / 65.7
      - 63.7 / 43.3
      - -13.9
+   * - h
+     - as f, with ``axi_clk`` copying only the trunk stages on 40 um or more
+       and a binary tree below over clusters of at most 4
+     - 391.5 / 235.9
+     - 38.4 / 69.4
+     - 61.5 / 41.1
+     - -19.8
 
 What the trials showed:
 
@@ -122,9 +166,67 @@ What the trials showed:
   end (243 ps), whose locals arrive late. Trim by size steps swings at the tap
   and local levels (most steps there were taken back).
 * ``axi_clk``'s copied trunk drives one load a stage where ``clk``'s drives
-  two, so it arrives early, by 14 to 33 ps at FF depending on the trim.
+  two, so it arrives early, by 14 to 33 ps at FF depending on the trim. In
+  trial f the copy ran down to the tap, and its last stages drove single loads
+  on short wire: flow/reports/clock_runs.tcl failed on trial f's tree stage
+  with a run of 4 (``axi_clk_trunk3`` to ``axi_clk_tap_0``). Trial h copies
+  only the stages on 40 um or more and passes that report (longest run 1 on
+  both clocks), but its binary tree over small clusters spreads the
+  ``axi_clk`` registers over 30.4 ps at FF, against 9.8 ps in trial f.
 * Insertion stays under 400 ps at SS with 6 or 7 levels (377 and 396 ps).
   Trial f's 396 ps leaves little for routing.
+
+Trial f's whole stage
+---------------------
+
+Trial f ran the whole tree stage (3,471 s at 4 threads beside other runs),
+with the scan chains stitched again, port buffers and repair. Against release
+1.0's tree stage (run Q):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run Q (release 1.0)
+     - trial f
+   * - clock buffers and gates (flow/reports/clock_runs.tcl)
+     - 4,980 buffers and inverters, 613 gates
+     - 379 buffers, 782 gates
+   * - cells after the stage
+     - 68,726
+     - 60,259
+   * - hold buffers at the stage
+     - 7,502
+     - 4,244
+   * - of them for margin, skew, port budget, short paths
+     - 3,577, 1,580, 1,401, 101
+     - 1,540, 1,407, 1,127, 135
+   * - setup after repair at SS
+     - -72.4 ps (TNS -2.96 ns)
+     - -56.9 ps (TNS -1.26 ns)
+   * - common share of capture insertion, 100 worst setup paths
+     - 45.6% mean, 38.6% least
+     - 30.9% mean, 22.7% least
+   * - port registers from their clock's mean, SS and FF
+     - -16.9 to +14.6 ps at SS, -10.0 to +7.7 ps at FF
+     - -35.1 to +24.2 ps at SS, -17.7 to +10.9 ps at FF
+   * - mean register insertion after repair, ``clk`` and ``axi_clk`` at SS
+     - 633.7 and 656.8 ps
+     - 386.6 and 369.6 ps
+   * - register spread of ``clk`` after repair, FF and SS
+     - 55.9 and 64.8 ps
+     - 38.3 and 67.0 ps
+   * - macro lead at FF, mean
+     - 78.2 ps
+     - 63.6 ps (43.3 ps at the latest pin)
+
+The worst setup paths after repair launch late and capture early. The
+posterior memory's ``write_tag[7]_reg`` arrives at 420.7 ps at SS and
+``bank_write_word[1][147]_reg`` at 335.3 ps, and their clock paths share only
+the root and the trunk's centre (82.4 ps). The spread at SS (about 67 ps)
+therefore costs setup directly, where at FF the trim held it to 38 ps. The
+first path (``scan_in[0]`` to ``g_lane[6].u_lane.min1[1]_reg/SI``, -55.7 ps)
+is the port path of chain 0's first flip-flop.
 
 Open
 ----

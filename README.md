@@ -10,7 +10,15 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![ldpc_core floorplan after placement, run L: the check-message array at the north edge, the four register files above the lane row, the posterior banks around their channel in the south centre, the schedule macros east of them, and the standard cells](runs/ldpc_core_floorplan.png)
 
-Release 1.0 is commit `63d4210`, and the block is signed off.
+Since release 1.0 the clock tree stage has been rewritten for release 1.1 to
+the clock plan in [doc/clock_plan.rst](doc/clock_plan.rst). The new tree has
+been judged at the clock tree stage and at global route
+(runs/clock_tree_1_1.rst). It has not been routed or signed off, and it misses
+some of the plan's targets there, so `make signoff` on this checkout builds a
+block that is not signed off. The figures below are release 1.0's, which a
+clean checkout of its commit rebuilds.
+
+Release 1.0 is commit `63d4210` (tag `v1.0`), and the block is signed off.
 `make signoff NUM_THREADS=13` from an empty build folder in a clean checkout of
 that commit (run P) ended SIGNOFF PASS with 28 groups passed, and the project's
 own scripts passed on its final database and netlist. The release run,
