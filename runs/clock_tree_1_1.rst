@@ -228,6 +228,29 @@ therefore costs setup directly, where at FF the trim held it to 38 ps. The
 first path (``scan_in[0]`` to ``g_lane[6].u_lane.min1[1]_reg/SI``, -55.7 ps)
 is the port path of chain 0's first flip-flop.
 
+Global route of trial f (run R)
+-------------------------------
+
+Run R is trial f's tree stage taken on through ``flow/global_route.tcl`` at
+8 threads, beside run Q's detailed route. Its report::
+
+   time pin access and setup            264 s
+   time long-wire repeaters              39 s
+   time first routing                  2232 s
+   after first routing
+     slow  setup wns    -42.3 tns    -7316.2   hold wns      3.6 tns        0.0
+     fast  setup wns    152.8 tns        0.0   hold wns      8.6 tns        0.0
+   clock nets of 40 um and more, guide length by layer (um): M1 608, M2 626, M3 635, M4 825, M5 1172, M6 6225, M7 5421
+     8_congestion.rpt: 2 congested gcells, 1 in the bank channel
+
+The router found 1,181 clock nets (run Q: 5,653) and removed its overflow
+after 15 extra iterations, as in run Q, so the new tree leaves the first
+routing's time where it was: the overflow that the extra iterations remove is
+not on clock nets. After the first routing hold is met at both corners
+without repair (+3.6 ps at SS, +8.6 ps at FF), and setup is -42.3 ps at SS
+before repair. Of the guides of clock nets 40 um and longer, 75% lie on M6 and
+M7.
+
 Open
 ----
 

@@ -480,3 +480,7 @@ Release 1.1 clock tree
      - levels, trunk split, wire estimate, macro groups, ``axi_clk`` trunk copy, trim
      - best spread at FF 35.2 ps (trial d), best lead at the latest macro pin 43.3 ps (trial f); none meets the plan's
        targets (runs/clock_tree_1_1.rst)
+   * - R: trial f's tree stage through global route (8 threads)
+     - the whole tree stage (repair, scan stitched again), then ``flow/global_route.tcl``
+     - tree stage: 4,244 hold buffers, setup -56.9 ps after repair, spread 38.3 ps at FF; first routing: hold met
+       without repair, setup -42.3 ps, 75% of long clock wire on M6 and M7 (runs/clock_tree_1_1.rst)
