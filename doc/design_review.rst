@@ -367,8 +367,9 @@ run that covers each finding, and says where it has not been run yet.
      - serious
      - Hold buffers counted by cause at the tree stage and global route
        (flow/reports/hold_causes.tcl), and the margins judged from them.
-     - hold_causes on release 1.0's tree stage (runs/clock_tree_1_1.rst); on
-       the new tree after repair, not yet run.
+     - hold_causes on release 1.0's tree stage and on trial f's
+       (runs/clock_tree_1_1.rst): 7,502 and 4,244 hold buffers, 3,577 and
+       1,540 of them for the margin; final database not yet run.
    * - K4
      - Equal depth alone leaves ``axi_clk`` about 30 ps early, and the
        mismatch moves with the corner because ``clk`` carries more wire.
@@ -381,14 +382,15 @@ run that covers each finding, and says where it has not been run yet.
        hold buffers on each of 271 input bits.
      - minor
      - Open. Port registers are trimmed to the register mean like the others.
-     - hold_causes' port-budget count, not yet run on the new tree.
+     - hold_causes on trial f's tree stage: 1,127 port-budget hold buffers.
    * - K6
      - The lead, spread and match are judged on estimated wiring, which
        routing moves by 20 to 50 ps on the wire-heavy paths.
      - minor
      - Clock wire estimated on M6, where release 1.0 routed 95% of its long
        clock wire, and the tree judged again after global route.
-     - global route of the new tree, not yet run.
+     - run R's global route: setup +13.5 ps after repair, hold met before
+       repair (runs/clock_tree_1_1.rst); routed runs not yet run.
    * - K7
      - A four-way trunk split gives 10 to 21 ps of wire skew between its
        children.
@@ -402,7 +404,8 @@ run that covers each finding, and says where it has not been run yet.
      - Every clock net of 30 um and more takes double spacing at global
        route. No command sets layers for single nets; the layer split is
        reported from the global route's guides.
-     - global route of the new tree, not yet run.
+     - run R's global route: 75% of the guides of clock nets of 40 um and
+       more on M6 and M7.
    * - K9
      - An ICGx2 on 20 flip-flops passes sign-off's 60 ps clock-pin slew at
        TT.

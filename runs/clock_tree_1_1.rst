@@ -13,6 +13,12 @@ Run Q is release 1.0 rebuilt from its commit (``63d4210``) in an empty build
 folder at 13 threads, for the baseline figures that need its databases. Its
 placement is the one every trial starts from.
 
+Run Q's final netlist counts as release 1.0's (flow/reports/count_cells.py):
+11,405 flip-flops, 6,406 clock network cells, 8,623 hold buffers and 46,584
+logic and repair cells. On its final database, with routed wire lengths,
+flow/reports/clock_runs.tcl fails with runs of 16 (``clk``, a bank's macro pin
+pads) and 23 (``axi_clk``, ``axi_clk_delay1_0`` to ``axi_clk_delay0_19``).
+
 Release 1.0's tree stage
 ------------------------
 
@@ -243,6 +249,36 @@ Run R is trial f's tree stage taken on through ``flow/global_route.tcl`` at
    clock nets of 40 um and more, guide length by layer (um): M1 608, M2 626, M3 635, M4 825, M5 1172, M6 6225, M7 5421
      8_congestion.rpt: 2 congested gcells, 1 in the bank channel
 
+The stage ended after 4,481 s (run Q: 6,305 s)::
+
+   time repair of design                503 s
+   time repair of setup                1104 s
+   time repair of hold                  237 s
+   time incremental routing              53 s
+   after repair
+     slow  setup wns     13.5 tns        0.0   hold wns     15.1 tns        0.0
+     fast  setup wns    192.9 tns        0.0   hold wns     15.0 tns        0.0
+   cells 63527, area 9784 um2, slvt 3.5%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route after repair
+     - run Q (release 1.0)
+     - run R
+   * - setup at SS
+     - +4.3 ps (run P)
+     - +13.5 ps
+   * - hold buffers added at global route
+     - 841 (924 failing endpoints)
+     - 132 (130 failing endpoints)
+   * - cells
+     - 72,980
+     - 63,527
+   * - repair of setup, repair of hold
+     - about 1,740 and 1,700 s
+     - 1,104 and 237 s
+
 The router found 1,181 clock nets (run Q: 5,653) and removed its overflow
 after 15 extra iterations, as in run Q, so the new tree leaves the first
 routing's time where it was: the overflow that the extra iterations remove is
@@ -255,7 +291,10 @@ Open
 ----
 
 The register spread (38.3 ps at FF in trial f), the lead at the latest macro
-pin (43.3 ps) and the ``axi_clk`` match (-13.9 ps at FF, -23.2 ps at SS) miss
-the plan's targets on placement parasitics. Trial f continues to global route
-(run R) for its hold buffers, setup after repair and the layers of its clock
-wire.
+pin (43.3 ps) and the ``axi_clk`` match (-10.8 ps at FF, -17.0 ps at SS after
+repair) miss the plan's targets on placement parasitics, and stand in
+signoff/pending (``clock-tree-spread``, ``macro-lead``, ``axi-clk-match``).
+Run R has not been routed in detail, so the hold buffers of a final database,
+the clock power and sign-off are not yet measured on the new tree. The tree
+stage's 1,127 port-budget hold buffers (review finding K5) are the largest
+class left.

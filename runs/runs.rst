@@ -483,4 +483,5 @@ Release 1.1 clock tree
    * - R: trial f's tree stage through global route (8 threads)
      - the whole tree stage (repair, scan stitched again), then ``flow/global_route.tcl``
      - tree stage: 4,244 hold buffers, setup -56.9 ps after repair, spread 38.3 ps at FF; first routing: hold met
-       without repair, setup -42.3 ps, 75% of long clock wire on M6 and M7 (runs/clock_tree_1_1.rst)
+       without repair, setup -42.3 ps, 75% of long clock wire on M6 and M7; after repair setup +13.5 ps, hold +15.0 ps,
+       132 hold buffers, 63,527 cells, 4,481 s (runs/clock_tree_1_1.rst)
