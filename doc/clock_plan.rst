@@ -191,7 +191,7 @@ Targets
    * - clock network power at TT (sign-off's ``clock_power_mw``, bench
        workload, extracted parasitics)
      - lower than release 1.0's on the same method, total below 233.5 mW
-     - measured on the release 1.0 database
+     - 16.2 mW of 233.5 mW (run Q's final database)
    * - setup at SS, hold at SS, TT and FF, port skew
      - at least +6.0 ps, met, at most 44.45 ps
      - +6.0 ps; +10.4, +8.1, +2.0 ps; 23.9 ps

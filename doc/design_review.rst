@@ -424,4 +424,5 @@ run that covers each finding, and says where it has not been run yet.
      - minor
      - The target is sign-off's ``clock_power_mw`` on both databases, with
        the bench's workload.
-     - sign-off's power check on the release 1.0 database, not yet run.
+     - sign-off's power check on run Q's final database (release 1.0
+       rebuilt): 16.2 mW of 233.5 mW; on the new tree, not yet run.

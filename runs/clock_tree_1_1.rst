@@ -19,6 +19,15 @@ logic and repair cells. On its final database, with routed wire lengths,
 flow/reports/clock_runs.tcl fails with runs of 16 (``clk``, a bank's macro pin
 pads) and 23 (``axi_clk``, ``axi_clk_delay1_0`` to ``axi_clk_delay0_19``).
 
+Sign-off's power check alone (``signoff run --only power``, 4 threads) on run
+Q's final database and netlist, with the bench's workload and extracted
+parasitics at TT, gives the clock power that release 1.1 is measured against::
+
+   power_mw 233.49, clock_power_mw 16.22, macro_power_mw 189.79, sequential_power_mw 11.09,
+   combinational_power_mw 16.39, leakage_power_mw 2.99, workload_ns 49868.2
+
+The total equals run P's 233.5 mW.
+
 Release 1.0's tree stage
 ------------------------
 
@@ -295,6 +304,7 @@ pin (43.3 ps) and the ``axi_clk`` match (-10.8 ps at FF, -17.0 ps at SS after
 repair) miss the plan's targets on placement parasitics, and stand in
 signoff/pending (``clock-tree-spread``, ``macro-lead``, ``axi-clk-match``).
 Run R has not been routed in detail, so the hold buffers of a final database,
-the clock power and sign-off are not yet measured on the new tree. The tree
+the clock power (release 1.0: 16.22 mW) and sign-off are not yet measured on
+the new tree. The tree
 stage's 1,127 port-budget hold buffers (review finding K5) are the largest
 class left.
