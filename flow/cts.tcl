@@ -808,7 +808,8 @@ puts "port buffers [buffer_failing_inputs $::env(PORT_BUFFER_CELL)]"
 # setup, then hold with a margin; hold binds at the fast corner
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/hold_repair.tcl
+repair_hold $::env(HOLD_SLACK_MARGIN)
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose

@@ -169,7 +169,8 @@ step_time $stream "repair of design"
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
 step_time $stream "repair of setup"
 release_port_buffers
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/hold_repair.tcl
+repair_hold $::env(HOLD_SLACK_MARGIN)
 step_time $stream "repair of hold"
 keep_port_buffers
 global_route -start_incremental

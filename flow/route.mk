@@ -44,6 +44,8 @@ export CTS_LEAF_PAD_MAX := 3
 # -13.0 and +9.7 to -13.9 ps), so the tree and global route repair to 15 ps and leave the rest to the ECO stage
 export HOLD_SLACK_MARGIN := 15
 export PORT_BUFFER_CELL := BUFx4f_ASAP7_75t_L
+# hold repair with the kit's delay cells (flow/hold_repair.tcl); LVT only, since hold binds at FF
+export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # global and detailed routing
 export GRT_LAYER_ADJUSTMENT := 0.25
@@ -78,18 +80,18 @@ gds: $(FLOW_BUILD)/final.gds
 # clock tree and timing repair
 CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROUTING_LAYER_MIN CTS_GATE_CELL CTS_CLUSTER_BUFFER CTS_CLUSTER_SINKS CTS_CLUSTER_SPAN \
   CTS_LEVEL_FANOUTS CTS_LEVEL_BUFFERS CTS_TRUNK_BUFFER CTS_TRUNK_SPAN CTS_TRIM_TOLERANCE CTS_REGROUP_RADIUS CTS_CLUSTER_MIN AXI_CLUSTER_SINKS CTS_MAX_SLEW \
-  MACRO_TREE_BUFFER MACRO_CLOCK_LEAD MACRO_STAGE_DELAY MACRO_TREE_SPAN MACRO_GROUP_SPAN PORT_BUFFER_CELL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE \
+  MACRO_TREE_BUFFER MACRO_CLOCK_LEAD MACRO_STAGE_DELAY MACRO_TREE_SPAN MACRO_GROUP_SPAN PORT_BUFFER_CELL HOLD_SLACK_MARGIN HOLD_DELAY_CELLS SETUP_SLACK_MARGIN RESIZER_DONT_USE \
   ROUTING_LAYER_MIN ROUTING_LAYER_MAX
 $(HASH_DIR)/7_cts.sha: $(FLOW_BUILD)/6_detail_place.odb $(ROUTE_LIBS) FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(CTS_SETTINGS)))
+	$(call stage_hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/hold_repair.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(CTS_SETTINGS)))
 $(FLOW_BUILD)/7_cts.odb: $(HASH_DIR)/7_cts.sha
 	$(call openroad_stage,$(FLOW_DIR)/cts.tcl,7_cts)
 
 # global routing, repair on its parasitics
-GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT GRT_MAX_WIRE_LENGTH CTS_NDR_LENGTH GRT_SETUP_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE \
+GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT GRT_MAX_WIRE_LENGTH CTS_NDR_LENGTH GRT_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS SETUP_SLACK_MARGIN RESIZER_DONT_USE \
   ROUTING_LAYER_MIN ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN CTS_WIRE_LAYER
 $(HASH_DIR)/8_global_route.sha: $(FLOW_BUILD)/7_cts.odb FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_ROUTE_SETTINGS)))
+	$(call stage_hash,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/hold_repair.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_ROUTE_SETTINGS)))
 $(FLOW_BUILD)/8_global_route.odb: $(HASH_DIR)/8_global_route.sha
 	$(call openroad_stage,$(FLOW_DIR)/global_route.tcl,8_global_route)
 	@grep -A 14 'Final congestion report' $(LOG_DIR)/8_global_route.log | tail -n 15 >> $(REPORT_DIR)/8_global_route.txt
@@ -110,11 +112,11 @@ export ECO_ROUNDS := 2
 export ECO_SETUP_MARGIN := 5
 # the ECO's own extraction and sign-off agreed on hold at FF in run I (+8.3 ps both), so its margin only rounds up
 export ECO_HOLD_MARGIN := 3
-ECO_SETTINGS := PORT_BUFFER_CELL ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETAIL_ROUTE_ITERATIONS RESIZER_DONT_USE ROUTING_LAYER_MIN \
+ECO_SETTINGS := PORT_BUFFER_CELL HOLD_DELAY_CELLS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETAIL_ROUTE_ITERATIONS RESIZER_DONT_USE ROUTING_LAYER_MIN \
   CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_LEAF_PAD_MAX \
   ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN
 $(HASH_DIR)/10_eco.sha: $(FLOW_BUILD)/9_detail_route.odb $(LIBERTY_TYPICAL_LVT) $(LIBERTY_TYPICAL_SLVT) FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON) $(TYPICAL_KIT_LIBERTY) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(ECO_SETTINGS)))
+	$(call stage_hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/hold_repair.tcl $(ROUTE_COMMON) $(TYPICAL_KIT_LIBERTY) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(ECO_SETTINGS)))
 $(FLOW_BUILD)/10_eco.odb: $(HASH_DIR)/10_eco.sha
 	$(call openroad_stage,$(FLOW_DIR)/eco.tcl,10_eco)
 
