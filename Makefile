@@ -3,7 +3,7 @@ PYTHON ?= python3
 NUM_THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all test mutants coverage pytest tables cases model ci early signoff bumps buses
+.PHONY: all test mutants coverage pytest tables cases model ci early signoff bumps buses clock_reports
 
 all: test
 
@@ -53,10 +53,29 @@ signoff: gds $(FLOW_BUILD)/final.v bumps
 	LAYOUT_DB=$(FLOW_BUILD)/final.odb timeout 1800 openroad -no_init -no_splash -exit $(FLOW_DIR)/checks/check_layout.tcl \
 	  || status=1; \
 	$(MAKE) buses || status=1; \
+	$(MAKE) clock_reports || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # the bus plan's measured figures, from the routed database and its extracted parasitics
+# the clock reports of the clock plan on the final database and netlist: cells by kind, runs of single-load
+# clock buffers (fails over 3), the share of clock path common to launch and capture on the 100 worst setup
+# paths, and each hold buffer's cause; each writes reports/clock_*.txt, and the target fails with any of them
+clock_reports: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.v
+	status=0; \
+	$(PYTHON) $(FLOW_DIR)/reports/count_cells.py $(FLOW_BUILD)/final.v > $(REPORT_DIR)/clock_cells.txt || status=1; \
+	cat $(REPORT_DIR)/clock_cells.txt; \
+	CLOCK_RUNS_DB=$(FLOW_BUILD)/final.odb timeout 1800 openroad -no_init -no_splash -exit \
+	  $(FLOW_DIR)/reports/clock_runs.tcl > $(REPORT_DIR)/clock_runs.txt 2>&1 || status=1; \
+	tail -n 1 $(REPORT_DIR)/clock_runs.txt; \
+	CLOCK_PATHS_DB=$(FLOW_BUILD)/final.odb CLOCK_PATHS_SPEF=$(FLOW_BUILD)/final.spef timeout 3600 openroad -no_init \
+	  -no_splash -exit $(FLOW_DIR)/reports/clock_paths.tcl > $(REPORT_DIR)/clock_paths.txt 2>&1 || status=1; \
+	tail -n 3 $(REPORT_DIR)/clock_paths.txt; \
+	HOLD_CAUSES_DB=$(FLOW_BUILD)/final.odb HOLD_CAUSES_SPEF=$(FLOW_BUILD)/final.spef timeout 3600 openroad -no_init \
+	  -no_splash -exit $(FLOW_DIR)/reports/hold_causes.tcl > $(REPORT_DIR)/clock_hold_causes.txt 2>&1 || status=1; \
+	grep -A 6 '^  cause' $(REPORT_DIR)/clock_hold_causes.txt; \
+	exit $$status
+
 buses: $(FLOW_BUILD)/final.odb
 	BUS_DB=$(FLOW_BUILD)/final.odb BUS_SPEF=$(FLOW_BUILD)/final.spef timeout 1800 \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/reports/buses.tcl

@@ -381,8 +381,12 @@ run that covers each finding, and says where it has not been run yet.
      - Input port registers more than a few picoseconds late need about four
        hold buffers on each of 271 input bits.
      - minor
-     - Open. Port registers are trimmed to the register mean like the others.
-     - hold_causes on trial f's tree stage: 1,127 port-budget hold buffers.
+     - Not built: a probe found that 344 of the 399 port registers launch a
+       path with less than 27 ps of hold slack at FF, so clocking them early
+       moves the hold buffers to those paths. Hold repair uses the kit's
+       delay cells instead.
+     - hold_causes on trial f's and run T's tree stages: 1,127 and 240
+       port-budget hold buffers (runs/clock_tree_1_1.rst).
    * - K6
      - The lead, spread and match are judged on estimated wiring, which
        routing moves by 20 to 50 ps on the wire-heavy paths.
@@ -396,7 +400,9 @@ run that covers each finding, and says where it has not been run yet.
        children.
      - minor
      - Binary trunk levels with nodes at their halves' centroids.
-     - the tree stage's trunk arrivals (within about 2 ps a level at FF).
+     - the tree stage's trunk arrivals: within about 2 ps a level at FF down
+       to trunk3, but 22 ps at trunk4 where macro groups load trunk3 nets, and
+       6.4 ps with ``MACRO_MIRROR`` (runs/clock_tree_1_1.rst, trials base and n).
    * - K8
      - The macro branch is left off the non-default rule and the upper
        layers, and no command holds only trunk nets to upper layers.

@@ -103,6 +103,48 @@ proc bisect {items limit span {minimum 1}} {
     [bisect [lrange $sorted $half end] $limit $span $minimum]]
 }
 
+# With CTS_CLUSTER_MERGE 1, a cluster of fewer than CTS_CLUSTER_MIN sinks joins the cluster of the same driver
+# whose centroid is nearest within twice CTS_CLUSTER_SPAN, while the two hold no more than limit + CTS_CLUSTER_MIN sinks: a clone gate driving
+# one flop arrives up to 24 ps before the register mean at FF, and no size of gate slows it (trials o and q)
+proc merge_small {groups limit} {
+  if {!$::env(CTS_CLUSTER_MERGE)} {
+    return $groups
+  }
+  set minimum $::env(CTS_CLUSTER_MIN)
+  set kept {}
+  while {1} {
+    set small -1
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {[llength [lindex $groups $i]] < $minimum} {
+        set small $i
+        break
+      }
+    }
+    if {$small < 0} {
+      return [concat $groups $kept]
+    }
+    set group [lindex $groups $small]
+    set groups [lreplace $groups $small $small]
+    lassign [centroid $group] x y
+    set best -1
+    set nearest Inf
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {[llength [lindex $groups $i]] + [llength $group] > $limit + $minimum} continue
+      lassign [centroid [lindex $groups $i]] gx gy
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$distance < $nearest && $distance <= 2 * $::env(CTS_CLUSTER_SPAN)} {
+        set nearest $distance
+        set best $i
+      }
+    }
+    if {$best < 0} {
+      lappend kept $group
+    } else {
+      lset groups $best [concat [lindex $groups $best] $group]
+    }
+  }
+}
+
 proc centroid {items} {
   set count [expr {double([llength $items])}]
   return [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / $count}] \
@@ -249,7 +291,7 @@ foreach inst [$block getInsts] {
   incr gates
   $inst swapMaster $gate_master
   set index 0
-  foreach group [bisect $sinks $limit $::env(CTS_CLUSTER_SPAN) $::env(CTS_CLUSTER_MIN)] {
+  foreach group [merge_small [bisect $sinks $limit $::env(CTS_CLUSTER_SPAN) $::env(CTS_CLUSTER_MIN)] $limit] {
     lassign [centroid $group] x y
     if {$index == 0} {
       set gate $inst
@@ -274,7 +316,7 @@ foreach inst [$block getInsts] {
 set cluster_buffers 0
 dict for {port sinks} $ungated {
   set limit [expr {$port eq "axi_clk" ? $::env(AXI_CLUSTER_SINKS) : $::env(CTS_CLUSTER_SINKS)}]
-  foreach group [bisect $sinks $limit $::env(CTS_CLUSTER_SPAN) $::env(CTS_CLUSTER_MIN)] {
+  foreach group [merge_small [bisect $sinks $limit $::env(CTS_CLUSTER_SPAN) $::env(CTS_CLUSTER_MIN)] $limit] {
     lassign [centroid $group] x y
     set net [add_buffer ${port}_cluster$cluster_buffers $::env(CTS_CLUSTER_BUFFER) "" $x $y]
     drive $net [lmap sink $group {lindex $sink 2}]
@@ -450,6 +492,29 @@ foreach inst [concat [insts_named clk_macro_root] [insts_named clk_root] [insts_
   lappend taps [concat [location [output_pin $inst]] [list $inst [pin_arrival [output_pin $inst] fast]]]
 }
 set target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
+
+# With MACRO_MIRROR 1 a group does not load the register tree: the chosen node's chain from clk_root is copied
+# stage for stage, same cells at the same places, from clk_macro_root down, and the group hangs on the copy.
+# Groups share the copies of common stages. Macro groups hung on trunk nodes loaded those nets unevenly (one
+# clk_trunk3 net with five groups spanned 194 um, and its two trunk4 nodes arrived 8 to 16 ps after the rest).
+set ::macro_copies [dict create]
+set ::macro_hangs [dict create]
+proc macro_mirror_net {inst clk_net} {
+  set name [$inst getName]
+  if {$name in {clk_root clk_macro_root}} {
+    return [[output_pin [[ord::get_db_block] findInst clk_macro_root]] getNet]
+  }
+  if {[dict exists $::macro_copies $name]} {
+    return [dict get $::macro_copies $name]
+  }
+  set parent [[[[input_pin $inst] getNet] getFirstOutput] getInst]
+  set input [macro_mirror_net $parent $clk_net]
+  lassign [location [input_pin $inst]] x y
+  set net [add_buffer clk_macro_copy_$name [[$inst getMaster] getName] $input [expr {$x + 1.0}] $y]
+  dict set ::macro_copies $name $net
+  return $net
+}
+
 set index 0
 foreach group [bisect $macro_pins 2 $::env(MACRO_GROUP_SPAN)] {
   lassign [centroid $group] group_x group_y
@@ -465,10 +530,16 @@ foreach group [bisect $macro_pins 2 $::env(MACRO_GROUP_SPAN)] {
     }
   }
   lassign $best x y inst
-  set net [repeat clk_macro${index}_repeater [[output_pin $inst] getNet] $x $y $group_x $group_y \
+  set hang [expr {$::env(MACRO_MIRROR) ? [macro_mirror_net $inst $clk_net] : [[output_pin $inst] getNet]}]
+  set net [repeat clk_macro${index}_repeater $hang $x $y $group_x $group_y \
     $::env(MACRO_TREE_SPAN) $::env(MACRO_TREE_BUFFER)]
   set driver [add_buffer clk_macro${index}_driver $::env(MACRO_TREE_BUFFER) $net $group_x $group_y]
   drive $driver [lmap item $group {lindex $item 2}]
+  foreach iterm [$hang getITerms] {
+    if {[$iterm isInputSignal] && [string match clk_macro${index}_* [[$iterm getInst] getName]]} {
+      dict set ::macro_hangs $index [list $inst [$iterm getInst]]
+    }
+  }
   set names [lmap item $group {
     string cat [[[lindex $item 2] getInst] getName] / [[[lindex $item 2] getMTerm] getName]
   }]
@@ -539,14 +610,15 @@ proc trim {arrivals targets} {
   return $moved
 }
 
-# trim from the taps down: taps and locals towards their level's mean output arrival at FF, cluster drivers
-# towards the clk register mean, macro drivers towards the macro lead, by their latest pin. A step that leaves a cell further from
+# trim from the taps down: taps and locals towards their level's mean output arrival at FF, locals also by the
+# mean arrival of the flops below them (local_flops), and cluster drivers towards the clk register mean, macro
+# drivers towards the macro lead, by their latest pin. A step that leaves a cell further from
 # the target than before is taken back, so that the rounds cannot swing.
 proc level_arrivals {level} {
   sta::worst_slack -max
   set arrivals {}
   switch $level {
-    tap - local {
+    tap - local - trunk3 - trunk4 {
       foreach inst [concat [insts_named clk_${level}_*] [insts_named axi_clk_${level}_*]] {
         dict set arrivals $inst [pin_arrival [output_pin $inst] fast]
       }
@@ -555,6 +627,23 @@ proc level_arrivals {level} {
       foreach inst [[ord::get_db_block] getInsts] {
         if {[string match *_cluster* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
           dict set arrivals $inst [flop_mean $inst fast]
+        }
+      }
+    }
+    local_flops {
+      foreach inst [concat [insts_named clk_local_*] [insts_named axi_clk_local_*]] {
+        set times {}
+        foreach iterm [[[output_pin $inst] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set driver [$iterm getInst]
+          foreach sink [[[output_pin $driver] getNet] getITerms] {
+            if {![$sink isOutputSignal] && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+              lappend times [pin_arrival $sink fast]
+            }
+          }
+        }
+        if {[llength $times] > 0} {
+          dict set arrivals $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         }
       }
     }
@@ -582,10 +671,10 @@ proc level_arrivals {level} {
 proc level_targets {level arrivals} {
   set register_mean [lindex [dict get [register_latency clk] fast] 0]
   switch $level {
-    tap - local {
+    tap - local - trunk3 - trunk4 {
       set target [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     }
-    cluster {
+    cluster - local_flops {
       set target $register_mean
     }
     macro {
@@ -601,7 +690,7 @@ proc level_targets {level arrivals} {
 }
 
 proc trim_level {level} {
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < $::env(CTS_TRIM_ROUNDS)} {incr round} {
     set before [level_arrivals $level]
     set moved [trim $before [level_targets $level $before]]
     estimate_parasitics -placement
@@ -625,11 +714,11 @@ proc trim_level {level} {
 }
 
 # each cluster driver moves to the local within CTS_REGROUP_RADIUS um, of its own clock, from which its flops come
-# closest to the register mean at FF, while that local drives fewer than 1.5 times the locals' fanout
+# closest to the register mean at FF, while that local drives fewer than CTS_REGROUP_LOADS
 proc regroup_clusters {} {
   sta::worst_slack -max
   set target [lindex [dict get [register_latency clk] fast] 0]
-  set limit [expr {int(1.5 * [lindex $::env(CTS_LEVEL_FANOUTS) 0])}]
+  set limit $::env(CTS_REGROUP_LOADS)
   set locals {}
   foreach inst [concat [insts_named clk_local_*] [insts_named axi_clk_local_*]] {
     set net [[output_pin $inst] getNet]
@@ -667,12 +756,62 @@ proc regroup_clusters {} {
   return $moved
 }
 
-foreach level {mirror tap local} {
+foreach level $::env(CTS_TRIM_LEVELS) {
   trim_level $level
 }
 puts "cluster drivers moved to another local: [regroup_clusters]"
-foreach level {cluster macro} {
+foreach level $::env(CTS_TRIM_AFTER_REGROUP) {
   trim_level $level
+}
+
+# With MACRO_MIRROR, a macro group whose latest pin leads the register mean at FF by less than MACRO_LEAD_MIN
+# hangs one stage higher, on the copy of its node's parent, up to clk_macro_root; copies left without loads go.
+# The chosen node comes from an estimate, and the far record groups came out late by up to 26 ps (trial n).
+proc prune_copy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inst [[$net getFirstOutput] getInst]
+  if {![string match clk_macro_copy_* [$inst getName]]} return
+  set input [[input_pin $inst] getNet]
+  dict unset ::macro_copies [string range [$inst getName] [string length clk_macro_copy_] end]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  prune_copy $input
+}
+if {$::env(MACRO_MIRROR)} {
+  for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack -max
+    set mean [lindex [dict get [register_latency clk] fast] 0]
+    set raised 0
+    dict for {index hang} $::macro_hangs {
+      lassign $hang node head
+      set latest -Inf
+      foreach iterm [[[output_pin [$block findInst clk_macro${index}_driver]] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set latest [expr {max($latest, [pin_arrival $iterm fast])}]
+        }
+      }
+      if {$mean - $latest >= $::env(MACRO_LEAD_MIN) || [$node getName] in {clk_root clk_macro_root}} continue
+      set parent [[[[input_pin $node] getNet] getFirstOutput] getInst]
+      set net [macro_mirror_net $parent $clk_net]
+      set iterm [input_pin $head]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      prune_copy $old
+      dict set ::macro_hangs $index [list $parent $head]
+      puts [format "macro group %d: lead %.1f ps at its latest pin, raised to %s" $index [expr {$mean - $latest}] \
+        [$parent getName]]
+      incr raised
+    }
+    if {$raised == 0} break
+    detailed_placement -max_displacement {2000 400}
+    estimate_parasitics -placement
+    trim_level macro
+  }
 }
 
 # lvt clock buffers, also where earlier repair put an slvt one on a clock net; the macro branch keeps its own

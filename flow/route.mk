@@ -24,8 +24,17 @@ export CTS_LEVEL_BUFFERS := BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75
 export CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_TRUNK_SPAN := 150
 export CTS_TRIM_TOLERANCE := 4
+# levels trimmed from the top down, towards each level's mean output arrival at FF, and the rounds for each
+export CTS_TRIM_LEVELS := mirror tap local
+export CTS_TRIM_ROUNDS := 4
+# levels trimmed after cluster drivers move between locals
+export CTS_TRIM_AFTER_REGROUP := cluster macro
 export CTS_REGROUP_RADIUS := 30
+# loads a local may reach by regrouping: 1.5 times the locals' fanout
+export CTS_REGROUP_LOADS := 12
 export CTS_CLUSTER_MIN := 6
+# 1: clusters under CTS_CLUSTER_MIN sinks join their driver's nearest cluster (flow/cts.tcl, merge_small)
+export CTS_CLUSTER_MERGE := 0
 # axi_clk clusters small enough for a binary tree as deep as the clk trunk below its long wires
 export AXI_CLUSTER_SINKS := 4
 export CTS_MAX_SLEW := 80
@@ -36,6 +45,11 @@ export MACRO_CLOCK_LEAD := 70
 export MACRO_STAGE_DELAY := 25
 export MACRO_TREE_SPAN := 80
 export MACRO_GROUP_SPAN := 45
+# 1: each macro group hangs on a copy of its chosen node's chain from clk_macro_root, so no register trunk net
+# carries macro loads (flow/cts.tcl)
+export MACRO_MIRROR := 0
+# design review R12: the macro clock pins lead the register mean by at least this at FF
+export MACRO_LEAD_MIN := 55
 # useful skew of the ECO stage: at most three delay buffers ahead of a leaf
 export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP := 11
@@ -79,8 +93,8 @@ gds: $(FLOW_BUILD)/final.gds
 
 # clock tree and timing repair
 CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROUTING_LAYER_MIN CTS_GATE_CELL CTS_CLUSTER_BUFFER CTS_CLUSTER_SINKS CTS_CLUSTER_SPAN \
-  CTS_LEVEL_FANOUTS CTS_LEVEL_BUFFERS CTS_TRUNK_BUFFER CTS_TRUNK_SPAN CTS_TRIM_TOLERANCE CTS_REGROUP_RADIUS CTS_CLUSTER_MIN AXI_CLUSTER_SINKS CTS_MAX_SLEW \
-  MACRO_TREE_BUFFER MACRO_CLOCK_LEAD MACRO_STAGE_DELAY MACRO_TREE_SPAN MACRO_GROUP_SPAN PORT_BUFFER_CELL HOLD_SLACK_MARGIN HOLD_DELAY_CELLS SETUP_SLACK_MARGIN RESIZER_DONT_USE \
+  CTS_LEVEL_FANOUTS CTS_LEVEL_BUFFERS CTS_TRUNK_BUFFER CTS_TRUNK_SPAN CTS_TRIM_TOLERANCE CTS_TRIM_LEVELS CTS_TRIM_ROUNDS CTS_TRIM_AFTER_REGROUP CTS_REGROUP_RADIUS CTS_REGROUP_LOADS CTS_CLUSTER_MIN CTS_CLUSTER_MERGE AXI_CLUSTER_SINKS CTS_MAX_SLEW \
+  MACRO_TREE_BUFFER MACRO_CLOCK_LEAD MACRO_STAGE_DELAY MACRO_TREE_SPAN MACRO_GROUP_SPAN MACRO_MIRROR MACRO_LEAD_MIN PORT_BUFFER_CELL HOLD_SLACK_MARGIN HOLD_DELAY_CELLS SETUP_SLACK_MARGIN RESIZER_DONT_USE \
   ROUTING_LAYER_MIN ROUTING_LAYER_MAX
 $(HASH_DIR)/7_cts.sha: $(FLOW_BUILD)/6_detail_place.odb $(ROUTE_LIBS) FORCE
 	$(call stage_hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/hold_repair.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(CTS_SETTINGS)))

@@ -296,6 +296,242 @@ without repair (+3.6 ps at SS, +8.6 ps at FF), and setup is -42.3 ps at SS
 before repair. Of the guides of clock nets 40 um and longer, 75% lie on M6 and
 M7.
 
+Hold repair with delay cells (run T)
+------------------------------------
+
+Trial f's tree stage repaired hold with BUFx2, about 12 ps at FF each. The
+platform bars every ``*xp*`` cell, and with them the kit's HB delay cells.
+``flow/hold_repair.tcl`` frees HB1xp67 to HB4xp67 (LVT) only while
+``repair_timing -hold`` runs, at the tree stage, at global route and in the
+ECO. From the kit's FF and SS Liberty at 10 ps input slew, HB4xp67 gives about
+30 and 52 ps at light load for 0.102 um2, BUFx2 about 12 and 21 ps for
+0.073 um2. On the placed block with ideal clocks and a 40 ps hold margin
+(a probe, not a flow stage), the resizer took HB4xp67 every time: 13,174 of
+them reached +12.3 ps, where BUFx2 stopped at -21.2 ps after 13,128 (RSZ-0060).
+
+Run T is ``make signoff NUM_THREADS=12`` from an empty build folder at commit
+``cf43e95``: trial h's tree (the committed ``axi_clk`` copy) with the delay
+cells. Its tree stage (1,764 s) reports the same tree as trial h, and after
+repair setup -50.2 ps at SS (trial f: -56.9 ps), hold +15.0 ps at FF, 58,224
+cells and 2,163 hold buffers (trial f: 4,244). flow/reports/hold_causes.tcl
+on its database, at FF on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - endpoints
+     - hold buffers, run T
+     - hold buffers, trial f
+   * - port budget
+     - 248
+     - 240
+     - 1,127
+   * - margin (met hold without them)
+     - 1,812
+     - 1,396
+     - 1,540
+   * - skew (met at zero skew)
+     - 407
+     - 403
+     - 1,407
+   * - short path
+     - 53
+     - 58
+     - 135
+
+All 53 short-path endpoints are ``axi_clk`` to ``clk`` crossings, whose hold
+uncertainty is 38 ps. The margin class is now the largest: the 15 ps of
+``HOLD_SLACK_MARGIN`` at the tree stage and global route stand for the fall of
+hold at FF from global route to the routed block that runs I and K measured
+on release 1.0's tree (24 to 25 ps at the worst endpoint).
+
+Run T's global route (3,622 s)::
+
+   time pin access and setup            134 s
+   time long-wire repeaters              47 s
+   time first routing                  1987 s
+   after first routing
+     slow  setup wns    -37.8 tns    -3911.6   hold wns      9.9 tns        0.0
+     fast  setup wns    165.8 tns        0.0   hold wns     10.2 tns        0.0
+   time repair of design                472 s
+   time repair of setup                 755 s
+   time repair of hold                  141 s
+   time incremental routing              53 s
+   after repair
+     slow  setup wns     30.0 tns        0.0   hold wns     15.3 tns        0.0
+     fast  setup wns    184.7 tns        0.0   hold wns     15.0 tns        0.0
+   cells 61450, area 9702 um2, slvt 3.3%
+
+The repair of hold added 96 buffers (94 failing endpoints), and setup reached
+the 30 ps margin that global route works to (run R: +13.5 ps).
+
+Trials j to s: where the spread and the lead come from
+------------------------------------------------------
+
+Trials j to s ran the tree part of ``flow/cts.tcl`` (``CTS_STOP_AFTER_TREE``)
+on run T's placement, copied from a ``make place NUM_THREADS=12`` at commit
+``9bea2c9`` whose placement inputs equal ``cf43e95``'s, at 3 threads each,
+beside run T. Trial "base" is the committed tree as it stands and repeats trial
+h's report. The probes named below are OpenROAD scripts run by hand on the
+trials' databases (placement parasitics, clocks propagated); they are not
+part of the flow.
+
+Arrivals at each level's outputs at FF on trial base (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - nodes
+     - first
+     - last
+   * - clk_trunk3
+     - 8
+     - 134.5
+     - 141.7
+   * - clk_trunk4
+     - 16
+     - 153.0
+     - 175.2
+   * - clk_tap
+     - 32
+     - 169.5
+     - 192.7
+   * - clk_local
+     - 128
+     - 185.7
+     - 215.3
+   * - cluster drivers
+     - 963
+     - 199.8
+     - 248.7
+   * - ``clk`` flip-flops
+     - 11,274
+     - 213.3
+     - 251.7
+
+The trunk4 spread of 22 ps comes from the macro groups: they hung on trunk
+nodes, and ``clk_trunk3_2`` drove five of them besides its two trunk4 nodes,
+over 194 um; its trunk4 nodes arrived at 167.3 and 175.2 ps against 153 to 164
+for the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against trial base
+     - spread at FF, SS
+     - macro lead at FF, mean and latest pin
+     - ``axi_clk`` minus ``clk`` at FF
+   * - base
+     - none (trial h's tree)
+     - 38.4, 69.4
+     - 61.5, 41.1
+     - -19.8
+   * - j
+     - the trim also sizes the trunk3 and trunk4 nodes, 8 rounds
+     - 38.9, 70.9
+     - 60.0, 39.1
+     - -15.3
+   * - m
+     - ``MACRO_TREE_SPAN`` 130 (80)
+     - 37.4, 73.8
+     - 48.1, 30.5
+     - -20.7
+   * - n
+     - ``MACRO_MIRROR`` 1: each macro group hangs on a copy of its node's chain
+       from ``clk_macro_root``, so no register trunk net carries macro loads
+     - 40.7, 75.6
+     - 51.3, 28.9
+     - -13.3
+   * - o
+     - n, and the locals trimmed again after the cluster drivers move between
+       them
+     - 33.1, 59.6
+     - 46.3, 24.0
+     - -10.8
+   * - p
+     - o, and late macro groups hung one stage higher on the copies, up to three
+       rounds (``MACRO_LEAD_MIN`` 55)
+     - 33.1, 59.6
+     - 59.1, 24.0
+     - -10.8
+   * - q
+     - p, with the locals trimmed by the mean arrival of the flops below them
+       (``local_flops``) in place of their own output
+     - 33.1, 58.2
+     - 59.9, 24.8
+     - -9.5
+   * - r
+     - q, ``MACRO_GROUP_SPAN`` 20 (45)
+     - 33.1, 58.2
+     - -3.9, -53.6
+     - -9.5
+   * - s
+     - q, and clusters of fewer than ``CTS_CLUSTER_MIN`` sinks joined to their
+       gate's nearest cluster within 80 um (``CTS_CLUSTER_MERGE`` 1)
+     - 29.8, 54.6
+     - 49.3, 28.0
+     - -3.1
+   * - check
+     - none, on the working copy with every new setting at its default
+     - 38.4, 69.4
+     - 61.5, 41.1
+     - -19.8
+
+What each showed:
+
+* j: the trim takes most trunk steps back (trunk4: 6 of 18 resized, 4 taken
+  back in the first round), since a larger node loads its parent's net and moves
+  its siblings. Sizing does not remove a wire or load imbalance.
+* n: the macro copies leave the trunk4 nodes within 147.3 to 153.7 ps at FF
+  (6.4 ps, from 22), but the flip-flops' spread as built stays at 58 ps: the
+  levels below the trunk make the spread. The lighter trunk brings the register
+  mean 11 ps earlier, which shortens the macro lead.
+* o: the regrouping of cluster drivers leaves locals with up to 12 loads late
+  and locals with 1 or 2 loads early; trimming the locals once more after it
+  takes the spread at FF from 40.7 to 33.1 ps and at SS from 75.6 to 59.6 ps,
+  and brings ``axi_clk`` within 10.8 ps. Between the 0.1 and 99.9 percentiles
+  the ``clk`` flip-flops span 22.3 ps (206.5 to 228.8 ps).
+* p: raising late groups takes the mean lead from 46.3 to 59.1 ps, but the two
+  far record groups (the arrays' corners, about 400 um of wire from the clk
+  pin) already hang on ``clk_root`` and cannot rise. Their chain: the macro
+  root, four BUFx24 repeaters and the driver, each stage about 19 ps of cell
+  and 10 to 14 ps of wire at FF, then 19 ps over the driver's 42 um net to two
+  pins: 195.5 ps at the latest pin against a register mean of 219.5 ps.
+* q: the spread's ends are single flip-flops: ``u_llr_input.beat_data[5]_reg``
+  at 196.3 ps on a clone of the beat gate that drives it alone (an ICGx2 that
+  no trim step slows), and the bank write words under a local with two loads.
+  From the 0.5 to the 99.5 percentile the flops span 16.9 ps (209.2 to
+  226.1 ps).
+* r: with single-pin groups the node chooser's estimate put far groups on
+  trunk3 nodes, and one stage of raising a round could not bring them back.
+* s: with the small clusters merged (435 clones and 146 cluster buffers, from
+  526 and 172) the spread at FF is 29.8 ps, the best of the trials, and
+  ``axi_clk`` is within 3.1 ps at FF. Its ends: a local that drives a single
+  cluster buffer of 16 flops (206.5 ps), and a BUFx6f local that regrouping
+  left with 12 loads, whose ICGx5 gates drive 20 flops each (236.3 ps). From
+  the 0.1 to the 99.9 percentile the flops span 24.2 ps.
+* check: with the new settings at their defaults the tree repeats run T's
+  (trial h's) report to the tenth of a picosecond, so the committed defaults
+  build release 1.1's candidate tree.
+
+Port registers early (review finding K5)
+----------------------------------------
+
+A probe on trial base's tree database took the worst hold path at FF to each
+of the 399 endpoints that an input port reaches (ports other than the clocks,
+``scan_en`` and ``scan_in``), and the worst hold path launched by the same
+flip-flop. Before any hold repair, 245 of the 399 fail hold from the port
+(least -35.5 ps, median -17.4 ps), and 344 of the 399 launch a path whose hold
+slack is under 27 ps (median +19.7 ps). Clocking the port registers 12 ps
+early, one local stage, would take 12 ps off each launched path as well, so
+344 of them would fall under the 15 ps margin: the hold buffers move to the
+next stage rather than go. The plan's early port clusters were therefore not
+built. With the delay cells, run T's tree stage needs 240 hold buffers for
+port budgets (trial f: 1,127).
+
 Open
 ----
 

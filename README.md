@@ -88,6 +88,7 @@ It runs the installed sign-off command on the RTL and the testbench:
 | `make bumps` | the sign-off feed points under the bumps, from the power grid (committed, generated) |
 | `make signoff` | every stage to GDS, the whole sign-off, the project's own scripts, then `make handoff` (hours; outside CI) |
 | `make handoff` | the views for chip integration from the final database, under `build/ldpc_core/handoff/` (doc/integration.rst) |
+| `make clock_reports` | the clock plan's reports on the final database: cells by kind, runs of single-load clock buffers, common clock share, hold-buffer causes (`build/ldpc_core/reports/clock_*.txt`) |
 
 `make signoff` runs, after the sign-off command, these scripts of the
 project's own on the final database and netlist:
@@ -100,6 +101,7 @@ project's own on the final database and netlist:
 | flow/checks/check_layout.tcl | utilization, 3:2 outline, SLVT share, no shape on the reserved M7 tracks, no signal above M7 |
 | flow/checks/check_abstract.py | the LEF abstract of `make handoff`: reserved M7 tracks open, every other M7 track obstructed, pins on their edges and layers |
 | flow/reports/buses.tcl | the bus plan with routed lengths and stage slacks (runs/bus_plan.rst) |
+| flow/reports/clock_runs.tcl (`make clock_reports`) | no run of more than 3 single-load clock buffers outside trunk repeaters (doc/clock_plan.rst); the reports of cells by kind, common clock share and hold-buffer causes run with it and fail only if they cannot run |
 
 Tools that the project needs: the `signoff` command installed on the machine,
 Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, rumur
