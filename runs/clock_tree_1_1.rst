@@ -366,6 +366,21 @@ Run T's global route (3,622 s)::
 The repair of hold added 96 buffers (94 failing endpoints), and setup reached
 the 30 ps margin that global route works to (run R: +13.5 ps).
 
+Run T's detailed route took 8,510 s at 12 threads (run P: 5,207 s at 13,
+beside the trials of this record) and left 7 router markers, all metal
+spacing: five on M6 against the VSS strap and two on M3 at macro edges, which
+the ECO stage reads and routes again. On the routed block's extracted
+parasitics (``reports/9_detail_route.txt``)::
+
+   slow  setup wns    -15.9 tns      -35.5   hold wns     21.0 tns        0.0
+   fast  setup wns    208.5 tns        0.0   hold wns      4.9 tns        0.0
+
+From global route after repair to the routed block, hold at FF fell by 10.1 ps
+at the worst endpoint (release 1.0's tree, runs I and K: 24 to 25 ps), and
+setup at SS by 45.9 ps (run L2: 33.6 ps, run K: 42.3 ps). The 15 ps hold
+margin of the tree stage and global route, set for release 1.0's tree, is
+therefore larger than the new tree needs; it was kept in run T.
+
 Trials j to s: where the spread and the lead come from
 ------------------------------------------------------
 
@@ -474,6 +489,16 @@ for the rest.
      - 29.8, 54.6
      - 49.3, 28.0
      - -3.1
+   * - t
+     - s, and regrouping stops at 10 loads a local (``CTS_REGROUP_LOADS``, 12)
+     - 26.3, 45.4
+     - 49.2, 27.9
+     - -4.3
+   * - u
+     - s, with ``CTS_REGROUP_LOADS`` 9
+     - 25.0, 41.4
+     - 49.4, 28.3
+     - -4.8
    * - check
      - none, on the working copy with every new setting at its default
      - 38.4, 69.4
@@ -513,6 +538,12 @@ What each showed:
   cluster buffer of 16 flops (206.5 ps), and a BUFx6f local that regrouping
   left with 12 loads, whose ICGx5 gates drive 20 flops each (236.3 ps). From
   the 0.1 to the 99.9 percentile the flops span 24.2 ps.
+* t and u: capping the loads that regrouping gives a local removes the late
+  end (locals of 11 and 12 loads feeding ICGx5 gates of 20 flops). Trial u
+  meets the plan's 25 ps at FF on placement parasitics, with 41.4 ps at SS and
+  ``axi_clk`` within 4.8 ps, but its register mean (221.5 ps at FF, 368.6 ps at
+  SS) is 14 ps earlier than trial base's, and its latest macro pin leads by
+  28.3 ps, against 41.1 ps in trial base. Neither tree has been routed.
 * check: with the new settings at their defaults the tree repeats run T's
   (trial h's) report to the tenth of a picosecond, so the committed defaults
   build release 1.1's candidate tree.

@@ -485,3 +485,12 @@ Release 1.1 clock tree
      - tree stage: 4,244 hold buffers, setup -56.9 ps after repair, spread 38.3 ps at FF; first routing: hold met
        without repair, setup -42.3 ps, 75% of long clock wire on M6 and M7; after repair setup +13.5 ps, hold +15.0 ps,
        132 hold buffers, 63,527 cells, 4,481 s (runs/clock_tree_1_1.rst)
+   * - T: ``make signoff NUM_THREADS=12`` from an empty build folder at commit ``cf43e95``
+     - release 1.1's candidate: trial h's tree with hold repair on the kit's HB delay cells
+     - tree stage: 2,163 hold buffers (240 for port budgets), setup -50.2 ps after repair; global route: setup +30.0 ps,
+       hold +15.0 ps, 96 hold buffers, 3,622 s; detailed route: 8,510 s, 7 router markers, setup -15.9 ps and hold
+       +4.9 ps on extracted parasitics (runs/clock_tree_1_1.rst); later stages in runs/clock_tree_1_1.rst
+   * - trials base, j to u and check: ``flow/cts.tcl`` tree part on run T's placement (3 threads)
+     - trunk trims, macro span, macro groups on trunk copies, trims after regrouping, merged clusters, regroup load cap
+     - spread at FF from 38.4 ps (base) to 25.0 ps (trial u, at placement parasitics, not routed); the latest macro pin
+       leads by 41.1 ps at best; defaults repeat run T's tree (runs/clock_tree_1_1.rst)

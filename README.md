@@ -11,12 +11,13 @@ own Yosys and OpenROAD scripts. The design is specified in
 ![ldpc_core floorplan after placement, run L: the check-message array at the north edge, the four register files above the lane row, the posterior banks around their channel in the south centre, the schedule macros east of them, and the standard cells](runs/ldpc_core_floorplan.png)
 
 Since release 1.0 the clock tree stage has been rewritten for release 1.1 to
-the clock plan in [doc/clock_plan.rst](doc/clock_plan.rst). The new tree has
-been judged at the clock tree stage and at global route
-(runs/clock_tree_1_1.rst). It has not been routed or signed off, and it misses
-some of the plan's targets there, so `make signoff` on this checkout builds a
-block that is not signed off. The figures below are release 1.0's, which a
-clean checkout of its commit rebuilds.
+the clock plan in [doc/clock_plan.rst](doc/clock_plan.rst), and hold repair
+uses the kit's HB delay cells. Run T, `make signoff NUM_THREADS=12` from an
+empty build folder at commit `cf43e95`, is release 1.1's candidate; its
+progress and figures are in runs/clock_tree_1_1.rst. No release 1.1 has been
+made: until one is, the signed-off block is release 1.0, whose figures are
+below and which a clean checkout of its commit rebuilds. The flow's clock-tree
+options of trials o to u (runs/clock_tree_1_1.rst) are off by default.
 
 Release 1.0 is commit `63d4210` (tag `v1.0`), and the block is signed off.
 `make signoff NUM_THREADS=13` from an empty build folder in a clean checkout of
