@@ -381,6 +381,16 @@ setup at SS by 45.9 ps (run L2: 33.6 ps, run K: 42.3 ps). The 15 ps hold
 margin of the tree stage and global route, set for release 1.0's tree, is
 therefore larger than the new tree needs; it was kept in run T.
 
+Run T's ECO (one round so far) found setup failing at SS and hold met, added
+2 useful-skew buffers on the leaves of ``u_posterior_memory.read_clk_clone23``
+and ``_clone24`` (16 flops each, -15.9 and -12.0 ps), buffered 23 bare ports
+and changed 42 cells. Its detailed route then stopped with DRT-1231 (no access
+point for ``u_posterior_memory.bank_write_word[3][131]_reg/SE``), the first
+such stop in any run; the stage's retry took the wires off that pin's net as
+well and routed again (try 2). That route was still running when this record
+was written, so the ECO's outcome, the final database and sign-off of run T
+are not in it.
+
 Trials j to s: where the spread and the lead come from
 ------------------------------------------------------
 
@@ -544,6 +554,12 @@ What each showed:
   ``axi_clk`` within 4.8 ps, but its register mean (221.5 ps at FF, 368.6 ps at
   SS) is 14 ps earlier than trial base's, and its latest macro pin leads by
   28.3 ps, against 41.1 ps in trial base. Neither tree has been routed.
+* v: trial u's settings through the whole tree stage (scan chains stitched
+  again, port buffers, repair; 3 threads). After repair the spread is 25.0 ps
+  at FF and 41.4 ps at SS, mean insertion 368.4 ps (``clk``) and 345.9 ps
+  (``axi_clk``) at SS, setup -39.2 ps at SS (run T: -50.2 ps), hold +14.8 ps at
+  FF, 2,381 hold buffers (run T: 2,163) and 58,288 cells. Port registers lie
+  within -18.8 to +7.9 ps of the mean at FF. Not yet taken to global route.
 * check: with the new settings at their defaults the tree repeats run T's
   (trial h's) report to the tenth of a picosecond, so the committed defaults
   build release 1.1's candidate tree.
@@ -566,12 +582,13 @@ port budgets (trial f: 1,127).
 Open
 ----
 
-The register spread (38.3 ps at FF in trial f), the lead at the latest macro
-pin (43.3 ps) and the ``axi_clk`` match (-10.8 ps at FF, -17.0 ps at SS after
-repair) miss the plan's targets on placement parasitics, and stand in
-signoff/pending (``clock-tree-spread``, ``macro-lead``, ``axi-clk-match``).
-Run R has not been routed in detail, so the hold buffers of a final database,
-the clock power (release 1.0: 16.22 mW) and sign-off are not yet measured on
-the new tree. The tree
-stage's 1,127 port-budget hold buffers (review finding K5) are the largest
-class left.
+The tree that run T builds (the committed defaults) misses the spread (38.4 ps
+at FF at the tree stage), the macro lead (41.1 ps at the latest pin) and the
+``axi_clk`` match (-19.8 ps at FF) on placement parasitics. Trial u's options
+meet the spread at the tree stage (25.0 ps at FF, also after repair in trial
+v) and bring ``axi_clk`` within 6 ps, but lead the latest macro pin by only
+28.3 ps; they have not been taken to global route or routed. The rows
+``clock-tree-spread``, ``macro-lead`` and ``axi-clk-match`` stand in
+signoff/pending. Run T's final database, its cell counts by
+flow/reports/count_cells.py, the common clock share and hold causes there, the
+clock power, sign-off and the hand-off views are not yet measured.
