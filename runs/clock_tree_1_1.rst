@@ -387,9 +387,18 @@ and ``_clone24`` (16 flops each, -15.9 and -12.0 ps), buffered 23 bare ports
 and changed 42 cells. Its detailed route then stopped with DRT-1231 (no access
 point for ``u_posterior_memory.bank_write_word[3][131]_reg/SE``), the first
 such stop in any run; the stage's retry took the wires off that pin's net as
-well and routed again (try 2). That route was still running when this record
-was written, so the ECO's outcome, the final database and sign-off of run T
-are not in it.
+well and routed again (try 2). The route of try 2 left 6 markers; the stage freed the 4 nets on them and
+routed a third time, which left 5. On the extracted parasitics after round 1
+(``reports/10_eco.txt``)::
+
+   slow  setup wns      8.7 tns        0.0   hold wns     21.0 tns        0.0
+   typical setup wns    158.5 tns        0.0   hold wns     12.9 tns        0.0
+   fast  setup wns    208.5 tns        0.0   hold wns      4.9 tns        0.0
+
+Setup at SS is +8.7 ps on the flow's extraction (release 1.0: +6.0 ps) with
+hold met at the three corners, from one round. The stage had not ended when
+this record was written (its 5 router markers were still open), so the final
+database and sign-off of run T are not in it.
 
 Trials j to s: where the spread and the lead come from
 ------------------------------------------------------
