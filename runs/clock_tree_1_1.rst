@@ -396,9 +396,23 @@ routed a third time, which left 5. On the extracted parasitics after round 1
    fast  setup wns    208.5 tns        0.0   hold wns      4.9 tns        0.0
 
 Setup at SS is +8.7 ps on the flow's extraction (release 1.0: +6.0 ps) with
-hold met at the three corners, from one round. The stage had not ended when
-this record was written (its 5 router markers were still open), so the final
-database and sign-off of run T are not in it.
+hold met at the three corners, from one round. The final database and GDS
+followed (285 and 41 s). flow/reports/count_cells.py on run T's final
+netlist::
+
+   61502 instances: other logic and repair 46600, flip-flop 11405, hold buffer 2259, clock network 1216, macro 22
+
+against release 1.0's 73,018 instances with 6,406 clock network cells and
+8,623 hold buffers (run Q's final netlist). Run T's sign-off had only begun
+when this record was written: its verdict, the clock power, the other clock
+reports and the hand-off views are not in it.
+
+Trial v's global route (trial u's tree, 3 threads) after the first routing::
+
+   slow  setup wns    -40.8 tns    -5678.6   hold wns     15.9 tns        0.0
+   fast  setup wns    151.2 tns        0.0   hold wns     -1.0 tns       -2.3
+
+against run T's -37.8 ps and +10.2 ps; its repair had not ended.
 
 Trials j to s: where the spread and the lead come from
 ------------------------------------------------------
