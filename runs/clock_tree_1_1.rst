@@ -396,7 +396,7 @@ routed a third time, which left 5. On the extracted parasitics after round 1
    fast  setup wns    208.5 tns        0.0   hold wns      4.9 tns        0.0
 
 Setup at SS is +8.7 ps on the flow's extraction (release 1.0: +6.0 ps) with
-hold met at the three corners, from one round. The final database and GDS
+hold met at the three corners, from one round; the stage took 8,611 s. The final database and GDS
 followed (285 and 41 s). flow/reports/count_cells.py on run T's final
 netlist::
 
