@@ -103,3 +103,7 @@ max = 15
 [[goal]]
 figure = "die_area_um2"
 max = 114326
+
+# the targets hold at SS (0.63 V, 100 C), the static drop included
+[power]
+corner = "SS"
