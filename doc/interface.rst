@@ -206,7 +206,8 @@ Resets):
   (see Table access). The next accepted beat is the first of a block, and the
   configuration is captured from CONFIG as it stood in the cycle before.
 * The core is loading a block. Every beat up to and including the one with
-  ``llr_last`` is accepted, whatever the count.
+  ``llr_last`` is accepted, whatever the count. ``llr_ready`` stays high in
+  every cycle of the load.
 
 ``llr_ready`` falls in the cycle after the beat with ``llr_last`` is accepted
 and stays low until the block has been output or discarded. A block whose beat
@@ -255,10 +256,12 @@ must be reset together with ``rst_n`` or drop the partial block.
 Registers
 ---------
 
-The registers are 32 bits wide and are addressed in bytes. Reads of unused
-addresses return zero with OKAY, and writes to them change nothing and return
-OKAY. A write whose ``s_axi_wstrb`` is not 1111 changes nothing and returns
-SLVERR. Fields not listed read as zero.
+The registers are 32 bits wide and are addressed in bytes. An address whose
+bits 1:0 are not 00 is an unused address. Reads of unused addresses return zero
+with OKAY, and writes to them change nothing and return OKAY. Writes to
+read-only registers change nothing and return OKAY. A write whose
+``s_axi_wstrb`` is not 1111 changes nothing and returns SLVERR. Fields not
+listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +275,9 @@ SLVERR. Fields not listed read as zero.
      - CONTROL
      - read/write
      - 0x00000000
-     - bit 0 enable, which lets the core accept the first beat of a block
+     - bit 0 enable, which lets the core accept the first beat of a block;
+       clear while CONFIG's base graph or W or a table changes (see Table
+       access)
    * - 0x04
      - CONFIG
      - read/write
@@ -290,7 +295,8 @@ SLVERR. Fields not listed read as zero.
      - read, write 1 to clear
      - 0x00000000
      - bit 0 done (status word accepted), and bit 1 length_error (block
-       discarded)
+       discarded). An event at the edge of a write that clears its bit leaves
+       the bit set.
    * - 0x10
      - IRQ_ENABLE
      - read/write
@@ -316,7 +322,7 @@ SLVERR. Fields not listed read as zero.
      - read
      - 0x00000000
      - bits 19:0, the cycles from the first read to the end of the last
-       decoded block's termination test
+       decoded block's termination test, both counted
    * - 0x24
      - SCHED_INDEX
      - read/write
@@ -339,7 +345,9 @@ SLVERR. Fields not listed read as zero.
      - COLUMN_INDEX
      - read/write
      - 0x00000000
-     - bits 6:0, the column for the next column-table access
+     - bits 6:0, the column for the next column-table access. At 68 to 127,
+       COLUMN_BANK reads 0, a commit changes no column and returns OKAY, and
+       the index steps on to 127 and then to 0.
    * - 0x34
      - COLUMN_BANK
      - read/write
@@ -371,12 +379,13 @@ An iteration spans the cycles from the one in which its first read issues to
 the one in which its termination test is decided, both counted. The loop
 latency is measured on the first row-window of every iteration, from the cycle
 that issues the read of its last circulant to the cycle that issues the
-write-back of its first. The performance registers clear when a decode starts
-and hold the last decoded block's figures from its end until the next decode
-starts. RESULT, ITERATION_CYCLES, LOOP_LATENCY, DECODE_CYCLES and STATUS are
-held in the ``clk`` domain. A core reset clears them, and an AXI reset does
+write-back of its first. The performance registers clear when the block enters
+the decode state, after its last beat, so they hold the previous block's
+figures through the next block's load. RESULT, ITERATION_CYCLES, LOOP_LATENCY,
+DECODE_CYCLES and STATUS are held in the ``clk`` domain. A core reset clears them, and an AXI reset does
 not. IRQ_STATUS takes a done or length-error event within four ``axi_clk``
-cycles.
+cycles of the ``clk`` edge at which the status word or the discarding beat is
+accepted.
 
 Table access
 ------------
@@ -394,29 +403,46 @@ cycles after their handshake, and reach the tables only if the core is then
 idle and out of reset. Otherwise each of them is answered with SLVERR and
 changes no table entry, no index and no staged data. An access
 decided OKAY is carried out in full, even if a core reset begins after the
-decision. Software that prepares the next block early loads its tables after
-the current block's done interrupt.
+decision. After a block, a table access decided at ``axi_clk`` edge D is
+answered OKAY when the block's status word was accepted at ``clk`` edge D - 2
+or earlier, and SLVERR when it was accepted at D - 1 or later; the same holds
+for the beat that discards a block.
+
+At a block's first beat, CONFIG's base graph and W must match both tables, and
+both must be completely loaded. Software clears CONTROL.enable before it
+changes the base graph or W or loads a table, and sets it after the last
+commit. A block started otherwise has undefined results and may not end before
+a core reset. To load tables for the next block, software therefore clears
+CONTROL.enable, waits for the done or length-error interrupt of a block that
+has already started, loads the tables, and then sets CONTROL.enable.
 
 Where a table access and the first beat of a block can meet, the table access
-wins. ``llr_ready`` is held low from the ``clk`` edge after the slave first sees
-the access until the ``clk`` edge after the access ends, which is its decision
+wins. The slave first sees an access at the ``axi_clk`` edge at which it
+samples the access's valid signals while idle, one ``axi_clk`` edge before the
+handshake. ``llr_ready`` is held low from the ``clk`` edge after the slave first
+sees the access until the ``clk`` edge after the access ends, which is its decision
 edge when it is refused and the end of its commit or fetch pulse when it is
 carried out. The access is decided with the busy state of the core at its
 decision edge. A decode therefore always runs on the tables as they stood at
 its first beat.
 
-Writes to CONFIG and CONTROL are allowed at any time. A running block keeps the
+Writes to CONFIG and CONTROL are accepted at any time. A running block keeps the
 configuration that it captured, and CONTROL.enable only holds off the next
 block.
 
 AXI4-Lite
 ---------
 
-The slave accepts one transaction at a time. A write is accepted when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and a read is accepted when
-``s_axi_arvalid`` is high and no write is waiting. The response of a register
-access follows within two ``axi_clk`` cycles, and that of a table access within
-six. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until accepted.
+The slave accepts one transaction at a time. A write is waiting while both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high. A write is accepted when both
+are high, and a read is accepted when ``s_axi_arvalid`` is high and no write is
+waiting. A register write takes effect at its handshake edge, which also raises
+its response. The response of a register access follows within two ``axi_clk``
+cycles, and that of a table access within six, counted from the handshake edge
+to the edge that raises ``s_axi_bvalid`` or ``s_axi_rvalid``. ``s_axi_bvalid``
+and ``s_axi_rvalid`` stay high until accepted. The next transaction is
+handshaken two ``axi_clk`` edges after the previous response's handshake at the
+earliest.
 
 Interrupt
 ---------
@@ -448,8 +474,9 @@ edge a' the first that samples it high again.
        is set are answered with SLVERR.
    * - ``axi_rst_n`` alone
      - The AXI registers return to their reset values and ``irq`` falls. The
-       AXI4-Lite ready and valid outputs are low while the reset is asserted,
-       and a transaction in progress is dropped. A running decode completes
+       AXI4-Lite ready and valid outputs fall at edge a and stay low until the
+       first cycle after ``axi_rst_n`` rises, and a transaction in progress is
+       dropped. A running decode completes
        with its captured configuration, and its done event is lost if it falls
        in the reset.
    * - ``rst_n`` falls (edge k)
@@ -463,8 +490,9 @@ edge a' the first that samples it high again.
        begun lasts its two ``clk`` cycles. RESULT is cleared at edge k + 2.
    * - ``rst_n`` rises (edge m)
      - The core registers still take the reset at edges m and m + 1 and leave
-       it at edge m + 2. ``llr_ready`` can rise at edge m + 2 at the earliest,
-       so the first beat of a block can be handshaken at edge m + 3. STATUS
+       it at edge m + 2. ``llr_ready`` rises at edge m + 2 when CONTROL.enable is
+       set and no table access holds it off, so the first beat of a block can
+       be handshaken at edge m + 3. STATUS
        bit 1 is seen set up to the ``axi_clk`` edge at m + 2, and a table
        access decided at a later edge is answered normally.
    * - a transfer handshaken at edge a

@@ -289,6 +289,10 @@ first entry. It keeps up with one read a cycle when every layer has a degree of
 at least 3, as in both base graphs. The one prediction that fails, the table's
 end when W = 1, is corrected within the iteration wait.
 
+Any table that lists every circulant of the configured base graph and Z with
+these fields is valid. The circulant order within a layer, j0 and the base
+banks change the cycle counts only.
+
 Schedule and banks
 ------------------
 
@@ -490,8 +494,8 @@ power-up for at least 4 ``clk`` cycles. Either can also be asserted alone.
   change nothing.
 * An AXI reset alone returns the AXI registers to their defaults and clears the
   interrupt. A running decode completes with the configuration that it captured
-  at its first beat. While it is asserted the AXI4-Lite ready and valid outputs
-  are low.
+  at its first beat. The AXI4-Lite ready and valid outputs fall at edge a (see
+  AXI reset) and stay low until the first cycle after ``axi_rst_n`` rises.
 
 Core reset
 ~~~~~~~~~~

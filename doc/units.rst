@@ -127,7 +127,8 @@ Table access
 when the core is neither busy nor in reset, and SLVERR otherwise. For an OKAY
 access the slave raises ``sched_commit``, ``sched_fetch`` or ``column_commit``
 for exactly one ``axi_clk`` cycle from E.
-``table_hold`` is high from the acceptance until that pulse has fallen.
+``table_hold`` is high from the ``axi_clk`` edge at which the slave first sees
+the access, one edge before the acceptance, until that pulse has fallen.
 ``schedule_store`` registers the access at the first ``clk`` edge that sees the
 pulse high (a rising-edge detector with a flop that needs no reset), and the
 macros perform it at the next edge. A fetch's data is valid on
