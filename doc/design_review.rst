@@ -246,7 +246,10 @@ the run or test that covers the fix.
        drop. V1.S.3 stayed open until a routed run with the end caps (run
        record Power grid, deck rules and IR drop). Run N has no judged drc
        marker with seeds 1 and 2, and a drop of 2.54%. Run O has no judged drc
-       marker with seed 1, and drops of 2.06% on VDD and 2.54% on VSS.
+       marker with seed 1, and drops of 2.06% on VDD and 2.54% on VSS at TT.
+       At SS, the corner of the targets, release 1.0's grid drops 3.12% on
+       VSS (run U); with M9 straps in pairs the drops are 2.16% on VDD and
+       2.41% on VSS (run W, runs/ir_ss.rst).
 
 Reset change
 ------------

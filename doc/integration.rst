@@ -284,10 +284,16 @@ Supply pins and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block's supply pins are its M9 straps. They are 1.6 um wide and run
-vertically over the core's height, 38 for each rail at a pitch of 10.8 um, with
-VDD centred at x = 4.86 + 10.8 n um and VSS at x = 10.26 + 10.8 n um
-(n = 0 to 37). These positions were read from the power-grid database of
-``make ci-flow`` at commit ``d0a4057`` (``flow/pdn.tcl``).
+vertically over the core's height, in pairs 2.7 um apart, two of each rail in
+every 10.8 um pitch: VDD centred at x = 4.86 + 10.8 n and 7.56 + 10.8 n um, VSS
+at x = 10.26 + 10.8 n and 12.96 + 10.8 n um (n = 0 to 37). The last VSS
+partner (x = 412.56 um) would cross the core's edge and is left out, so VDD has
+76 straps and VSS 75. These positions were read from the power-grid database of
+``make pdn`` at commit ``41c4189`` (``flow/pdn.tcl``). Release 1.0's own
+database has the first strap of each pair only (38 for each rail);
+``flow/eco/m9_pairs.tcl`` adds the second (runs/ir_ss.rst), and ``make
+handoff`` on that database wrote the abstract with the pairs
+(``flow/checks/check_abstract.py`` passed).
 
 Sign-off's IR analysis feeds the grid at the points in
 ``signoff/ldpc_core.bumps.toml``, which ``flow/power/bumps.py`` derives from a
@@ -306,14 +312,14 @@ along the M9 straps of its rail beneath the pad, all supplied ideally.
    * - VDD
      - 45 (9 x 5)
      - (6.55, 38.375)
-     - 650
+     - 1,300
    * - VSS
      - 48 (8 x 6)
      - (31.55, 13.375)
-     - 660
+     - 1,380
 
-Every point lies on a strap of its own rail in the power grid of ``make
-ci-flow`` at ``d0a4057``. The block's drop holds for a supply that reaches its
+Every point lies on a strap of its own rail in the power grid of ``make pdn``
+at ``41c4189``. The block's drop holds for a supply that reaches its
 straps at these points, from a bump grid centred on the core. In a row of cores
 the chip's bump grid falls on each core differently unless the row pitch is a
 multiple of 50 um and the grid is centred on a core, so the top-level analysis
@@ -322,34 +328,33 @@ must feed each core through its M9 straps from the chip's own bump positions.
 IR drop
 ~~~~~~~
 
-The block's limit is a static drop of 3% per rail (21 mV of 0.7 V), measured
-from its feed points. The drops of the levels above add to it, so the chip's IR
-budget must leave the block at least 3% on each rail. The block meets that
-limit with the grid of commit ``db337b0``. Run O's sign-off gave 2.06%
-(14.4 mV) on VDD and 2.54% (17.8 mV) on VSS, estimates, since they rest on the
-macro powers. Run I2's figures are from the grid before that commit.
+The block's limit is a static drop of 3% per rail at SS (18.9 mV of 0.63 V),
+at the SS corner's power and measured from its feed points. The drops of the
+levels above add to it, so the chip's IR budget must leave the block at least
+3% of 0.63 V on each rail. Sign-off's ``ir`` check judged these figures at SS,
+as the locked limits name that corner; they are estimates, since they rest on
+the macro powers. Release 1.0's grid misses the limit on VSS, and the grid with
+M9 pairs meets it on both rails (runs/ir_ss.rst):
 
-.. list-table:: Static IR drop at the feed points
+.. list-table:: Static IR drop at SS at the feed points
    :header-rows: 1
 
-   * - run
+   * - block
      - VDD
      - VSS
      - worst node
-   * - run I2
-     - 3.99% (28.0 mV)
-     - 3.86% (27 mV)
+   * - release 1.0 (run U, release 1.0 rebuilt from its tag)
+     - 2.53% (15.9 mV)
+     - 3.12% (19.6 mV), over the limit
      - register files of the intermediate buffer, group 0 at
        (53.112, 148.66 um) for VDD and group 1 at (156.024, 148.66 um) for
        VSS
-   * - run K
-     - 2.05% (14.4 mV)
-     - 2.52% (17.7 mV)
-     -
-   * - run O
-     - 2.06% (14.4 mV)
-     - 2.54% (17.8 mV)
-     -
+   * - release 1.0 with the M9 pairs (run W, run U's database after
+       ``flow/eco/m9_pairs.tcl``)
+     - 2.16% (13.6 mV)
+     - 2.41% (15.2 mV)
+     - register files, group 1 for VDD and group 2 at (257.4, 148.66 um)
+       for VSS
 
 Macro power
 ~~~~~~~~~~~
@@ -359,8 +364,10 @@ For IR analysis the locked limits give each macro instance a fixed power
 the internal energy that the macro's Liberty view gives for the workload's
 accesses, as the Power grid section of :doc:`specification` explains. In run I2
 that came to 84.4 mW more, so the macros drew 190.4 mW and the block 233.7 mW at
-TT on the bench's workload. Run O's sign-off gave 189.8 mW for the macros and
-233.5 mW for the block, and no figure per instance.
+TT on the bench's workload. Sign-off takes the block's power at SS, the corner
+that the locked limits name: on run U (release 1.0 rebuilt) it gave 226.6 mW for
+the block and 189.8 mW for the macros at SS, and 233.5 mW and 189.8 mW at TT,
+and no figure per instance.
 
 .. list-table:: Macro power (mW per instance)
    :header-rows: 1

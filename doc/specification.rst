@@ -682,7 +682,8 @@ them. A macro's supply pins are M4 stripes every 0.768 um, which run vertical,
 parallel to M5, once the macro is turned by 90 degrees. Each turned macro
 therefore gets a grid of its own whose M6 straps cross its stripes, with
 stacked vias to M4. M7 carries only the via stacks from M6 to M8, placed on
-unreserved tracks. The block's supply pins are its M9 straps. A band along each
+unreserved tracks. The block's supply pins are its M9 straps, two 1.6 um straps
+of each net 2.7 um apart in every 10.8 um pitch. A band along each
 turned macro's pin row, 0.8 um outside its edge and 0.3 um inside, carries no
 supply via and no M5 strap, so that every pin is reached by an M5 wire from
 outside. Where an M8 strap crossed a pin row, its via stacks took the pins'
@@ -700,7 +701,7 @@ register files.
 The supply is fed from the processor's bumps, which form a 50 um grid for each
 rail with VDD and VSS offset by half a pitch. Each bump is a 16 um pad, given
 to sign-off as points along the M9 straps beneath it. Static drop is at most 3%
-per rail.
+per rail at SS (18.9 mV of 0.63 V), at the power of that corner.
 
 Timing budgets
 --------------

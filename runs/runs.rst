@@ -494,3 +494,25 @@ Release 1.1 clock tree
      - trunk trims, macro span, macro groups on trunk copies, trims after regrouping, merged clusters, regroup load cap
      - spread at FF from 38.4 ps (base) to 25.0 ps (trial u, at placement parasitics, not routed); the latest macro pin
        leads by 41.1 ps at best; defaults repeat run T's tree (runs/clock_tree_1_1.rst)
+
+Static drop at SS
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - U: release 1.0 rebuilt, ``make gds build/ldpc_core/final.v bumps NUM_THREADS=13`` from an empty build folder
+       in a clean checkout of tag ``v1.0``
+     - release 1.0's database, judged with the locked limits that name SS
+     - figures equal to release 1.0's (setup +6.0 ps at SS, hold +2.0 ps at FF, 73,018 cells); sign-off's power and ir
+       at TT 233.5 mW, 2.54% VSS; at SS 226.6 mW, VSS 3.12% (19.6 mV, over the limit), VDD 2.53% (runs/ir_ss.rst)
+   * - probes on run U's placed and clock-tree databases (one net given a wire)
+     - sign-off's power and ir before routing; M9 straps 3.2 um wide; M9 straps in pairs
+     - register files bind (3.06% VSS at SS on the clock-tree database); 3.2 um straps 2.70% but over the M9 width
+       limit; pairs 2.38% (runs/ir_ss.rst)
+   * - W: run U's final database after ``flow/eco/m9_pairs.tcl`` (``flow/eco/release_1_0_grid.sh``)
+     - the M9 pairs of ``flow/pdn.tcl`` as a metal-only ECO
+     - VSS 2.41% (15.2 mV) and VDD 2.16% (13.6 mV) at SS; sign-off in runs/ir_ss.rst
