@@ -8,7 +8,7 @@ ldpc_core,excepted_endpoints,0
 ldpc_core,exceptions,2
 ldpc_core,hold_slack_ns,0.001951
 ldpc_core,period_ns,0.889
-ldpc_core,power_mw,233.487
+ldpc_core,power_mw,226.614
 ldpc_core,setup_slack_ns,0.006027
 ldpc_core,synth_cells,48949
 ldpc_core,timed_endpoints,56354
