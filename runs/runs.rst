@@ -515,4 +515,5 @@ Static drop at SS
        limit; pairs 2.38% (runs/ir_ss.rst)
    * - W: run U's final database after ``flow/eco/m9_pairs.tcl`` (``flow/eco/release_1_0_grid.sh``)
      - the M9 pairs of ``flow/pdn.tcl`` as a metal-only ECO
-     - VSS 2.41% (15.2 mV) and VDD 2.16% (13.6 mV) at SS; sign-off in runs/ir_ss.rst
+     - VSS 2.41% (15.2 mV) and VDD 2.16% (13.6 mV) at SS; whole sign-off 28 passed, record failed on power at SS
+       until renewed; release run at ``c8cf364`` (release 1.0.1): SIGNOFF PASS, 29 passed (runs/ir_ss.rst)

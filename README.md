@@ -10,26 +10,51 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![ldpc_core floorplan after placement, run L: the check-message array at the north edge, the four register files above the lane row, the posterior banks around their channel in the south centre, the schedule macros east of them, and the standard cells](runs/ldpc_core_floorplan.png)
 
+The signed-off block is release 1.0.1 (tag `v1.0.1`, commit `c8cf364`):
+release 1.0's layout with M9 straps in pairs, added by a metal-only ECO, so
+that the static drop meets its limit at SS (0.63 V, 100 C), the corner of every
+target. Release 1.0 (tag `v1.0`, commit `63d4210`) misses it there on VSS:
+sign-off's ir gives 3.12% (19.6 mV) against 3% (18.9 mV); its earlier 2.54% was
+a share of 0.70 V at the typical corner (runs/ir_ss.rst). Release 1.0.1 is
+rebuilt in three steps, all from committed files:
+
+1. `make gds build/ldpc_core/final.v NUM_THREADS=13` from an empty build
+   folder in a clean checkout of tag `v1.0` (run U, 168 minutes);
+2. in a checkout of tag `v1.0.1`, `flow/eco/release_1_0_grid.sh
+   V1_0_CHECKOUT/build/ldpc_core OUT` (run W): `make pdn`, then
+   `flow/eco/m9_pairs.tcl` copies the M9 straps, V8 arrays and M9 pins that the
+   current grid adds, and the flow's rule streams the GDS;
+3. `signoff run signoff/ldpc_core.toml -D build=OUT --release`.
+
+Run W's release run, step 3 from a clean checkout of commit `c8cf364` with
+13 threads, ended `SIGNOFF PASS ldpc_core: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults` after 3,741 s. The only failure of run W's
+earlier whole sign-off was `record`, on the power figure, which is now taken
+at SS; `--record` renewed it (runs/ir_ss.rst).
+
+The ECO scripts run at commit `c8cf364` on a release 1.0 build; they stay
+outside the flow and CI. From commit `41c4189` on, `flow/pdn.tcl` builds the
+pairs itself, so a new layout does not need them.
+
 Since release 1.0 the clock tree stage has been rewritten for release 1.1 to
 the clock plan in [doc/clock_plan.rst](doc/clock_plan.rst), and hold repair
 uses the kit's HB delay cells. Run T, `make signoff NUM_THREADS=12` from an
 empty build folder at commit `cf43e95`, is release 1.1's candidate; its
 progress and figures are in runs/clock_tree_1_1.rst. No release 1.1 has been
-made: until one is, the signed-off block is release 1.0, whose figures are
-below and which a clean checkout of its commit rebuilds. The flow's clock-tree
-options of trials o to u (runs/clock_tree_1_1.rst) are off by default.
+made. The flow's clock-tree options of trials o to u (runs/clock_tree_1_1.rst)
+are off by default.
 
-Release 1.0 is commit `63d4210` (tag `v1.0`), and the block is signed off.
-`make signoff NUM_THREADS=13` from an empty build folder in a clean checkout of
-that commit (run P) ended SIGNOFF PASS with 28 groups passed, and the project's
-own scripts passed on its final database and netlist. The release run,
-`signoff run signoff/ldpc_core.toml --release` on the same build folder, ended
-SIGNOFF PASS with 29 passed. It ran beside the sign-off of `make signoff`
-rather than after it (runs/release_1_0.rst). Run P's final database equals
-run O's byte for byte. Two of the project's own aims stay open in
-[signoff/pending](signoff/pending). The register spread of the clock tree is
-51.5 ps at FF against 25 ps after three attempts, and costs 8,623 hold buffers
-against an aim of 3,000. The ECO's DRT-1231 retry has met no real stop. Each
+Release 1.0's own sign-off: `make signoff NUM_THREADS=13` from an empty build
+folder in a clean checkout of its commit (run P) ended SIGNOFF PASS with 28
+groups passed at the limits of that time, which took power and the static
+drop at the typical corner, and the project's own scripts passed on its final
+database and netlist. Its release run ended SIGNOFF PASS with 29 passed
+(runs/release_1_0.rst). Run P's final database equals run O's byte for byte.
+Four of the project's own rows stay open in [signoff/pending](signoff/pending):
+the register spread of the clock tree (51.5 ps at FF against 25 ps after three
+attempts, at the cost of 8,623 hold buffers against an aim of 3,000), the
+ECO's DRT-1231 retry (its first real stop, in run T, left spacing markers), and
+release 1.1's macro lead and `axi_clk` match. Each
 class of run I2's misses was traced to its cause and fixed there
 (doc/design_review.rst, Closure):
 
@@ -44,27 +69,27 @@ class of run I2's misses was traced to its cause and fixed there
 
 ## Targets and results
 
-From release 1.0 (run P, commit `63d4210`), whose routed database equals run O's (commit `c1150c6`) byte for byte, and from the runs that each row names.
+From release 1.0.1: run W's sign-off of run U's final database with the M9 pairs (run U rebuilt release 1.0 from tag `v1.0`, with release 1.0's figures), and from the runs that each row names. Release 1.0's own figures are from run P, whose routed database equals run O's (commit `c1150c6`) byte for byte.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.0 ps at SS, +145.4 ps at TT, +192.4 ps at FF (sign-off); global route +4.3 ps after repair | run P, run O (runs/run_o.rst) |
-| hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.4 ps at SS, +8.1 ps at TT (sign-off) | run P, run O |
-| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | run P's sign-off (bench) |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.7 ps at SS, +145.5 ps at TT, +191.5 ps at FF (sign-off; release 1.0: +6.0, +145.4 and +192.4 ps); global route +4.3 ps after repair | run W; run U, run P, run O (runs/run_o.rst) |
+| hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.8 ps at SS, +8.1 ps at TT (sign-off; release 1.0: +10.4 ps at SS) | run W; run P, run O |
+| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | run W's and run P's sign-off (bench) |
 | loop latency | at most 15 cycles | 9 cycles on the final netlist (tests/latency/run.sh) | run P |
-| size | about 48,000 placed cells | 48,949 cells at synthesis; 73,018 standard cells in the final database: 11,405 flip-flops, 6,406 clock buffers, inverters and gates, 8,623 hold buffers, and 46,584 logic and repair cells (flow/reports/count_cells.py) | run P, run O |
+| size | about 48,000 placed cells | 48,949 cells at synthesis; 73,018 standard cells in the final database: 11,405 flip-flops, 6,406 clock buffers, inverters and gates, 8,623 hold buffers, and 46,584 logic and repair cells (flow/reports/count_cells.py) | run U, run P, run O |
 | die area | at most 114,326 um2 | 413.10 x 276.75 um = 114,325 um2, fixed at RTL freeze | every run since run D |
 | utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core); 51.6% in the final database | run D; run P |
 | SLVT share | at most 35% of cells | 4.3% (3,157 of 73,018) | run P, run O |
-| clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS; port skew 23.9 ps in sign-off (limit 44.45 ps) | run L, runs/clock_distribution.rst; run P |
+| clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS; port skew 23.6 ps in sign-off (limit 44.45 ps; release 1.0: 23.9 ps) | run L, runs/clock_distribution.rst; run W |
 | global route | no overflow, bank channel included | 0 overflow | run P, run O |
-| detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run P, run O |
-| reserved M7 tracks | no shape of the block | 0 of 83,336 M7 shapes (flow/checks/check_layout.tcl) | run P, run O |
-| static IR drop | at most 3% per rail | 2.54% VSS (17.8 mV), 2.06% VDD (14.4 mV), estimates resting on the macro powers | run P, run O |
-| power | none | 233.5 mW at TT on the bench's workload, of which 189.8 mW in the macros, an estimate | run P, run O |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | run P's sign-off, runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | run P's sign-off |
-| DRC and LVS | sign-off | drc passed with seed 1 (0 judged markers) and with seed 2 on run O's GDS; LVS passed | run P, run O |
+| detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run W, run P, run O |
+| reserved M7 tracks | no shape of the block | 0 of 83,336 M7 shapes (flow/checks/check_layout.tcl) | run W, run P, run O |
+| static IR drop | at most 3% per rail at SS (18.9 mV of 0.63 V) | 2.41% VSS (15.2 mV), 2.16% VDD (13.6 mV) at SS, estimates resting on the macro powers; release 1.0: 3.12% VSS (19.6 mV, over the limit), 2.53% VDD (15.9 mV) at SS | run W; run U (runs/ir_ss.rst) |
+| power | none | 226.6 mW at SS, the corner that sign-off takes from the locked limits, on the bench's workload, of which 189.8 mW in the macros, an estimate; 233.5 mW at TT | run W; run U, run P |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | run W's and run P's sign-off, runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | run W's and run P's sign-off |
+| DRC and LVS | sign-off | drc passed with seed 1 (0 judged markers) on run W's GDS, and on release 1.0's with seeds 1 and 2; LVS passed | run W; run P, run O |
 
 Figures through the SRAMs rest on their typical-only views and are estimates.
 
