@@ -3,7 +3,7 @@ PYTHON ?= python3
 NUM_THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all test mutants coverage pytest tables cases model ci early signoff bumps buses clock_reports
+.PHONY: all test mutants coverage pytest tables cases model ci early signoff bumps buses clock_reports eco eco_bumps
 
 all: test
 
@@ -35,7 +35,6 @@ include flow/flow.mk
 -include flow/route.mk
 include flow/handoff.mk
 
-# the whole sign-off: every stage to GDS, the sign-off command, the project's own scripts, then the integration views
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb flow/write_netlist.tcl
 	openroad -no_init -no_splash -exit flow/write_netlist.tcl > $(LOG_DIR)/final_netlist.log 2>&1
 
@@ -43,21 +42,32 @@ $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb flow/write_netlist.tcl
 bumps: $(FLOW_BUILD)/4_pdn.odb flow/power/bumps.py
 	openroad -python -no_splash -exit flow/power/bumps.py $< signoff/$(DESIGN).bumps.toml
 
-signoff: gds $(FLOW_BUILD)/final.v bumps
+ECO_BUILD := build/$(DESIGN)_eco
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+include eco/eco.mk
+endif
+
+# the whole sign-off of release 1.0.1: the frozen design to its final database, the ECO, the sign-off command on
+# the ECO's configuration, the project's own scripts, then the integration views
+signoff: eco eco_bumps
 	status=0; \
-	signoff run signoff/ldpc_core.toml -D build=$(FLOW_BUILD) --out build/signoff/$(notdir $(FLOW_BUILD)) --record \
-	  -j $(NUM_THREADS) || status=1; \
-	bash tests/xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \
-	bash tests/scan/run.sh $(FLOW_BUILD)/final.v || status=1; \
-	bash tests/latency/run.sh $(FLOW_BUILD)/final.v || status=1; \
-	LAYOUT_DB=$(FLOW_BUILD)/final.odb timeout 1800 openroad -no_init -no_splash -exit $(FLOW_DIR)/checks/check_layout.tcl \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco --record -j $(NUM_THREADS) || status=1; \
+	bash tests/xprop/run.sh $(ECO_BUILD)/final.v || status=1; \
+	bash tests/scan/run.sh $(ECO_BUILD)/final.v || status=1; \
+	bash tests/latency/run.sh $(ECO_BUILD)/final.v || status=1; \
+	LAYOUT_DB=$(ECO_BUILD)/final.odb timeout 1800 openroad -no_init -no_splash -exit $(FLOW_DIR)/checks/check_layout.tcl \
 	  || status=1; \
-	$(MAKE) buses || status=1; \
-	$(MAKE) clock_reports || status=1; \
-	$(MAKE) handoff || status=1; \
+	CHECK_M8_START=$(FLOW_BUILD)/final.odb CHECK_M8_FINAL=$(ECO_BUILD)/final.odb timeout 900 openroad -no_init -no_splash \
+	  -exit eco/check_m8.tcl || status=1; \
+	$(ECO_MAKE) buses || status=1; \
+	$(ECO_MAKE) handoff || status=1; \
 	exit $$status
 
 # the bus plan's measured figures, from the routed database and its extracted parasitics
+buses: $(FLOW_BUILD)/final.odb
+	BUS_DB=$(FLOW_BUILD)/final.odb BUS_SPEF=$(FLOW_BUILD)/final.spef timeout 1800 \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/reports/buses.tcl
+
 # the clock reports of the clock plan on the final database and netlist: cells by kind, runs of single-load
 # clock buffers (fails over 3), the share of clock path common to launch and capture on the 100 worst setup
 # paths, and each hold buffer's cause; each writes reports/clock_*.txt, and the target fails with any of them
@@ -75,7 +85,3 @@ clock_reports: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/fi
 	  -no_splash -exit $(FLOW_DIR)/reports/hold_causes.tcl > $(REPORT_DIR)/clock_hold_causes.txt 2>&1 || status=1; \
 	grep -A 6 '^  cause' $(REPORT_DIR)/clock_hold_causes.txt; \
 	exit $$status
-
-buses: $(FLOW_BUILD)/final.odb
-	BUS_DB=$(FLOW_BUILD)/final.odb BUS_SPEF=$(FLOW_BUILD)/final.spef timeout 1800 \
-	  openroad -no_init -no_splash -exit $(FLOW_DIR)/reports/buses.tcl

@@ -19,7 +19,6 @@ set ::clock_tree_built 1
 set_routing_layers -signal $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) \
   -clock $::env(CTS_ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX)
 set_dont_use $::env(RESIZER_DONT_USE)
-source $::env(FLOW_DIR)/hold_repair.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
 set port_buffer_cell $::env(PORT_BUFFER_CELL)
 set block [ord::get_db_block]
@@ -337,7 +336,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
   }
   release_port_buffers
-  repair_hold $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   keep_port_buffers
 
   # only new and resized cells move

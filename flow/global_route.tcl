@@ -19,15 +19,6 @@ set block [ord::get_db_block]
 set report $::env(REPORT_DIR)/8_global_route.txt
 set stream [open $report w]
 
-# seconds of each step, for the stage's time budget
-set step_start [clock seconds]
-proc step_time {stream name} {
-  set now [clock seconds]
-  puts $stream [format "time %-28s %6d s" $name [expr {$now - $::step_start}]]
-  flush $stream
-  set ::step_start $now
-}
-
 proc report_timing_figures {stream title} {
   puts $stream $title
   foreach corner {slow fast} {
@@ -107,20 +98,17 @@ read_sdc constraints/$::env(DESIGN)_func.sdc
 create_ndr -name clock_wide -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set clock_wide [$block findNonDefaultRule clock_wide]
 set wide_nets 0
-set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![sta::is_clock [sta::find_pin [$driver getName]]]} continue
   }
   set box [$net getTermBBox]
-  lappend clock_nets $net
   if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < $::env(CTS_NDR_LENGTH)} continue
   $net setNonDefaultRule $clock_wide
   incr wide_nets
 }
 puts "clock nets at double spacing: $wide_nets"
-step_time $stream "pin access and setup"
 
 # nets over GRT_MAX_WIRE_LENGTH get repeaters ahead of the first routing: routed, such nets of the bank write bus came
 # out 32 to 37% slower than estimated (run K), and they carried 91% of the added data net delay. On routing
@@ -129,7 +117,6 @@ step_time $stream "pin access and setup"
 repair_design -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
-step_time $stream "long-wire repeaters"
 
 # first routing
 set_global_routing_layer_adjustment $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) $::env(GRT_LAYER_ADJUSTMENT)
@@ -139,21 +126,7 @@ file delete {*}[glob -nocomplain $::env(REPORT_DIR)/8_congestion*.rpt]
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORT_DIR)/8_congestion.rpt \
   -congestion_report_iter_step 10 -verbose -resistance_aware
 estimate_parasitics -global_routing
-step_time $stream "first routing"
 report_timing_figures $stream "after first routing"
-
-# clock wire by layer from the routing guides, nets of 40 um and more apart
-set layers {}
-foreach net $clock_nets {
-  set box [$net getTermBBox]
-  if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < 40} continue
-  foreach guide [$net getGuides] {
-    set guide_box [$guide getBox]
-    dict incr layers [[$guide getLayer] getName] [expr {max([$guide_box dx], [$guide_box dy])}]
-  }
-}
-puts $stream "clock nets of 40 um and more, guide length by layer (um): [join [lmap layer [lsort [dict keys $layers]] {
-  format "%s %.0f" $layer [ord::dbu_to_microns [dict get $layers $layer]]}] {, }]"
 write_db $::env(FLOW_BUILD)/8_global_route_first.odb
 report_bank_channel $stream $::env(REPORT_DIR)/8_congestion*.rpt
 
@@ -165,13 +138,9 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental
 estimate_parasitics -global_routing
-step_time $stream "repair of design"
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
-step_time $stream "repair of setup"
 release_port_buffers
-source $::env(FLOW_DIR)/hold_repair.tcl
-repair_hold $::env(HOLD_SLACK_MARGIN)
-step_time $stream "repair of hold"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 keep_port_buffers
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
@@ -182,7 +151,6 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORT_DIR)/8_antennas.txt
 
 estimate_parasitics -global_routing
-step_time $stream "incremental routing"
 report_timing_figures $stream "after repair"
 report_cells $stream
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \

@@ -11,55 +11,26 @@ export LIBERTY_TYPICAL_SLVT := $(foreach g,$(TYPICAL_LIB_GROUPS),$(LIB_DIR)/asap
 TYPICAL_KIT_LIBERTY := $(wildcard $(foreach g,$(TYPICAL_LIB_GROUPS),$(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(g)).lib*)))
 
 # clock tree
-# clock wire estimated on M6: release 1.0's global route put 95% of the clock nets of 40 um and more on M6 and M7
-export CTS_WIRE_LAYER := M6
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER := M5
 export CTS_ROUTING_LAYER_MIN := M4
-export CTS_GATE_CELL := ICGx2_ASAP7_75t_L
-export CTS_CLUSTER_BUFFER := BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SINKS := 20
-export CTS_CLUSTER_SPAN := 40
-export CTS_LEVEL_FANOUTS := 8 4 2 2 2 2 2
-export CTS_LEVEL_BUFFERS := BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L
-export CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
-export CTS_TRUNK_SPAN := 150
-export CTS_TRIM_TOLERANCE := 4
-# levels trimmed from the top down, towards each level's mean output arrival at FF, and the rounds for each
-export CTS_TRIM_LEVELS := mirror tap local
-export CTS_TRIM_ROUNDS := 4
-# levels trimmed after cluster drivers move between locals
-export CTS_TRIM_AFTER_REGROUP := cluster macro
-export CTS_REGROUP_RADIUS := 30
-# loads a local may reach by regrouping: 1.5 times the locals' fanout
-export CTS_REGROUP_LOADS := 12
-export CTS_CLUSTER_MIN := 6
-# 1: clusters under CTS_CLUSTER_MIN sinks join their driver's nearest cluster (flow/cts.tcl, merge_small)
-export CTS_CLUSTER_MERGE := 0
-# axi_clk clusters small enough for a binary tree as deep as the clk trunk below its long wires
-export AXI_CLUSTER_SINKS := 4
-export CTS_MAX_SLEW := 80
-# the macro branch in SLVT: the record macros at the array's far corners are about 400 um of wire from the clk
-# pin, and in LVT their pins led the register mean by about 26 ps at FF against the 55 ps they need
-export MACRO_TREE_BUFFER := BUFx24_ASAP7_75t_SL
-export MACRO_CLOCK_LEAD := 70
-export MACRO_STAGE_DELAY := 25
-export MACRO_TREE_SPAN := 80
-export MACRO_GROUP_SPAN := 45
-# 1: each macro group hangs on a copy of its chosen node's chain from clk_macro_root, so no register trunk net
-# carries macro loads (flow/cts.tcl)
-export MACRO_MIRROR := 0
-# design review R12: the macro clock pins lead the register mean by at least this at FF
-export MACRO_LEAD_MIN := 55
-# useful skew of the ECO stage: at most three delay buffers ahead of a leaf
 export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 export CTS_DELAY_STEP := 11
-export CTS_LEAF_PAD_MAX := 3
+export CTS_LEAF_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_LEAF_PAD_MAX := 10
+# half of sign-off's window for port registers at SS (5% of 889 ps), the other half being left to late leaves
+export CTS_SLOW_EARLY := 22
+export CTS_GATE_CELL := ICGx2_ASAP7_75t_L
+export CTS_GATE_SINKS := 20
+export CTS_GATE_CLUSTER_SIZE := 10
+export CTS_GATE_CLUSTER_DIAMETER := 50
+export MACRO_TREE_SPAN := 60
+export MACRO_CLOCK_LEAD := 80
 # hold at FF fell by 24 to 25 ps at the worst endpoint from global route to the routed block (runs I and K: +11.7 to
 # -13.0 and +9.7 to -13.9 ps), so the tree and global route repair to 15 ps and leave the rest to the ECO stage
 export HOLD_SLACK_MARGIN := 15
 export PORT_BUFFER_CELL := BUFx4f_ASAP7_75t_L
-# hold repair with the kit's delay cells (flow/hold_repair.tcl); LVT only, since hold binds at FF
-export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # global and detailed routing
 export GRT_LAYER_ADJUSTMENT := 0.25
@@ -92,20 +63,19 @@ finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 # clock tree and timing repair
-CTS_SETTINGS := CTS_WIRE_LAYER CTS_ROUTING_LAYER_MIN CTS_GATE_CELL CTS_CLUSTER_BUFFER CTS_CLUSTER_SINKS CTS_CLUSTER_SPAN \
-  CTS_LEVEL_FANOUTS CTS_LEVEL_BUFFERS CTS_TRUNK_BUFFER CTS_TRUNK_SPAN CTS_TRIM_TOLERANCE CTS_TRIM_LEVELS CTS_TRIM_ROUNDS CTS_TRIM_AFTER_REGROUP CTS_REGROUP_RADIUS CTS_REGROUP_LOADS CTS_CLUSTER_MIN CTS_CLUSTER_MERGE AXI_CLUSTER_SINKS CTS_MAX_SLEW \
-  MACRO_TREE_BUFFER MACRO_CLOCK_LEAD MACRO_STAGE_DELAY MACRO_TREE_SPAN MACRO_GROUP_SPAN MACRO_MIRROR MACRO_LEAD_MIN PORT_BUFFER_CELL HOLD_SLACK_MARGIN HOLD_DELAY_CELLS SETUP_SLACK_MARGIN RESIZER_DONT_USE \
-  ROUTING_LAYER_MIN ROUTING_LAYER_MAX
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_ROUTING_LAYER_MIN CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_LEAF_BUFFER \
+  CTS_LEAF_PAD_MAX CTS_SLOW_EARLY CTS_GATE_CELL CTS_GATE_SINKS CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER PORT_BUFFER_CELL \
+  MACRO_TREE_SPAN MACRO_CLOCK_LEAD HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE ROUTING_LAYER_MIN ROUTING_LAYER_MAX
 $(HASH_DIR)/7_cts.sha: $(FLOW_BUILD)/6_detail_place.odb $(ROUTE_LIBS) FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/hold_repair.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(CTS_SETTINGS)))
+	$(call stage_hash,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(CTS_SETTINGS)))
 $(FLOW_BUILD)/7_cts.odb: $(HASH_DIR)/7_cts.sha
 	$(call openroad_stage,$(FLOW_DIR)/cts.tcl,7_cts)
 
 # global routing, repair on its parasitics
-GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT GRT_MAX_WIRE_LENGTH CTS_NDR_LENGTH GRT_SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS SETUP_SLACK_MARGIN RESIZER_DONT_USE \
+GLOBAL_ROUTE_SETTINGS := GRT_LAYER_ADJUSTMENT GRT_MAX_WIRE_LENGTH CTS_NDR_LENGTH GRT_SETUP_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RESIZER_DONT_USE \
   ROUTING_LAYER_MIN ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN CTS_WIRE_LAYER
 $(HASH_DIR)/8_global_route.sha: $(FLOW_BUILD)/7_cts.odb FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/hold_repair.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_ROUTE_SETTINGS)))
+	$(call stage_hash,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON),$(call STAGE_SETTINGS,$(GLOBAL_ROUTE_SETTINGS)))
 $(FLOW_BUILD)/8_global_route.odb: $(HASH_DIR)/8_global_route.sha
 	$(call openroad_stage,$(FLOW_DIR)/global_route.tcl,8_global_route)
 	@grep -A 14 'Final congestion report' $(LOG_DIR)/8_global_route.log | tail -n 15 >> $(REPORT_DIR)/8_global_route.txt
@@ -126,11 +96,11 @@ export ECO_ROUNDS := 2
 export ECO_SETUP_MARGIN := 5
 # the ECO's own extraction and sign-off agreed on hold at FF in run I (+8.3 ps both), so its margin only rounds up
 export ECO_HOLD_MARGIN := 3
-ECO_SETTINGS := PORT_BUFFER_CELL HOLD_DELAY_CELLS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETAIL_ROUTE_ITERATIONS RESIZER_DONT_USE ROUTING_LAYER_MIN \
+ECO_SETTINGS := PORT_BUFFER_CELL ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DETAIL_ROUTE_ITERATIONS RESIZER_DONT_USE ROUTING_LAYER_MIN \
   CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_LEAF_PAD_MAX \
   ROUTING_LAYER_MAX CTS_ROUTING_LAYER_MIN
 $(HASH_DIR)/10_eco.sha: $(FLOW_BUILD)/9_detail_route.odb $(LIBERTY_TYPICAL_LVT) $(LIBERTY_TYPICAL_SLVT) FORCE
-	$(call stage_hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/hold_repair.tcl $(ROUTE_COMMON) $(TYPICAL_KIT_LIBERTY) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(ECO_SETTINGS)))
+	$(call stage_hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/port_buffers.tcl $(ROUTE_COMMON) $(TYPICAL_KIT_LIBERTY) $(PLATFORM_DIR)/rcx_patterns.rules,$(call STAGE_SETTINGS,$(ECO_SETTINGS)))
 $(FLOW_BUILD)/10_eco.odb: $(HASH_DIR)/10_eco.sha
 	$(call openroad_stage,$(FLOW_DIR)/eco.tcl,10_eco)
 

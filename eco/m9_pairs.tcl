@@ -1,10 +1,8 @@
-# Metal-only ECO for a routed database of release 1.0 (tag v1.0, commit 63d4210), whose grid has one M9 strap of each
-# net in every 10.8 um pitch: adds the M9 straps, V8 arrays and M9 pin shapes that flow/pdn.tcl now builds (the
-# pairs), copied from a power-grid database of the current flow on the same floorplan (build/ldpc_core/4_pdn.odb of
-# `make pdn`). Only M9 and V8 change, and no signal or clock net lies above M7. A new layout gets the pairs from
-# flow/pdn.tcl and does not need this script; it is outside the flow and CI.
-#   ECO_IN_DB    routed database of release 1.0 (its final.odb)
-#   ECO_GRID_DB  power-grid database of the current flow
+# Metal-only ECO of release 1.0's routed block: adds the M9 straps, V8 arrays and M9 pin shapes of the pair grid
+# (flow/pdn.tcl with eco/pdn_pairs.patch), copied from that grid built on the same floorplan. Only M9 and V8
+# change, and no signal or clock net lies above M7.
+#   ECO_IN_DB    routed database of the frozen design (its final.odb)
+#   ECO_GRID_DB  power-grid database of the pair grid
 #   ECO_OUT_DB   database written with the pairs; its DEF is written beside it
 read_db $::env(ECO_IN_DB)
 set block [ord::get_db_block]
