@@ -64,7 +64,7 @@ signoff: eco eco_bumps
 	exit $$status
 
 # the bus plan's measured figures, from the routed database and its extracted parasitics
-buses: $(FLOW_BUILD)/final.odb
+buses: $(FLOW_BUILD)/final.odb $(FLOW_LIBS)
 	BUS_DB=$(FLOW_BUILD)/final.odb BUS_SPEF=$(FLOW_BUILD)/final.spef timeout 1800 \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/reports/buses.tcl
 
