@@ -7,6 +7,10 @@ floorplan, the placement and the constraints stay as they are. The tree, its
 clock-gate clones and its buffers are netlist changes of the clock tree stage
 (``flow/cts.tcl``), whose settings are in ``flow/route.mk``.
 
+The plan is built on branch ``clock-1.1`` (commit ``973e06d``), which is not
+signed off. The flow on the main branch builds release 1.0's distribution, as
+the frozen design of release 1.0.1.
+
 Release 1.0's distribution
 --------------------------
 

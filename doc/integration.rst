@@ -11,7 +11,12 @@ it at commit ``63d4210`` (the views' scripts of ``c1150c6`` and a pin table).
 Figures that run O did not report come from the earlier runs named beside
 them. Release 1.0 (run P, ``make signoff`` at commit ``63d4210``) rebuilt run
 O's final database byte for byte, so every figure given for run O is also
-release 1.0's.
+release 1.0's. The block handed over is release 1.0.1 (run X): release 1.0's
+routed block with M9 straps in pairs, added by a metal-only ECO. Sign-off's
+frozen check holds its netlist, cells, placement, clock tree, signal pins,
+outline and layers M1 to V7 to release 1.0's, and ``eco/check_m8.tcl`` holds
+M8, so run O's figures hold for it too, except the supply pins, the feed points
+and the static drop, which are given for run X.
 
 Clocks
 ------
@@ -288,19 +293,17 @@ vertically over the core's height, in pairs 2.7 um apart, two of each rail in
 every 10.8 um pitch: VDD centred at x = 4.86 + 10.8 n and 7.56 + 10.8 n um, VSS
 at x = 10.26 + 10.8 n and 12.96 + 10.8 n um (n = 0 to 37). The last VSS
 partner (x = 412.56 um) would cross the core's edge and is left out, so VDD has
-76 straps and VSS 75. These positions were read from the power-grid database of
-``make pdn`` at commit ``41c4189`` (``flow/pdn.tcl``). Release 1.0's own
-database has the first strap of each pair only (38 for each rail);
-``flow/eco/m9_pairs.tcl`` adds the second (runs/ir_ss.rst), and ``make
-handoff`` on that database wrote the abstract with the pairs
-(``flow/checks/check_abstract.py`` passed).
+76 straps and VSS 75. These positions were read from the pair grid that the
+ECO builds on the frozen floorplan (``build/ldpc_core_eco/grid/4_pdn.odb``, from
+``flow/pdn.tcl`` with ``eco/pdn_pairs.patch``), and the abstract of ``make
+handoff`` carries them as pin shapes (``flow/checks/check_abstract.py``).
 
 Sign-off's IR analysis feeds the grid at the points in
-``signoff/ldpc_core.bumps.toml``, which ``flow/power/bumps.py`` derives from a
-power-grid database. Each rail has a 50 um bump grid, with a VDD bump at the
-die's centre (206.55, 138.375 um) and the VSS grid offset by half a pitch in
-both directions. Each bump is a 16 um pad, given to sign-off as 1.6 um squares
-along the M9 straps of its rail beneath the pad, all supplied ideally.
+``signoff/ldpc_core_eco.bumps.toml``, which ``flow/power/bumps.py`` derives from
+the pair grid (``make eco_bumps``). Each rail has a 50 um bump grid, with a VDD
+bump at the die's centre (206.55, 138.375 um) and the VSS grid offset by half a
+pitch in both directions. Each bump is a 16 um pad, given to sign-off as 1.6 um
+squares along the M9 straps of its rail beneath the pad, all supplied ideally.
 
 .. list-table:: Feed points
    :header-rows: 1
@@ -318,9 +321,9 @@ along the M9 straps of its rail beneath the pad, all supplied ideally.
      - (31.55, 13.375)
      - 1,380
 
-Every point lies on a strap of its own rail in the power grid of ``make pdn``
-at ``41c4189``. The block's drop holds for a supply that reaches its
-straps at these points, from a bump grid centred on the core. In a row of cores
+Every point lies on a strap of its own rail in the pair grid. The block's drop
+holds for a supply that reaches its straps at these points, from a bump grid
+centred on the core. In a row of cores
 the chip's bump grid falls on each core differently unless the row pitch is a
 multiple of 50 um and the grid is centred on a core, so the top-level analysis
 must feed each core through its M9 straps from the chip's own bump positions.
@@ -333,8 +336,7 @@ at the SS corner's power and measured from its feed points. The drops of the
 levels above add to it, so the chip's IR budget must leave the block at least
 3% of 0.63 V on each rail. Sign-off's ``ir`` check judged these figures at SS,
 as the locked limits name that corner; they are estimates, since they rest on
-the macro powers. Release 1.0's grid misses the limit on VSS, and the grid with
-M9 pairs meets it on both rails (runs/ir_ss.rst):
+the macro powers.
 
 .. list-table:: Static IR drop at SS at the feed points
    :header-rows: 1
@@ -343,18 +345,11 @@ M9 pairs meets it on both rails (runs/ir_ss.rst):
      - VDD
      - VSS
      - worst node
-   * - release 1.0 (run U, release 1.0 rebuilt from its tag)
-     - 2.53% (15.9 mV)
-     - 3.12% (19.6 mV), over the limit
-     - register files of the intermediate buffer, group 0 at
-       (53.112, 148.66 um) for VDD and group 1 at (156.024, 148.66 um) for
-       VSS
-   * - release 1.0 with the M9 pairs (run W, run U's database after
-       ``flow/eco/m9_pairs.tcl``)
+   * - release 1.0.1 (run X)
      - 2.16% (13.6 mV)
      - 2.41% (15.2 mV)
-     - register files, group 1 for VDD and group 2 at (257.4, 148.66 um)
-       for VSS
+     - register files of the intermediate buffer, group 1 for VDD and group 2
+       at (257.4, 148.66 um) for VSS
 
 Macro power
 ~~~~~~~~~~~
@@ -365,9 +360,8 @@ the internal energy that the macro's Liberty view gives for the workload's
 accesses, as the Power grid section of :doc:`specification` explains. In run I2
 that came to 84.4 mW more, so the macros drew 190.4 mW and the block 233.7 mW at
 TT on the bench's workload. Sign-off takes the block's power at SS, the corner
-that the locked limits name: on run U (release 1.0 rebuilt) it gave 226.6 mW for
-the block and 189.8 mW for the macros at SS, and 233.5 mW and 189.8 mW at TT,
-and no figure per instance.
+that the locked limits name: on release 1.0.1 (run X) it gave 226.6 mW for the
+block and 189.8 mW for the macros at SS, and no figure per instance.
 
 .. list-table:: Macro power (mW per instance)
    :header-rows: 1
@@ -593,6 +587,11 @@ Runs
    * - run P
      - release 1.0, ``make signoff`` from an empty build folder at commit
        ``63d4210``, whose final database equals run O's
+   * - run X
+     - release 1.0.1, ``make signoff`` from an empty build folder at commit
+       ``a545a65``: release 1.0's database rebuilt with its scripts, the M9
+       pairs added by the ECO of ``eco/``, and the ECO's sign-off
+       configuration (``signoff/ldpc_core_eco.toml``)
    * - ``make ci-flow``
      - the floorplan, pins and power grid of commit ``d0a4057``, through
        placement

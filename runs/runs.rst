@@ -517,3 +517,23 @@ Static drop at SS
      - the M9 pairs of ``flow/pdn.tcl`` as a metal-only ECO
      - VSS 2.41% (15.2 mV) and VDD 2.16% (13.6 mV) at SS; whole sign-off 28 passed, record failed on power at SS
        until renewed; release run at ``c8cf364`` (release 1.0.1): SIGNOFF PASS, 29 passed (runs/ir_ss.rst)
+
+Release 1.0.1
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - trial on run U's build folder at commit ``a545a65``
+     - the ECO by make (``eco/``) and its ``[frozen]`` table
+     - ECO database equal to run W's; frozen failed on M8 only, for the V8 arrays, so M8 left the table and
+       ``eco/check_m8.tcl`` holds it (runs/release_1_0_1.rst)
+   * - X: ``make signoff NUM_THREADS=13`` from an empty build folder at commit ``a545a65``
+     - release 1.0.1 as an ECO: release 1.0 rebuilt with its scripts, the M9 pairs, the ECO's configuration
+     - frozen database equal to run U's, ECO database equal to run W's; SIGNOFF PASS (29 passed); scripts passed but
+       ``make buses``, which could not read Liberty in the ECO's folder (fixed at ``eec1673``, then passed)
+       (runs/release_1_0_1.rst)
+

@@ -10,51 +10,51 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![ldpc_core floorplan after placement, run L: the check-message array at the north edge, the four register files above the lane row, the posterior banks around their channel in the south centre, the schedule macros east of them, and the standard cells](runs/ldpc_core_floorplan.png)
 
-The signed-off block is release 1.0.1 (tag `v1.0.1`, commit `c8cf364`):
-release 1.0's layout with M9 straps in pairs, added by a metal-only ECO, so
-that the static drop meets its limit at SS (0.63 V, 100 C), the corner of every
-target. Release 1.0 (tag `v1.0`, commit `63d4210`) misses it there on VSS:
-sign-off's ir gives 3.12% (19.6 mV) against 3% (18.9 mV); its earlier 2.54% was
-a share of 0.70 V at the typical corner (runs/ir_ss.rst). Release 1.0.1 is
-rebuilt in three steps, all from committed files:
+The block to hand over is release 1.0.1 (tag `v1.0.1`, commit `63de893`):
+release 1.0's routed block (tag `v1.0`, commit `63d4210`), frozen, with M9
+straps in pairs added by a metal-only ECO, so that the static drop meets its
+limit at SS (0.63 V, 100 C), the corner of every target. It passes the sign-off
+command, but it is not yet signed off, since no single `make signoff` run has
+passed the command and every script of the project's own (signoff/pending,
+`make-signoff-eco`). `make signoff NUM_THREADS=13` from an empty build folder
+in a clean checkout of commit `a545a65` (run X, 4 hours) did the following:
 
-1. `make gds build/ldpc_core/final.v NUM_THREADS=13` from an empty build
-   folder in a clean checkout of tag `v1.0` (run U, 168 minutes);
-2. in a checkout of tag `v1.0.1`, `flow/eco/release_1_0_grid.sh
-   V1_0_CHECKOUT/build/ldpc_core OUT` (run W): `make pdn`, then
-   `flow/eco/m9_pairs.tcl` copies the M9 straps, V8 arrays and M9 pins that the
-   current grid adds, and the flow's rule streams the GDS;
-3. `signoff run signoff/ldpc_core.toml -D build=OUT --release`.
+1. built release 1.0's database under `build/ldpc_core/` with the RTL and the
+   flow scripts as they stand at tag `v1.0`, byte for byte equal to release
+   1.0's rebuilt database (run U);
+2. applied the ECO under `build/ldpc_core_eco/`: `eco/pdn_pairs.patch` on a
+   copy of `flow/pdn.tcl` builds the pair grid on the frozen floorplan, and
+   `eco/m9_pairs.tcl` copies its M9 straps, V8 arrays and M9 pin shapes onto
+   the frozen final database, which the flow's rule then streams to GDS;
+3. ran `signoff run signoff/ldpc_core_eco.toml`, the ECO's configuration,
+   which has the same locked limits, a `[frozen]` table that starts at
+   `build/ldpc_core/final.odb`, and goals of no added, removed, resized or
+   moved cell and no net routed again but VDD and VSS: `SIGNOFF PASS
+   ldpc_core_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+   record` after 3,584 s;
+4. ran the project's own scripts (listed under Running it). All passed but the
+   bus report, which could not read the Liberty files in the ECO's build
+   folder and ended the run with an error. Commit `eec1673` gave `make buses`
+   the missing prerequisites, and it then passed on run X's ECO database.
 
-Run W's release run, step 3 from a clean checkout of commit `c8cf364` with
-13 threads, ended `SIGNOFF PASS ldpc_core: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults` after 3,741 s. The only failure of run W's
-earlier whole sign-off was `record`, on the power figure, which is now taken
-at SS; `--record` renewed it (runs/ir_ss.rst).
+To rebuild release 1.0.1, run `make signoff NUM_THREADS=13` from an empty build
+folder in a clean checkout of tag `v1.0.1`. The thread count matters, since
+the flow repeats its results exactly only at a fixed count.
 
-The ECO scripts run at commit `c8cf364` on a release 1.0 build; they stay
-outside the flow and CI. From commit `41c4189` on, `flow/pdn.tcl` builds the
-pairs itself, so a new layout does not need them.
+Sign-off's frozen check counts each V8 array on M8, the via's lower layer, so
+M8 stands outside its `layers` and `eco/check_m8.tcl` compares M8 itself.
 
-Since release 1.0 the clock tree stage has been rewritten for release 1.1 to
-the clock plan in [doc/clock_plan.rst](doc/clock_plan.rst), and hold repair
-uses the kit's HB delay cells. Run T, `make signoff NUM_THREADS=12` from an
-empty build folder at commit `cf43e95`, is release 1.1's candidate; its
-progress and figures are in runs/clock_tree_1_1.rst. No release 1.1 has been
-made. The flow's clock-tree options of trials o to u (runs/clock_tree_1_1.rst)
-are off by default.
+Release 1.0 alone is not signed off at the current limits: at SS its static
+drop on VSS is 3.12% against 3% (runs/ir_ss.rst). Release 1.1's clock tree (the
+clock plan in [doc/clock_plan.rst](doc/clock_plan.rst), with hold repair on the
+kit's HB delay cells) is on branch `clock-1.1`; its candidate, run T, is not
+signed off (runs/clock_tree_1_1.rst).
 
-Release 1.0's own sign-off: `make signoff NUM_THREADS=13` from an empty build
-folder in a clean checkout of its commit (run P) ended SIGNOFF PASS with 28
-groups passed at the limits of that time, which took power and the static
-drop at the typical corner, and the project's own scripts passed on its final
-database and netlist. Its release run ended SIGNOFF PASS with 29 passed
-(runs/release_1_0.rst). Run P's final database equals run O's byte for byte.
-Four of the project's own rows stay open in [signoff/pending](signoff/pending):
-the register spread of the clock tree (51.5 ps at FF against 25 ps after three
-attempts, at the cost of 8,623 hold buffers against an aim of 3,000), the
-ECO's DRT-1231 retry (its first real stop, in run T, left spacing markers), and
-release 1.1's macro lead and `axi_clk` match. Each
+Five of the project's own rows stay open in [signoff/pending](signoff/pending):
+the single `make signoff` run above, the register spread of the clock tree (51.5
+ps at FF against 25 ps after three attempts, at the cost of 8,623 hold buffers
+against an aim of 3,000), the ECO's DRT-1231 retry (its first real stop, in run
+T, left spacing markers), and release 1.1's macro lead and `axi_clk` match. Each
 class of run I2's misses was traced to its cause and fixed there
 (doc/design_review.rst, Closure):
 
@@ -69,27 +69,27 @@ class of run I2's misses was traced to its cause and fixed there
 
 ## Targets and results
 
-From release 1.0.1: run W's sign-off of run U's final database with the M9 pairs (run U rebuilt release 1.0 from tag `v1.0`, with release 1.0's figures), and from the runs that each row names. Release 1.0's own figures are from run P, whose routed database equals run O's (commit `c1150c6`) byte for byte.
+From release 1.0.1: run X's sign-off (runs/release_1_0_1.rst), and from the runs that each row names. Run X's frozen database equals run U's and its final database run W's, byte for byte. Release 1.0's own figures are from run P, whose routed database equals run O's (commit `c1150c6`) byte for byte.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.7 ps at SS, +145.5 ps at TT, +191.5 ps at FF (sign-off; release 1.0: +6.0, +145.4 and +192.4 ps); global route +4.3 ps after repair | run W; run U, run P, run O (runs/run_o.rst) |
-| hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.8 ps at SS, +8.1 ps at TT (sign-off; release 1.0: +10.4 ps at SS) | run W; run P, run O |
-| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | run W's and run P's sign-off (bench) |
-| loop latency | at most 15 cycles | 9 cycles on the final netlist (tests/latency/run.sh) | run P |
-| size | about 48,000 placed cells | 48,949 cells at synthesis; 73,018 standard cells in the final database: 11,405 flip-flops, 6,406 clock buffers, inverters and gates, 8,623 hold buffers, and 46,584 logic and repair cells (flow/reports/count_cells.py) | run U, run P, run O |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.7 ps at SS, +145.5 ps at TT, +191.5 ps at FF (sign-off; release 1.0: +6.0, +145.4 and +192.4 ps); global route +4.3 ps after repair | run X; run U, run P, run O (runs/run_o.rst) |
+| hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.8 ps at SS, +8.1 ps at TT (sign-off; release 1.0: +10.4 ps at SS) | run X; run P, run O |
+| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | run X's and run P's sign-off (bench) |
+| loop latency | at most 15 cycles | 9 cycles on the final netlist (tests/latency/run.sh) | run X, run P |
+| size | about 48,000 placed cells | 48,949 cells at synthesis; 73,018 standard cells in the final database: 11,405 flip-flops, 6,406 clock buffers, inverters and gates, 8,623 hold buffers, and 46,584 logic and repair cells (flow/reports/count_cells.py) | run X (frozen database), run U, run P, run O |
 | die area | at most 114,326 um2 | 413.10 x 276.75 um = 114,325 um2, fixed at RTL freeze | every run since run D |
 | utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core); 51.6% in the final database | run D; run P |
 | SLVT share | at most 35% of cells | 4.3% (3,157 of 73,018) | run P, run O |
-| clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS; port skew 23.6 ps in sign-off (limit 44.45 ps; release 1.0: 23.9 ps) | run L, runs/clock_distribution.rst; run W |
+| clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS; port skew 23.6 ps in sign-off (limit 44.45 ps; release 1.0: 23.9 ps) | run L, runs/clock_distribution.rst; run X |
 | global route | no overflow, bank channel included | 0 overflow | run P, run O |
-| detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run W, run P, run O |
-| reserved M7 tracks | no shape of the block | 0 of 83,336 M7 shapes (flow/checks/check_layout.tcl) | run W, run P, run O |
-| static IR drop | at most 3% per rail at SS (18.9 mV of 0.63 V) | 2.41% VSS (15.2 mV), 2.16% VDD (13.6 mV) at SS, estimates resting on the macro powers; release 1.0: 3.12% VSS (19.6 mV, over the limit), 2.53% VDD (15.9 mV) at SS | run W; run U (runs/ir_ss.rst) |
-| power | none | 226.6 mW at SS, the corner that sign-off takes from the locked limits, on the bench's workload, of which 189.8 mW in the macros, an estimate; 233.5 mW at TT | run W; run U, run P |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | run W's and run P's sign-off, runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | run W's and run P's sign-off |
-| DRC and LVS | sign-off | drc passed with seed 1 (0 judged markers) on run W's GDS, and on release 1.0's with seeds 1 and 2; LVS passed | run W; run P, run O |
+| detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run X, run P, run O |
+| reserved M7 tracks | no shape of the block | 0 of 83,336 M7 shapes (flow/checks/check_layout.tcl) | run X, run P, run O |
+| static IR drop | at most 3% per rail at SS (18.9 mV of 0.63 V) | 2.41% VSS (15.2 mV), 2.16% VDD (13.6 mV) at SS, estimates resting on the macro powers; release 1.0: 3.12% VSS (19.6 mV, over the limit), 2.53% VDD (15.9 mV) at SS | run X; run U (runs/ir_ss.rst) |
+| power | none | 226.6 mW at SS, the corner that sign-off takes from the locked limits, on the bench's workload, of which 189.8 mW in the macros, an estimate; 233.5 mW at TT | run X; run U, run P |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | run X's and run P's sign-off, runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | run X's and run P's sign-off |
+| DRC and LVS | sign-off | drc passed with seed 1 (0 judged markers) on run X's GDS, and on release 1.0's with seeds 1 and 2; LVS passed | run X; run P, run O |
 
 Figures through the SRAMs rest on their typical-only views and are estimates.
 
@@ -110,14 +110,15 @@ It runs the installed sign-off command on the RTL and the testbench:
 | `make model` | the Murphi models of the posterior memory's ordering (outside CI) |
 | `make place` | synthesis, floorplan, macros, power grid, placement under build/ldpc_core/ |
 | `make ci-flow` | the flow through placement with its gates and `signoff run --early` |
-| `make cts`, `make global_route`, `make detail_route`, `make eco`, `make gds` | the later stages, each with its checkpoint; `eco` buffers bare outputs and the scan enable, adds useful skew, and repairs setup and hold at SS, TT and FF on extracted parasitics (`ECO_ROUNDS` rounds) |
-| `make bumps` | the sign-off feed points under the bumps, from the power grid (committed, generated) |
-| `make signoff` | every stage to GDS, the whole sign-off, the project's own scripts, then `make handoff` (hours; outside CI) |
-| `make handoff` | the views for chip integration from the final database, under `build/ldpc_core/handoff/` (doc/integration.rst) |
-| `make clock_reports` | the clock plan's reports on the final database: cells by kind, runs of single-load clock buffers, common clock share, hold-buffer causes (`build/ldpc_core/reports/clock_*.txt`) |
+| `make cts`, `make global_route`, `make detail_route`, `make gds` | the later stages of the frozen design, each with its checkpoint |
+| `make eco` | the flow's ECO stage (10_eco: bare outputs and the scan enable buffered, useful skew, setup and hold repaired at SS, TT and FF on extracted parasitics, `ECO_ROUNDS` rounds), then the final database and the release 1.0.1 ECO with its GDS under `build/ldpc_core_eco/` |
+| `make bumps`, `make eco_bumps` | the sign-off feed points under the bumps, from the frozen design's grid and from the pair grid (committed, generated) |
+| `make signoff` | the frozen design to its final database, the ECO, the ECO's sign-off, the project's own scripts, then `make handoff` on the ECO's database (hours; outside CI) |
+| `make handoff` | the views for chip integration from a final database, under `FLOW_BUILD/handoff/` (doc/integration.rst) |
+| `make clock_reports` | the clock plan's reports on a final database: cells by kind, runs of single-load clock buffers (fails over 3, as on release 1.0's tree), common clock share, hold-buffer causes (`FLOW_BUILD/reports/clock_*.txt`; outside `make signoff`) |
 
 `make signoff` runs, after the sign-off command, these scripts of the
-project's own on the final database and netlist:
+project's own on the ECO's final database and netlist:
 
 | script | what it checks |
 |---|---|
@@ -125,15 +126,15 @@ project's own on the final database and netlist:
 | tests/scan/run.sh | every scan chain traced and a pattern shifted through it |
 | tests/latency/run.sh | the workload on the final netlist, loop latency at most 15 cycles |
 | flow/checks/check_layout.tcl | utilization, 3:2 outline, SLVT share, no shape on the reserved M7 tracks, no signal above M7 |
+| eco/check_m8.tcl | every M8 wire and V7 array of the frozen design's final database, by net, shape and place, and nothing else on M8 |
 | flow/checks/check_abstract.py | the LEF abstract of `make handoff`: reserved M7 tracks open, every other M7 track obstructed, pins on their edges and layers |
 | flow/reports/buses.tcl | the bus plan with routed lengths and stage slacks (runs/bus_plan.rst) |
-| flow/reports/clock_runs.tcl (`make clock_reports`) | no run of more than 3 single-load clock buffers outside trunk repeaters (doc/clock_plan.rst); the reports of cells by kind, common clock share and hold-buffer causes run with it and fail only if they cannot run |
 
 Tools that the project needs: the `signoff` command installed on the machine,
-Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, rumur
-(Debian package, for `make model`), Python 3.11 with the packages in
-`requirements.txt`, and the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME`. `.ci/run` installs what is missing.
+Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, GNU
+patch (for `make eco`), rumur (Debian package, for `make model`), Python 3.11
+with the packages in `requirements.txt`, and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME`. `.ci/run` installs what is missing.
 
 ## Layout of the repository
 
@@ -146,7 +147,8 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, rumur
 | mapping/ | the offline mapping script and its schedule tables (generated) |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the macro views, the floorplan, layout and abstract checks, the integration views, the bus report and the bump generator |
-| signoff/ | sign-off configuration, the locked limits, the bump feed points and the open items |
+| eco/ | the release 1.0.1 ECO: the pair grid's patch, the ECO script, the M8 check and their make rules |
+| signoff/ | sign-off configurations of the frozen design and of the ECO, the locked limits, the bump feed points and the open items |
 | doc/ | specification, interface, integration notes, bus plan, design review, model checking |
 | runs/ | the run table and the records of runs that decided something |
 
