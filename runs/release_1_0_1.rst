@@ -145,6 +145,20 @@ none. ``make signoff`` therefore ended with ``Error 1`` after 4 hours (22:33 to
 X's ECO database wrote runs/bus_plan.rst with 20 buses and 34 stages, figures
 equal to run O's (only the database's path in the file changed).
 
+Release run
+-----------
+
+``signoff run signoff/ldpc_core_eco.toml --release -j 13`` from a clean clone
+of commit ``63de893`` (run X's commit with the bus rule fixed and runs/signoff.csv
+holding run X's figures), on run X's build folder, while the bus report ran::
+
+   PASS  frozen       22 of 22 items passed, 449 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ldpc_core_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 3,749 s. Tag ``v1.0.1`` names commit ``63de893``; before, it named
+``c8cf364``, the hand-built release of runs/ir_ss.rst.
+
 Not done
 --------
 

@@ -536,4 +536,6 @@ Release 1.0.1
      - frozen database equal to run U's, ECO database equal to run W's; SIGNOFF PASS (29 passed); scripts passed but
        ``make buses``, which could not read Liberty in the ECO's folder (fixed at ``eec1673``, then passed)
        (runs/release_1_0_1.rst)
-
+   * - release run on run X's build folder from a clean clone of commit ``63de893``
+     - ``signoff run signoff/ldpc_core_eco.toml --release``
+     - SIGNOFF PASS, 30 passed, record within 2% (runs/release_1_0_1.rst)

@@ -37,6 +37,11 @@ in a clean checkout of commit `a545a65` (run X, 4 hours) did the following:
    folder and ended the run with an error. Commit `eec1673` gave `make buses`
    the missing prerequisites, and it then passed on run X's ECO database.
 
+The release run, `signoff run signoff/ldpc_core_eco.toml --release` from a clean
+checkout of commit `63de893` on run X's build folder (13 threads), ended
+`SIGNOFF PASS ldpc_core_eco: 30 passed; not applicable: antenna, rebuilt,
+levels, faults` after 3,749 s, its record matching run X's figures.
+
 To rebuild release 1.0.1, run `make signoff NUM_THREADS=13` from an empty build
 folder in a clean checkout of tag `v1.0.1`. The thread count matters, since
 the flow repeats its results exactly only at a fixed count.
