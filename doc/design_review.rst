@@ -249,7 +249,8 @@ the run or test that covers the fix.
        marker with seed 1, and drops of 2.06% on VDD and 2.54% on VSS at TT.
        At SS, the corner of the targets, release 1.0's grid drops 3.12% on
        VSS (run U, runs/ir_ss.rst); release 1.0.1, with M9 straps in pairs,
-       drops 2.16% on VDD and 2.41% on VSS (run X, runs/release_1_0_1.rst).
+       drops 2.16% on VDD and 2.41% on VSS and has no judged drc marker
+       with seeds 1, 2 and 3 (runs X and Y, runs/release_1_0_1.rst).
 
 Reset change
 ------------

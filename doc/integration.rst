@@ -11,12 +11,12 @@ it at commit ``63d4210`` (the views' scripts of ``c1150c6`` and a pin table).
 Figures that run O did not report come from the earlier runs named beside
 them. Release 1.0 (run P, ``make signoff`` at commit ``63d4210``) rebuilt run
 O's final database byte for byte, so every figure given for run O is also
-release 1.0's. The block handed over is release 1.0.1 (run X): release 1.0's
+release 1.0's. The block handed over is release 1.0.1 (run Y): release 1.0's
 routed block with M9 straps in pairs, added by a metal-only ECO. Sign-off's
 frozen check holds its netlist, cells, placement, clock tree, signal pins,
 outline and layers M1 to V7 to release 1.0's, and ``eco/check_m8.tcl`` holds
 M8, so run O's figures hold for it too, except the supply pins, the feed points
-and the static drop, which are given for run X.
+and the static drop, which are given for run Y.
 
 Clocks
 ------
@@ -345,7 +345,7 @@ the macro powers.
      - VDD
      - VSS
      - worst node
-   * - release 1.0.1 (run X)
+   * - release 1.0.1 (run Y)
      - 2.16% (13.6 mV)
      - 2.41% (15.2 mV)
      - register files of the intermediate buffer, group 1 for VDD and group 2
@@ -360,7 +360,7 @@ the internal energy that the macro's Liberty view gives for the workload's
 accesses, as the Power grid section of :doc:`specification` explains. In run I2
 that came to 84.4 mW more, so the macros drew 190.4 mW and the block 233.7 mW at
 TT on the bench's workload. Sign-off takes the block's power at SS, the corner
-that the locked limits name: on release 1.0.1 (run X) it gave 226.6 mW for the
+that the locked limits name: on release 1.0.1 (run Y) it gave 226.6 mW for the
 block and 189.8 mW for the macros at SS, and no figure per instance.
 
 .. list-table:: Macro power (mW per instance)
@@ -592,6 +592,11 @@ Runs
        ``a545a65``: release 1.0's database rebuilt with its scripts, the M9
        pairs added by the ECO of ``eco/``, and the ECO's sign-off
        configuration (``signoff/ldpc_core_eco.toml``)
+   * - run Y
+     - release 1.0.1, signed off: ``make signoff`` from an empty build folder
+       in a clean checkout of tag ``v1.0.1`` (commit ``63de893``), as run X
+       with the bus report's rule fixed; every sign-off figure equals run
+       X's, and the project's scripts passed
    * - ``make ci-flow``
      - the floorplan, pins and power grid of commit ``d0a4057``, through
        placement

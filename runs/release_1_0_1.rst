@@ -159,10 +159,90 @@ holding run X's figures), on run X's build folder, while the bus report ran::
 It took 3,749 s. Tag ``v1.0.1`` names commit ``63de893``; before, it named
 ``c8cf364``, the hand-built release of runs/ir_ss.rst.
 
+Run Y
+-----
+
+``make signoff NUM_THREADS=13`` from an empty build folder in a clean clone of
+commit ``63de893`` (tag ``v1.0.1``), on 15 cores, from 04:04 to 07:42
+(13,043 s), ended with exit status 0. The frozen design's stages took
+synthesis 45 s, power grid 104 s, placement 297 s, clock tree 981 s, global
+route 3,236 s, detailed route 2,918 s, ECO stage 1,446 s and final database
+161 s, and its final database was written at 06:35. The ECO (``added: 75 M9
+straps, 4548 V8 arrays, 75 M9 pin shapes``) and its GDS followed by 06:40,
+sign-off of the ECO's configuration ran from then to 07:31, and the project's
+scripts and ``make handoff`` to 07:42.
+
+Every stage's log equals run X's, less its times and the name of a temporary
+Liberty cache file in synthesis. The frozen final DEF and
+netlist equal run U's and run X's byte for byte (SHA-256 ``6528e391...`` and
+``1006dddb...``), and the ECO's final DEF equals run W's and run X's
+(``d7a7c9c1...``). The ``.odb`` files differ from run X's from global route on
+(``8_global_route.odb`` is 8 bytes shorter), while every earlier stage's
+``.odb`` is equal. A dump of ``8_global_route.odb`` from both runs (nets in
+order with their route guides, instances in order with masters and places,
+preferred access points with their places) differs only in the ids of the
+access points of 46 pins, that is in the order in which the router's
+multi-threaded pin-access step created them. The ECO's GDS differs from run
+X's only in the time stamps of its library record and 184 structure records.
+
+Sign-off of the ECO's configuration, 13 threads::
+
+   PASS  frozen       22 of 22 items passed, 359 s
+   PASS  drc          3 of 3 items passed, 1038 s
+   PASS  ir           2 of 2 items passed, 1947 s
+   PASS  slack        36 of 36 items passed, 2116 s
+   PASS  routing      6 of 6 items passed, 3017 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: bench_iteration_cycles=3833 bench_loop_latency_cycles=9 synth_cells=48949 die_area_um2=1.1433e+05 core_area_um2=1.1136e+05 cell_area_um2=10791 wire_length_um=1.265e+06 power_mw=226.61 period_ns=0.889 setup_slack_ns=0.006745 hold_slack_ns=0.001951 timed_endpoints=56354 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS ldpc_core_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure of its report equals run X's (the table above), but the bench's
+simulation time. ``record`` wrote runs/signoff.csv unchanged. The project's
+scripts then passed on the ECO's final database and netlist::
+
+   xprop PASS: 560 cycles sampled, 29 axi accesses, no control output unknown
+   scan PASS: 17 chains, 777 shift cycles
+   latency PASS: 9 cycles, 15 at most
+   check_layout PASS, 0 of 8 items failed
+   check_m8: 16062 M8 wires and V7 arrays before the ECO, 16062 after, 0 missing, 0 added
+   check_m8: PASS
+   buses: 20 buses, 34 stages written to runs/bus_plan.rst
+   check_abstract PASS
+
+runs/bus_plan.rst, written from ``build/ldpc_core_eco/final.odb``, equals
+the one committed at ``dbecd32`` from run X's ECO database; the one of
+``63de893`` differs from it only in that path. ``make handoff`` built
+every view from the ECO's database. Run Y is the run that signs off release
+1.0.1.
+
+drc with other seeds
+--------------------
+
+Sign-off's drc runs the deck on 236 of the die's 1,176 windows and draws
+others with ``--seed``. ``signoff run signoff/ldpc_core_eco.toml --only drc
+--seed N -j 2`` on run X's GDS, while run Y ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - judged markers
+     - markers in rules that stock blocks break too
+     - time
+   * - 1 (run X and run Y, in sign-off)
+     - 0
+     - 182,116 in 16 rules
+     - 1,437 s and 1,038 s (13 threads)
+   * - 2
+     - 0
+     - 181,360 in 16 rules
+     - 2,486 s
+   * - 3
+     - 0
+     - 180,980 in 15 rules
+     - 2,567 s
+
 Not done
 --------
 
-* No ``make signoff`` from an empty build folder has run at a commit with the
-  fixed bus rule, so no single run has yet passed the sign-off command and
-  every script (signoff/pending, ``make-signoff-eco``).
-* drc ran with seed 1 only.
+* drc has run on the windows of seeds 1, 2 and 3, not on all 1,176.

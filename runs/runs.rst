@@ -539,3 +539,11 @@ Release 1.0.1
    * - release run on run X's build folder from a clean clone of commit ``63de893``
      - ``signoff run signoff/ldpc_core_eco.toml --release``
      - SIGNOFF PASS, 30 passed, record within 2% (runs/release_1_0_1.rst)
+   * - Y: ``make signoff NUM_THREADS=13`` from an empty build folder in a clean clone of tag ``v1.0.1``
+       (commit ``63de893``)
+     - release 1.0.1 from a clean checkout, as the requirements define a signed-off design
+     - exit status 0 after 13,043 s: SIGNOFF PASS (29 passed), every figure equal to run X's; xprop, scan, latency,
+       check_layout, check_m8, buses and check_abstract passed; final DEFs equal run U's and run W's (runs/release_1_0_1.rst)
+   * - drc with seeds 2 and 3 on run X's GDS
+     - ``signoff run signoff/ldpc_core_eco.toml --only drc --seed N``
+     - 0 judged markers with each seed (runs/release_1_0_1.rst)

@@ -10,41 +10,32 @@ own Yosys and OpenROAD scripts. The design is specified in
 
 ![ldpc_core floorplan after placement, run L: the check-message array at the north edge, the four register files above the lane row, the posterior banks around their channel in the south centre, the schedule macros east of them, and the standard cells](runs/ldpc_core_floorplan.png)
 
-The block to hand over is release 1.0.1 (tag `v1.0.1`, commit `63de893`):
+The signed-off block is release 1.0.1 (tag `v1.0.1`, commit `63de893`):
 release 1.0's routed block (tag `v1.0`, commit `63d4210`), frozen, with M9
 straps in pairs added by a metal-only ECO, so that the static drop meets its
-limit at SS (0.63 V, 100 C), the corner of every target. It passes the sign-off
-command, but it is not yet signed off, since no single `make signoff` run has
-passed the command and every script of the project's own (signoff/pending,
-`make-signoff-eco`). `make signoff NUM_THREADS=13` from an empty build folder
-in a clean checkout of commit `a545a65` (run X, 4 hours) did the following:
-
-1. built release 1.0's database under `build/ldpc_core/` with the RTL and the
-   flow scripts as they stand at tag `v1.0`, byte for byte equal to release
-   1.0's rebuilt database (run U);
-2. applied the ECO under `build/ldpc_core_eco/`: `eco/pdn_pairs.patch` on a
-   copy of `flow/pdn.tcl` builds the pair grid on the frozen floorplan, and
-   `eco/m9_pairs.tcl` copies its M9 straps, V8 arrays and M9 pin shapes onto
-   the frozen final database, which the flow's rule then streams to GDS;
-3. ran `signoff run signoff/ldpc_core_eco.toml`, the ECO's configuration,
-   which has the same locked limits, a `[frozen]` table that starts at
-   `build/ldpc_core/final.odb`, and goals of no added, removed, resized or
-   moved cell and no net routed again but VDD and VSS: `SIGNOFF PASS
-   ldpc_core_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
-   record` after 3,584 s;
-4. ran the project's own scripts (listed under Running it). All passed but the
-   bus report, which could not read the Liberty files in the ECO's build
-   folder and ended the run with an error. Commit `eec1673` gave `make buses`
-   the missing prerequisites, and it then passed on run X's ECO database.
-
-The release run, `signoff run signoff/ldpc_core_eco.toml --release` from a clean
-checkout of commit `63de893` on run X's build folder (13 threads), ended
-`SIGNOFF PASS ldpc_core_eco: 30 passed; not applicable: antenna, rebuilt,
-levels, faults` after 3,749 s, its record matching run X's figures.
+limit at SS (0.63 V, 100 C), the corner of every target. Run Y signed it off:
+`make signoff NUM_THREADS=13` from an empty build folder in a clean checkout of
+tag `v1.0.1` gave `SIGNOFF PASS ldpc_core_eco` (29 passed; not applicable:
+antenna, rebuilt, levels, faults, record), and every script of the project's
+own passed (runs/release_1_0_1.rst).
 
 To rebuild release 1.0.1, run `make signoff NUM_THREADS=13` from an empty build
-folder in a clean checkout of tag `v1.0.1`. The thread count matters, since
-the flow repeats its results exactly only at a fixed count.
+folder in a clean checkout of tag `v1.0.1` (about 4 hours on 15 cores). The
+thread count matters, since the flow repeats its results exactly only at a
+fixed count. The run:
+
+1. builds release 1.0's database under `build/ldpc_core/` with the RTL and the
+   flow scripts as they stand at tag `v1.0`;
+2. applies the ECO under `build/ldpc_core_eco/`: `eco/pdn_pairs.patch` on a
+   copy of `flow/pdn.tcl` builds the pair grid on the frozen floorplan, and
+   `eco/m9_pairs.tcl` copies its M9 straps, V8 arrays and M9 pin shapes onto
+   the frozen final database, which is then streamed to GDS;
+3. runs `signoff run signoff/ldpc_core_eco.toml`, the ECO's configuration:
+   the same locked limits, a `[frozen]` table that starts at
+   `build/ldpc_core/final.odb`, and goals of no added, removed, resized or
+   moved cell and no net routed again but VDD and VSS;
+4. runs the project's own scripts (listed under Running it) and `make handoff`
+   on the ECO's database.
 
 Sign-off's frozen check counts each V8 array on M8, the via's lower layer, so
 M8 stands outside its `layers` and `eco/check_m8.tcl` compares M8 itself.
@@ -55,8 +46,8 @@ clock plan in [doc/clock_plan.rst](doc/clock_plan.rst), with hold repair on the
 kit's HB delay cells) is on branch `clock-1.1`; its candidate, run T, is not
 signed off (runs/clock_tree_1_1.rst).
 
-Five of the project's own rows stay open in [signoff/pending](signoff/pending):
-the single `make signoff` run above, the register spread of the clock tree (51.5
+Four of the project's own rows stay open in [signoff/pending](signoff/pending):
+the register spread of the clock tree (51.5
 ps at FF against 25 ps after three attempts, at the cost of 8,623 hold buffers
 against an aim of 3,000), the ECO's DRT-1231 retry (its first real stop, in run
 T, left spacing markers), and release 1.1's macro lead and `axi_clk` match. Each
@@ -74,27 +65,27 @@ class of run I2's misses was traced to its cause and fixed there
 
 ## Targets and results
 
-From release 1.0.1: run X's sign-off (runs/release_1_0_1.rst), and from the runs that each row names. Run X's frozen database equals run U's and its final database run W's, byte for byte. Release 1.0's own figures are from run P, whose routed database equals run O's (commit `c1150c6`) byte for byte.
+From release 1.0.1: run Y's sign-off (runs/release_1_0_1.rst), whose figures equal run X's, and from the runs that each row names. Run Y's frozen final DEF equals run U's and its ECO's final DEF run W's, byte for byte. Release 1.0's own figures are from run P, whose routed database equals run O's (commit `c1150c6`) byte for byte.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.7 ps at SS, +145.5 ps at TT, +191.5 ps at FF (sign-off; release 1.0: +6.0, +145.4 and +192.4 ps); global route +4.3 ps after repair | run X; run U, run P, run O (runs/run_o.rst) |
-| hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.8 ps at SS, +8.1 ps at TT (sign-off; release 1.0: +10.4 ps at SS) | run X; run P, run O |
-| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | run X's and run P's sign-off (bench) |
-| loop latency | at most 15 cycles | 9 cycles on the final netlist (tests/latency/run.sh) | run X, run P |
-| size | about 48,000 placed cells | 48,949 cells at synthesis; 73,018 standard cells in the final database: 11,405 flip-flops, 6,406 clock buffers, inverters and gates, 8,623 hold buffers, and 46,584 logic and repair cells (flow/reports/count_cells.py) | run X (frozen database), run U, run P, run O |
+| core clock at SS, 0.63 V, 100 C | 889 ps, 25 ps uncertainty, 5% OCV | +6.7 ps at SS, +145.5 ps at TT, +191.5 ps at FF (sign-off; release 1.0: +6.0, +145.4 and +192.4 ps); global route +4.3 ps after repair | run Y; run U, run P, run O (runs/run_o.rst) |
+| hold at FF | 0 ps, 8 ps uncertainty | +2.0 ps at FF, +10.8 ps at SS, +8.1 ps at TT (sign-off; release 1.0: +10.4 ps at SS) | run Y; run P, run O |
+| iteration of base graph 1, Z = 384 | at most 4,500 cycles | 3,833 cycles (bench `workload`, ITERATION_CYCLES) | run Y's and run P's sign-off (bench) |
+| loop latency | at most 15 cycles | 9 cycles on the final netlist (tests/latency/run.sh) | run Y, run P |
+| size | about 48,000 placed cells | 48,949 cells at synthesis; 73,018 standard cells in the final database: 11,405 flip-flops, 6,406 clock buffers, inverters and gates, 8,623 hold buffers, and 46,584 logic and repair cells (flow/reports/count_cells.py) | run Y (frozen database), run U, run P, run O |
 | die area | at most 114,326 um2 | 413.10 x 276.75 um = 114,325 um2, fixed at RTL freeze | every run since run D |
-| utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core); 51.6% in the final database | run D; run P |
-| SLVT share | at most 35% of cells | 4.3% (3,157 of 73,018) | run P, run O |
-| clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS; port skew 23.6 ps in sign-off (limit 44.45 ps; release 1.0: 23.9 ps) | run L, runs/clock_distribution.rst; run X |
+| utilization | 48% at the start | 48.0% at the floorplan (408.78 x 272.43 um core); 51.6% in the final database | run D; run Y, run P |
+| SLVT share | at most 35% of cells | 4.3% (3,157 of 73,018) | run Y, run P, run O |
+| clock tree | macro lead at least 55 ps at FF; spread at most 25 ps at FF | macro lead 77.8 ps mean, 65.1 ps at the latest pin; spread 51.5 ps at FF and 61.6 ps at SS (open); port registers -24.5 to +10.3 ps from the mean at SS; port skew 23.6 ps in sign-off (limit 44.45 ps; release 1.0: 23.9 ps) | run L, runs/clock_distribution.rst; run Y |
 | global route | no overflow, bank channel included | 0 overflow | run P, run O |
-| detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run X, run P, run O |
-| reserved M7 tracks | no shape of the block | 0 of 83,336 M7 shapes (flow/checks/check_layout.tcl) | run X, run P, run O |
-| static IR drop | at most 3% per rail at SS (18.9 mV of 0.63 V) | 2.41% VSS (15.2 mV), 2.16% VDD (13.6 mV) at SS, estimates resting on the macro powers; release 1.0: 3.12% VSS (19.6 mV, over the limit), 2.53% VDD (15.9 mV) at SS | run X; run U (runs/ir_ss.rst) |
-| power | none | 226.6 mW at SS, the corner that sign-off takes from the locked limits, on the bench's workload, of which 189.8 mW in the macros, an estimate; 233.5 mW at TT | run X; run U, run P |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | run X's and run P's sign-off, runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | run X's and run P's sign-off |
-| DRC and LVS | sign-off | drc passed with seed 1 (0 judged markers) on run X's GDS, and on release 1.0's with seeds 1 and 2; LVS passed | run X; run P, run O |
+| detailed route | no router marker | 0 markers after the ECO round; sign-off's routing rules pass | run Y, run P, run O |
+| reserved M7 tracks | no shape of the block | 0 of 83,336 M7 shapes (flow/checks/check_layout.tcl) | run Y, run P, run O |
+| static IR drop | at most 3% per rail at SS (18.9 mV of 0.63 V) | 2.41% VSS (15.2 mV), 2.16% VDD (13.6 mV) at SS, estimates resting on the macro powers; release 1.0: 3.12% VSS (19.6 mV, over the limit), 2.53% VDD (15.9 mV) at SS | run Y; run U (runs/ir_ss.rst) |
+| power | none | 226.6 mW at SS, the corner that sign-off takes from the locked limits, on the bench's workload, of which 189.8 mW in the macros, an estimate; 233.5 mW at TT | run Y; run U, run P |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | run Y's and run P's sign-off, runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | run Y's and run P's sign-off |
+| DRC and LVS | sign-off | drc passed with seed 1 (0 judged markers) on run Y's GDS, and with seeds 2 and 3 on run X's, which differs from run Y's only in its time stamps; on release 1.0's with seeds 1 and 2; LVS passed | run Y; run P, run O |
 
 Figures through the SRAMs rest on their typical-only views and are estimates.
 
