@@ -215,6 +215,19 @@ the one committed at ``dbecd32`` from run X's ECO database; the one of
 every view from the ECO's database. Run Y is the run that signs off release
 1.0.1.
 
+Release run on run Y
+--------------------
+
+``signoff run signoff/ldpc_core_eco.toml --release -j 13`` from a clean clone
+of tag ``v1.0.1`` on run Y's build folder, after run Y::
+
+   PASS  frozen       22 of 22 items passed, 343 s
+   PASS  routing      6 of 6 items passed, 2948 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ldpc_core_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal run Y's.
+
 drc with other seeds
 --------------------
 

@@ -547,3 +547,6 @@ Release 1.0.1
    * - drc with seeds 2 and 3 on run X's GDS
      - ``signoff run signoff/ldpc_core_eco.toml --only drc --seed N``
      - 0 judged markers with each seed (runs/release_1_0_1.rst)
+   * - release run on run Y's build folder from a clean clone of tag ``v1.0.1``
+     - ``signoff run signoff/ldpc_core_eco.toml --release``
+     - SIGNOFF PASS, 30 passed, record and frozen among them (runs/release_1_0_1.rst)

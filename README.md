@@ -17,7 +17,9 @@ limit at SS (0.63 V, 100 C), the corner of every target. Run Y signed it off:
 `make signoff NUM_THREADS=13` from an empty build folder in a clean checkout of
 tag `v1.0.1` gave `SIGNOFF PASS ldpc_core_eco` (29 passed; not applicable:
 antenna, rebuilt, levels, faults, record), and every script of the project's
-own passed (runs/release_1_0_1.rst).
+own passed. The release run on its build folder, `signoff run
+signoff/ldpc_core_eco.toml --release`, gave `SIGNOFF PASS ldpc_core_eco` with
+30 passed (runs/release_1_0_1.rst).
 
 To rebuild release 1.0.1, run `make signoff NUM_THREADS=13` from an empty build
 folder in a clean checkout of tag `v1.0.1` (about 4 hours on 15 cores). The
